@@ -1,0 +1,1 @@
+"""Tilefish-CGH reference model"""
