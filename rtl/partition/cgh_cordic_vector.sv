@@ -18,27 +18,6 @@ module cgh_cordic_vector #(
 
   localparam int LATENCY = ITERATIONS + 1;
 
-  // arctangent of 2^-index, 2^16 to a turn
-  function automatic logic [15:0] arctangent(input int index);
-    case (index)
-      0: return 16'd8192;
-      1: return 16'd4836;
-      2: return 16'd2555;
-      3: return 16'd1297;
-      4: return 16'd651;
-      5: return 16'd326;
-      6: return 16'd163;
-      7: return 16'd81;
-      8: return 16'd41;
-      9: return 16'd20;
-      10: return 16'd10;
-      11: return 16'd5;
-      12: return 16'd3;
-      13: return 16'd1;
-      default: return 16'd0;
-    endcase
-  endfunction
-
   logic signed [17:0]  x [ITERATIONS+1];
   logic signed [17:0]  y [ITERATIONS+1];
   logic [15:0]         z [ITERATIONS+1];
@@ -72,11 +51,11 @@ module cgh_cordic_vector #(
       if (!y[i][17]) begin
         x[i+1] <= x[i] + (y[i] >>> i);
         y[i+1] <= y[i] - (x[i] >>> i);
-        z[i+1] <= z[i] + arctangent(i);
+        z[i+1] <= z[i] + cgh_pkg::cordic_angle(i);
       end else begin
         x[i+1] <= x[i] - (y[i] >>> i);
         y[i+1] <= y[i] + (x[i] >>> i);
-        z[i+1] <= z[i] - arctangent(i);
+        z[i+1] <= z[i] - cgh_pkg::cordic_angle(i);
       end
       tag[i+1] <= tag[i];
     end
