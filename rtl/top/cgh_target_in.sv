@@ -1,0 +1,133 @@
+// Target stream input
+
+module cgh_target_in
+  import cgh_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+
+  // target stream
+  input  logic        target_valid,
+  output logic        target_ready,
+  input  logic [63:0] target_data,
+  input  logic        target_last,
+
+  // target buffer state
+  input  logic        load_pointer,
+  input  logic        load_empty,
+  input  logic        bist_busy,
+  input  logic        bist_end,
+
+  // load bus to the spine
+  output logic        load_valid,
+  output logic [2:0]  load_slot,
+  output logic        load_buf,
+  output logic [63:0] load_data,
+  output logic        load_clear,
+
+  // results
+  output logic        target_done,
+  output logic        target_error,
+  output logic [31:0] target_errors
+);
+
+  localparam logic [10:0] LAST_BEAT = 11'd2047;
+
+  logic        accept;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_last;
+  logic        head_free;
+  logic        spare_valid_next;
+  logic        consume;
+  logic        dropping;
+  logic [10:0] beat;
+  logic        beat_is_last;
+  logic        forward;
+  logic        discard;
+
+  assign accept = target_valid && target_ready;
+
+  // Skid buffer. The spare register samples the pins whenever it is free, so
+  // no pin drives a load enable.
+  assign head_free = !head_valid || consume;
+  assign spare_valid_next = spare_valid ? !head_free : (accept && !head_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_end) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      target_ready <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= spare_valid || accept;
+      end
+      spare_valid <= spare_valid_next;
+      target_ready <= core_ready && load_empty && !bist_busy && !spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_data <= target_data;
+      spare_last <= target_last;
+    end
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : target_data;
+      head_last <= spare_valid ? spare_last : target_last;
+    end
+  end
+
+  // Take the head beat. Wait one cycle after a finished target, until the
+  // buffer state shows the new load pointer.
+  assign consume = head_valid && !target_done && !bist_busy && !bist_end && (dropping || load_empty);
+  assign beat_is_last = beat == LAST_BEAT;
+  assign forward = consume && !dropping && (head_last == beat_is_last);
+  assign discard = consume && !dropping && (head_last != beat_is_last);
+
+  // The spine's first stage registers the load bus.
+  assign load_valid = forward;
+  assign load_slot = beat[3:1];
+  assign load_buf = load_pointer;
+  assign load_data = head_data;
+  assign load_clear = discard || bist_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+      dropping <= 1'b0;
+      target_done <= 1'b0;
+      target_error <= 1'b0;
+      target_errors <= '0;
+    end else if (bist_end) begin
+      beat <= '0;
+      dropping <= 1'b0;
+      target_done <= 1'b0;
+      target_error <= 1'b0;
+    end else begin
+      target_done <= forward && beat_is_last;
+      target_error <= discard;
+
+      if (forward) begin
+        beat <= beat + 11'd1;
+      end
+      if (discard) begin
+        beat <= '0;
+        target_errors <= target_errors + 32'd1;
+      end
+
+      // a beat 2047 without last drops everything up to the next last
+      if (discard && beat_is_last) begin
+        dropping <= 1'b1;
+      end
+      if (consume && dropping && head_last) begin
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+endmodule
