@@ -1,13 +1,27 @@
 """Tilefish-CGH fixed-point arithmetic"""
 
 import math
+import os
+import re
 
 import numpy as np
 
 POINTS = 128
 FFT_BITS = 23
 SAMPLE_BITS = 16
-CORDIC_DEFAULT = 12
+
+
+def package_cordic_iterations():
+    """CORDIC_ITERATIONS as the RTL package sets it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "cgh_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"CORDIC_ITERATIONS\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise RuntimeError("CORDIC_ITERATIONS not found in rtl/cgh_pkg.sv")
+    return int(match.group(1))
+
+
+CORDIC_DEFAULT = package_cordic_iterations()
 SEED = 0x6A09E667
 
 

@@ -3,7 +3,7 @@
 package cgh_pkg;
 
   // CORDIC depth, 10 to 14, set from the placed partition's cell count
-  localparam int CORDIC_ITERATIONS = 12;
+  localparam int CORDIC_ITERATIONS = 10;
 
   // tile geometry
   localparam int POINTS = 128;
