@@ -38,7 +38,7 @@ recompute.
      - serious
      - reset and ``seq_*`` pipelines of equal depth to every slot, a reset-done flag from the deepest
        stage gates ``target_ready`` and the first start, commands are levels
-     - bench runs ``core_reset``, ``axi_reset``, ``both_resets``
+     - bench runs ``core_reset``, ``axi_reset``, ``resets``
    * - Transfers between the clocks without phase
      - a one-cycle core pulse falls between two ``axi_clk`` edges and half the events never set
        ``irq``, and an ``axi_clk`` strobe acts twice in the core
@@ -63,7 +63,7 @@ recompute.
      - the cold P1 of the next sub-frame needs the rotation CORDIC while the last P4 still uses it,
        and that P4 writes phase words after the buffers swap
      - serious
-     - the first P1 of a sub-frame waits for the last P4 to finish, about 200 cycles
+     - the first P1 of a sub-frame waits for the last P4 to finish, about 230 cycles
      - bench run ``workload``, cold and warm sub-frames
    * - Phase packing without a write mask
      - P4 emits a row in bit-reversed order, so writing one phase byte clears the other seven, and a
@@ -83,7 +83,8 @@ recompute.
        clock tree add about 6,000 as placed
      - serious
      - estimates restated with a physical row, macro clocks on the register tree,
-       ``CORDIC_ITERATIONS`` set from the trial placement
+       ``CORDIC_ITERATIONS`` set from the trial placement. The first Yosys maps (about 38,200 cells
+       a partition) replace the estimates
      - synthesis and trial placement runs of the partition, recorded in the run table
    * - Exchange route longer than planned
      - with the exchange pins at the partition's corner the worst route is about 708 um, beyond five
@@ -147,8 +148,8 @@ recompute.
      - BIST overwrites the target buffers while their states still say TARGET or PHASES, and beats
        arriving during BIST are counted but not written
      - serious
-     - BIST waits for the sub-frame and readout, holds ``target_ready`` and sub-frame starts low, and
-       leaves both buffers EMPTY
+     - BIST waits for the sub-frame and readout, starts no sub-frame from the request on, keeps
+       ``target_ready`` low during the run, and leaves both buffers EMPTY and the three pointers at 0
      - bench run ``mbist_traffic``
    * - Flat IR judged by the sum of the levels
      - a top run that spreads the partition's power evenly underloads the macro band by up to 1.6

@@ -91,11 +91,12 @@ south row. The block has registers right behind these pins.
      - acts at the same edge
 
 The target stream may run at one beat a cycle. The phase stream gives one beat every eight cycles on
-average and may give beats back to back after a stall. A phase tile takes at least 16,384 cycles and
+average and may give beats back to back after a stall. A phase tile takes about 16,500 cycles and
 a target at least 2,048. The panel driver must take phases without waiting for the video pipeline,
 because the block accepts the target after next only after the phase tile has left. At 25
-iterations the two together may take up to 186,368 cycles of stalls in each sub-frame without
-delaying the iterations (the interface specification derives this bound).
+iterations the two together may take up to about 186,250 cycles of stalls in each sub-frame without
+delaying the iterations (the interface specification derives this bound). A longer stall of the
+panel driver delays the end of the next sub-frame and its SUBFRAME_DONE.
 
 Interrupt
 =========
@@ -103,6 +104,8 @@ Interrupt
 ``irq`` is an active-high level from a register on ``axi_clk``, with an output budget of 850 ps. It
 is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``. You clear it by
 writing 1 to the status bits. The events are sub-frame done, tile sent, target error and BIST done.
+Two events of one kind a few cycles apart may set their bit only once, so count sub-frames and
+discarded targets with ``SUBFRAME_COUNT`` and ``TARGET_ERRORS``.
 
 Memory BIST
 ===========
@@ -110,13 +113,15 @@ Memory BIST
 The BIST tests all 64 SRAM macros in parallel in about 5,200 core cycles (4.9 us). You run it as
 follows:
 
-#. Stop the streams or let them finish, because targets loaded before the run are discarded.
+#. Stop the target stream or let it finish, because every target taken before the end of the run
+   is discarded, also one taken while the run waits.
 #. Write ``BIST_CTRL`` with ``START`` set (and ``INJECT`` clear).
 #. Wait for ``STATUS.BIST_DONE`` or the BIST_DONE interrupt.
 #. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. Any set bit names a failing macro, and
    ``STATUS.BIST_FAIL`` is their OR.
 
-The run waits for a running sub-frame and its readout. To check the BIST itself, run it once more
+The run waits for a running sub-frame and its readout, and no sub-frame starts from your write
+until the run ends. To check the BIST itself, run it once more
 with ``INJECT`` set and ``INJECT_MACRO`` naming one macro, and only that macro's bit must be set.
 After a run the panel field is not valid, so the next sub-frame starts cold.
 

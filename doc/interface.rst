@@ -206,7 +206,7 @@ its load pointer, and ``target_ready`` is high when all of the following hold:
 - the core's reset-done flag is set,
 - that buffer is EMPTY,
 - the input skid buffer has room,
-- no memory BIST run is pending or running.
+- no memory BIST run is executing (see Memory BIST for its first cycle).
 
 The block counts the beats it accepts from 0. Beat ``k`` goes to partition ``(k mod 16) / 2``. The
 following rules decide whether a target is complete:
@@ -229,10 +229,11 @@ Phase readout
 
 When a sub-frame ends, its target buffer holds the phase tile. The block reads it out in tile order,
 partition 0 first, each partition sending its 256 beats. Each partition gives at most one beat every
-eight cycles, so a tile takes at least 16,384 cycles. After a stall of the panel driver, beats held in
-the output FIFO may come back to back. After beat 2,047 has been taken, the buffer becomes EMPTY and
-the TILE_SENT event is raised. No phase beat leaves before the first sub-frame after a reset has
-ended.
+eight cycles, so a tile takes at least 16,384 cycles. A partition starts only after the one before
+it has sent its last beat, so a tile takes about 16,500 cycles without stalls. After a stall of the
+panel driver, beats held in the output FIFO may come back to back. After beat 2,047 has been taken,
+the buffer becomes EMPTY and the TILE_SENT event is raised. No phase beat leaves before the first
+sub-frame after a reset has ended.
 
 Order of readout and loading
 ----------------------------
@@ -248,11 +249,13 @@ Sub-frame ``k+1`` runs ``ITERATIONS`` iterations, and no iteration can be shorte
 2,048 cycles, so the sub-frame runs at least ``ITERATIONS x 8,192`` cycles, 204,800 cycles at 25
 iterations. If the panel driver takes tile ``k`` and the video pipeline then delivers target ``k+2``
 within that time after SUBFRAME_DONE, target ``k+2`` is ready when sub-frame ``k+1`` ends, and the
-iterations never wait for the streams. At the stream rates, readout takes 16,384 cycles and loading
-2,048 cycles, so at 25 iterations the panel driver and the video pipeline may stall for
-204,800 - 18,432 = 186,368 cycles in all. The sub-frame period at 4,320 sub-frames a second is
-245,370 cycles, longer than 25 iterations take (about 215,000 cycles at the planned iteration
-length), so at the panel rate the block finishes each sub-frame early and waits for its next target.
+iterations never wait for the streams. Readout takes about 16,500 cycles and loading at least 2,048
+cycles, so at 25 iterations the panel driver and the video pipeline may stall for about
+204,800 - 18,550 = 186,250 cycles in all. If tile ``k`` has still not left when sub-frame ``k+1``
+has run its iterations, the end of sub-frame ``k+1`` waits for it, and so does its SUBFRAME_DONE.
+The sub-frame period at 4,320 sub-frames a second is 245,370 cycles, longer than 25 iterations take
+(about 215,200 cycles at 8,608 cycles an iteration), so at the panel rate the block finishes each
+sub-frame early and waits for its next target.
 
 Registers
 =========
@@ -351,7 +354,7 @@ Register map
      - RO
      - 0
      - bits 15:0, core cycles from the P1 start of the last iteration that had a successor in its
-       sub-frame to the next P1 start, bits 31:16 read 0
+       sub-frame to the next P1 start, holding at 0xFFFF, bits 31:16 read 0
 
 .. list-table:: CTRL fields
    :header-rows: 1
@@ -440,7 +443,7 @@ Register map
    * - 0
      - ``START``
      - write 1 to request a run, cleared by the block when the run has completed. A write of 0
-       withdraws a request whose run has not begun
+       withdraws a request whose run has not begun, and a run that has begun always completes
    * - 1
      - ``INJECT``
      - 1 flips write-data bit 0 of the selected macro during the BIST writes of a run
@@ -459,8 +462,11 @@ Events and interrupt
 --------------------
 
 Each event travels from the core to the register file on its own four-phase handshake, which takes a
-few cycles. The event sets its ``IRQ_STATUS`` bit. Events of one kind that come while the bit's
-handshake is still open are reported once, and ``TARGET_ERRORS`` still counts every discard.
+few cycles. The event sets its ``IRQ_STATUS`` bit. A second event of one kind that comes before the
+register file has seen the first merges with it and is reported once. One that comes after the
+register file has seen the first is held in the core and reported when the handshake is idle again,
+so it sets the status bit again even if you cleared the bit in between. ``TARGET_ERRORS`` and
+``SUBFRAME_COUNT`` count every event, merged or not.
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` from a register, so it follows a change of either register
 one ``axi_clk`` cycle later. It stays high until you clear the bits or the enables.
 
@@ -469,15 +475,26 @@ Memory BIST
 
 To run the memory BIST you write ``START`` as 1, with ``INJECT`` and ``INJECT_MACRO`` in the same
 write or an earlier one, then wait for ``BIST_DONE`` (status bit or event), and read ``BIST_FAIL_LO``
-and ``BIST_FAIL_HI``. ``INJECT`` and ``INJECT_MACRO`` are sampled when the run begins.
+and ``BIST_FAIL_HI``. ``INJECT`` and ``INJECT_MACRO`` are sampled when the run begins, so a later
+write applies to the next run.
 
-From the cycle in which the core sees ``START`` until the run has completed, no sub-frame starts and
-``target_ready`` is low. The run begins when no sub-frame runs and neither target buffer is in state
-PHASES, so a running sub-frame finishes and its tile is read out first. The run clears the fail
-flags, sets ``BIST_BUSY`` and clears ``BIST_DONE`` and ``FIELD_VALID``. It takes about 5,200 core
-cycles. At its end both target buffers are EMPTY and the load, sub-frame and readout pointers are 0,
-so targets loaded before the run, complete or partial, are discarded without a target error.
-``START`` and ``BIST_BUSY`` then clear, and ``BIST_DONE`` and the BIST_DONE event are set.
+From the cycle in which the core sees ``START`` until the run has completed, no sub-frame starts. The
+run begins when no sub-frame runs and neither target buffer is in state PHASES, so a running
+sub-frame finishes and its tile is read out first. While the run waits, target loading goes on as
+usual. The run clears the fail flags, sets ``BIST_BUSY`` and clears ``BIST_DONE`` and
+``FIELD_VALID``. It takes about 5,200 core cycles. ``target_ready`` falls one cycle after the run
+begins, so it can still be high in the run's first cycle, and it stays low until the run ends.
+
+At the end of the run both target buffers are EMPTY and the load, sub-frame and readout pointers are
+back at 0. Every target taken before the end of the run is discarded without a target error and
+without an event, whether it was complete or partial, and so is a beat taken in the run's first
+cycle. The beats held in the input skid buffer are dropped and the partitions' load counters are
+cleared, so the next beat offered after the run is beat 0 of a new target. ``START`` and
+``BIST_BUSY`` then clear, and ``BIST_DONE`` and the BIST_DONE event are set.
+
+``START`` is cleared by the block in the few cycles after the run completes. A 1 written in that
+time is held, ``START`` reads 1, and the next run is requested as soon as the clearing is over.
+A 0 written while a run waits withdraws the request. A 0 written during a run does not stop it.
 
 Where requests meet
 ===================
@@ -510,14 +527,22 @@ Where requests meet
      - the request is withdrawn and no run begins
    * - ``BIST_CTRL`` written during a run
      - the run completes, and ``INJECT`` and ``INJECT_MACRO`` apply to the next run
+   * - ``BIST_CTRL.START`` written 1 while the block clears it after a run
+     - the 1 is held and reads back, and the next run is requested once the clearing is over
+   * - target beats while a BIST run waits
+     - they are taken as usual, and the target is discarded at the end of the run without a target
+       error
    * - target beats during a BIST run
-     - none are taken, because ``target_ready`` is low
+     - a beat can be taken in the run's first cycle and is discarded, and none are taken after it
+       because ``target_ready`` is low
    * - target of sub-frame ``k+2`` offered before phase tile ``k`` has left
      - it waits with ``target_ready`` low, and the readout goes on
    * - beat offered in the cycle in which its buffer becomes EMPTY
      - ``target_ready`` rises one cycle later, at the earliest
-   * - two discards within a few cycles
-     - each adds one to ``TARGET_ERRORS``, and ``IRQ_STATUS.TARGET_ERROR`` is set once
+   * - two events of one kind within a few cycles
+     - if the register file had not yet seen the first, the two are reported as one. Otherwise the
+       second is reported on its own and sets the status bit again. ``TARGET_ERRORS`` counts every
+       discard
    * - register read while a core counter changes
      - the read returns the count before or after the change, never a mixture, because the value is
        sampled in one cycle
@@ -526,6 +551,9 @@ Where requests meet
    * - core reset during phase readout
      - ``phase_valid`` falls, the rest of the tile and its ``phase_last`` are not sent, and the tile is
        lost
+   * - sub-frame finishes its iterations while the previous tile is still being read out
+     - its end waits until that tile has left, with ``STATUS.BUSY`` still 1, and then its buffer
+       moves to PHASES and SUBFRAME_DONE is raised
    * - core reset during an AXI transfer
      - the transfer completes normally, and core values read as their reset values
    * - AXI reset during an AXI transfer
@@ -555,7 +583,8 @@ reset shorter than its minimum length is not allowed.
      - ``axi_rst_n``
    * - ``target_ready``
      - low within 8 core cycles of the falling edge. High again with the reset-done flag, at most 16
-       core cycles after the rising edge, unless ``BIST_CTRL.START`` is still 1
+       core cycles after the rising edge. If ``BIST_CTRL.START`` is still 1, a run begins at once and
+       ``target_ready`` follows the rules of Memory BIST
      - unchanged
    * - ``phase_valid``, ``phase_last``
      - low within 8 core cycles of the falling edge, and low until a sub-frame has ended after the
@@ -583,11 +612,12 @@ ended.
 Partition ports
 ===============
 
-Every port of ``cgh_partition`` is on its spine edge and is registered inside the partition next to
-its pin. All are on ``core_clk``. The top reaches every slot through the same number of register
-stages on every bus, so the slots see the same timing apart from the stagger set by ``slot_id``.
-For the partition's own timing, each port has an external delay of 566 ps (60% of the period), and
-the inside path from pin to port register has the rest.
+Every port of ``cgh_partition`` is on its spine edge. Every port except ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` is registered inside the partition next to its pin, on ``core_clk``.
+The top reaches every slot through the same number of register stages on every bus, so the slots see
+the same timing apart from the stagger set by ``slot_id``. For the partition's own timing, each port
+has an external delay of 566 ps (60% of the period), and the inside path from pin to port register
+has the rest.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +642,8 @@ the inside path from pin to port register has the rest.
    * - ``seq_start``
      - in
      - 1
-     - one-cycle pulse that starts a pass, whose read side begins ``slot_id`` cycles later
+     - one-cycle pulse that starts a pass, whose first sample enters the FFT 19 + ``slot_id`` cycles
+       later
    * - ``seq_pass``
      - in
      - 2
@@ -732,6 +763,29 @@ samples that arrived through the exchange have been written and the partition's 
 have left its output stage. For P2 and P4 it comes when all 2,048 outputs have been written, and in a
 last P4 also all 256 phase words.
 
+The timing at the pins is the same for every pass kind. Cycle 0 is the cycle in which ``seq_start``
+is high at the partition's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - cycle
+   * - first sample of the pass enters the FFT
+     - 19 + ``slot_id``
+   * - ``xchg_out_valid`` first high at the pin (P1, P3)
+     - 184 + ``slot_id``
+   * - ``stat_done`` high at the pin (P2, P4)
+     - 2 after the last constraint output
+   * - ``stat_done`` high at the pin (P1, P3)
+     - 2 after the later of the last exchange arrival at the input register and the output stage's
+       end of pass, one cycle after its last sample
+
+The 165 cycles between FFT input and exchange output are the FFT's 160, the output stage's 4 and the
+output port register. A cold P1 asks its generator early enough for its samples to enter the FFT in
+the same cycle as the reads of a warm pass would.
+
 Exchange
 --------
 
@@ -745,15 +799,19 @@ Target load
 
 ``load_valid`` carries the beats of this partition in tile order, two for each row of the target. The
 partition writes each beat to the word of its load counter in buffer ``load_buf`` and counts up.
-``load_clear`` returns the counter to 0 and never comes in the same cycle as ``load_valid``.
+``load_clear`` returns the counter to 0. The top never sends ``load_clear`` in the same cycle as
+``load_valid``. If the two did come together, the beat would be written at the old count and the
+counter would then return to 0.
 
 Phase readout
 -------------
 
-The top grants credits on ``phase_ready`` while its FIFO has room and keeps at most 16 credits open
-with a partition. The partition sends a beat for each credit, at most one every eight cycles, in the
-order line 0 to 15 and beat 0 to 15 of each line. Its readout counter returns to beat 0 at reset and
-at the start of every last P4.
+The top grants credits on ``phase_ready`` to one partition at a time, in slot order, and only while
+its four-entry FIFO has room for every beat that the open credits can bring, so at most four credits
+are open. The partition sends a beat for each credit, at most one every eight cycles, in the order
+line 0 to 15 and beat 0 to 15 of each line. Its readout counter wraps to beat 0 after beat 255 and
+is cleared only by a reset, not at the start of a last P4, because that P4 can start while the
+partition is still sending the previous tile.
 
 BIST bundle
 -----------

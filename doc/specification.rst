@@ -41,17 +41,17 @@ streams and the memory BIST controller. The interface specification gives every 
      - 64, eight in each partition
      -
    * - iteration
-     - about 8,600 cycles
-     - goal at most 8,800
+     - 8,608 cycles
+     - derived from the RTL's pipeline depths, goal at most 8,800
    * - sub-frame
      - 245,370 cycles
      - 4,320 sub-frames a second
    * - iterations a sub-frame
      - 25 (register default)
      - 1 to 255 can be set
-   * - cells as placed
-     - about 25,000 a partition, 12,000 at the top
-     - estimates until synthesis
+   * - synthesised cells
+     - about 38,200 a partition, 11,800 to 13,100 at the top
+     - plain Yosys maps of the RTL, before the flow's synthesis
 
 Algorithm and schedule
 ======================
@@ -101,12 +101,12 @@ order and the samples of each line in natural order, one sample a cycle.
 Stagger and transpose
 ---------------------
 
-The FFT emits a line in bit-reversed order, so output position ``n`` holds frequency
-``bitrev7(n)``. After the transpose that sample belongs to line ``bitrev7(n)``, which partition
-``bitrev3(n mod 8)`` owns. Partition ``p`` starts the read side of every pass ``p`` cycles after it
-receives the pass start. In any cycle the eight partitions therefore emit eight positions that
-differ by 0 to 7 modulo 8, and their outputs go to eight different partitions. The exchange is then
-a permutation in every cycle and never stalls.
+The FFT emits a line in bit-reversed order, so output position ``n`` holds frequency ``bitrev7(n)``.
+After the transpose that sample belongs to line ``bitrev7(n)``, which partition ``bitrev3(n mod 8)``
+owns. All partitions receive the pass start in the same cycle, and partition ``p`` starts the read
+side of every pass ``p`` cycles later than partition 0. In any cycle the eight partitions therefore
+emit eight positions that differ by 0 to 7 modulo 8, and their outputs go to eight different
+partitions. The exchange is then a permutation in every cycle and never stalls.
 
 The exchange takes exactly six cycles from the output register of the sending partition to the input
 register of the receiving partition, for every pair of slots. The path is the sender's port
@@ -121,9 +121,9 @@ Pass overlap
 
 The two boundaries without a transpose, P2 to P3 and P4 to P1, overlap. The next pass starts its
 read side exactly 2,048 cycles after the previous pass started, while the write side of the previous
-pass is still busy. This is safe because the two macros of a field buffer hold lines 0 to 7 and 8 to
-15. The new pass reads lines 0 to 7 from one macro while the old pass finishes its last lines in the
-other, and it reaches line 8 long after the writes have ended.
+pass is still busy. This is safe because the two macros of a field buffer hold lines 0 to 7 and
+lines 8 to 15. The new pass reads lines 0 to 7 from one macro while the old pass finishes its last
+lines in the other, and it reaches line 8 long after the writes have ended.
 
 The two transposing boundaries, P1 to P2 and P3 to P4, wait until every partition has written all
 2,048 samples that arrived through the exchange and every output of the pass has left its output
@@ -141,17 +141,24 @@ first P1 of a sub-frame when all of the following hold:
 - the sub-frame's target buffer holds a complete target,
 - the core is out of reset (the reset-done flag is set),
 - no memory BIST run is pending or running,
-- every partition has reported ``stat_done`` for the last P4 of the previous sub-frame.
+- the previous sub-frame has ended.
 
-The last condition matters because that P4 still uses the rotation CORDIC and still writes phase
-words into the previous target buffer. It costs about 200 cycles a sub-frame. ``CTRL.ITERATIONS``
-and ``CTRL.WARM`` are sampled in the cycle in which the sequencer issues this first P1 and hold for
-the whole sub-frame.
+The last condition matters because the last P4 of the previous sub-frame still uses the rotation
+CORDIC and still writes phase words into its target buffer. It costs about 230 cycles a sub-frame.
+``CTRL.ITERATIONS`` and ``CTRL.WARM`` are sampled in the cycle in which the sequencer issues this
+first P1 and hold for the whole sub-frame.
 
-The sub-frame ends when every partition has reported ``stat_done`` for its last P4. The target buffer
-then holds the phase tile, and phase readout of that buffer begins. Within a sub-frame, P2 starts
-when all partitions have reported P1 done, P3 starts exactly 2,048 cycles after P2 starts, P4 starts
-when all have reported P3 done, and the next P1 starts exactly 2,048 cycles after P4 starts.
+Within a sub-frame, P2 starts when all partitions have reported P1 done, P3 starts exactly 2,048
+cycles after P2 starts, P4 starts when all have reported P3 done, and the next P1 starts exactly
+2,048 cycles after P4 starts.
+
+The sub-frame ends when every partition has reported ``stat_done`` for its last P4 and the phase
+tile of the sub-frame before has left the block. That tile has normally left long before. It can
+still be leaving when the panel driver has stalled or when a sub-frame runs only a few iterations,
+because a tile takes about 16,500 cycles to read out and an iteration 8,608. The end of the
+sub-frame then waits for it. Only then does the target buffer move to PHASES. The pointers,
+``SUBFRAME_DONE`` and ``SUBFRAME_COUNT`` change at the same time, and ``STATUS.BUSY`` stays 1 until
+then. The phase readout of the new tile begins after that.
 
 Cold and warm start
 -------------------
@@ -174,37 +181,50 @@ to start cold.
 Cycle budget
 ------------
 
-An iteration has two passes that end on a fixed count (P2, P4) and two that end on a drain (P1, P3).
-The drain is the time from the end of slot 0's read side to the start of the next pass.
+An iteration has two passes that follow their predecessor after a fixed 2,048 cycles (P3, P1) and
+two that wait for the reports of a transposing pass (P2, P4). A transposing pass takes longer than
+its 2,048 reads because its last sample must cross the FFT, the exchange and the spine before the
+next pass can start. The table follows that sample through the RTL's pipelines, from the cycle in
+which ``seq_start`` is high at the partition pins to the cycle in which the next ``seq_start`` is.
 
-.. list-table:: Drain at a transposing boundary (estimates until the bench measures it)
+.. list-table:: Transposing pass from start to start
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - cycles
+   * - ``seq_start`` at the pin to the first FFT input of slot 0
+     - 19
    * - stagger of slot 7
      - 7
-   * - FFT latency (``LATENCY`` of the FFT unit)
-     - about 150
-   * - output stage
-     - 4
+   * - read side to its last sample
+     - 2,047
+   * - FFT (``LATENCY`` of the FFT unit)
+     - 160
+   * - output stage and output port register
+     - 5
    * - exchange, register to register
      - 6
-   * - word gather and buffer write
-     - about 5
-   * - ``stat_done`` to the top, sequencer decision, next ``seq_start`` to the slots
-     - about 15
+   * - last arrival to ``stat_done`` at the pin
+     - 2
+   * - spine to the sequencer
+     - 3
+   * - report collection and the next ``seq_start`` register
+     - 4
+   * - spine to the partition pins
+     - 3
    * - total
-     - about 190
+     - 2,256
 
-One iteration then takes 4 x 2,048 + 2 x 190 = 8,572 cycles, about 8,600, against a goal of 8,800.
-A sub-frame at 4,320 sub-frames a second lasts 1.06 GHz / 4,320 = 245,370 cycles. At the goal,
+One iteration then takes 2 x 2,048 + 2 x 2,256 = 8,608 cycles, against a goal of 8,800. The bench
+measures it (figure ``iteration_cycles``), and the register ``ITERATION_CYCLES`` reports it. A
+sub-frame at 4,320 sub-frames a second lasts 1.06 GHz / 4,320 = 245,370 cycles. At the goal,
 25 iterations take 25 x 8,800 = 220,000 cycles and leave 25,370 cycles for the sub-frame's own
-overhead, which is the wait for the last P4 (about 200 cycles) and the cold-start latency of the
-first P1. With the estimate of 8,600 cycles, the block could run 28 iterations a sub-frame. The
-register ``ITERATION_CYCLES`` reports the measured value, and the largest count that fits at the
-panel rate is ``floor((245,370 - overhead) / ITERATION_CYCLES)``.
+overhead. That overhead is the wait for the last P4 to leave the constraint unit and report, about
+230 cycles. The cold-start field costs no time, because the generator is started early enough for
+its samples to reach the FFT in the same cycle as a warm pass's reads. At 8,608 cycles the block
+could run 28 iterations a sub-frame. The largest count that fits at the panel rate is
+``floor((245,370 - overhead) / ITERATION_CYCLES)``.
 
 Arithmetic
 ==========
@@ -226,7 +246,9 @@ The FFT is a 128-point radix-2^3 single-path delay-feedback pipeline. It takes o
 natural order and emits positions 0 to 127 of each line in order, position ``a`` holding frequency
 ``bitrev7(a)``. Its input is the 16-bit sample sign-extended to 23 bits. It runs every cycle, so a
 stream either starts a whole multiple of 128 cycles after the previous stream's first sample or after
-the previous stream has left. Its latency is fixed and is stated as ``LATENCY`` in the FFT unit.
+the previous stream has left. Its latency is fixed at 160 cycles, from the first sample of a line at
+the input ports to position 0 of that line at the output ports, for every pass and slot. The FFT
+unit states it as ``LATENCY``, and the FFT unit test measures it on every stream that it sends.
 
 The transform is the following sequence of operations on a line. Each acts on all 128 positions,
 where ``a`` is the position and ``a6`` to ``a0`` are its bits.
@@ -301,10 +323,10 @@ Output stage and block exponent
 -------------------------------
 
 Every pass ends in the output stage, which takes the 23-bit FFT output (after the output conjugation
-in P3 and P4) and the pass's shift ``s`` from 0 to 8. It computes, without overflow in 24 bits,
-``y = sat16(floor((x + r) / 2^s))`` with ``r = 2^(s-1)`` for ``s`` above 0 and ``r = 0`` for ``s = 0``.
-A sample counts once as saturated when I, Q or both were clamped. ``stat_sat`` reports the count of
-the pass, 0 to 2,048.
+in P3 and P4) and the pass's shift ``s`` from 0 to 8, with a latency of 4 cycles. It computes,
+without overflow in 24 bits, ``y = sat16(floor((x + r) / 2^s))`` with ``r = 2^(s-1)`` for ``s``
+above 0 and ``r = 0`` for ``s = 0``. A sample counts once as saturated when I, Q or both were
+clamped. ``stat_sat`` reports the count of the pass, 0 to 2,048.
 
 The peak of a pass is ``M``, the OR over all samples of the pass of the low 22 bits of
 ``x XOR (x >>> 22)`` for I and Q, taken on the 23-bit values before the shift. A negative value is
@@ -387,17 +409,30 @@ The two constraints use these units as follows:
 - P4 (panel). The partition writes ``rotate(256, phase8 << 8)``. In the last iteration ``phase8`` is
   also the panel phase of the pixel in row ``16p + l`` and column ``bitrev7(a)``.
 
+The constraint unit has two fixed latencies. A P2 or P4 sample leaves it ``CONSTRAINT_LATENCY`` =
+2N+5 cycles after it enters (29 at N = 12), N+1 in the vectoring CORDIC and N+4 in the rotation
+CORDIC. A cold-start request gives its sample after ``COLD_LATENCY`` = N+4 cycles (16 at N = 12).
+
+The cold path and the constraint path share the rotation CORDIC, and a cold request enters it in the
+cycle in which it is made. A cold request must therefore not come in the cycle in which a P2 or P4
+sample leaves the vectoring stages, which is N+1 cycles after that sample entered. The unit has no
+arbitration for this, because the sequencer's schedule keeps the two apart. A cold P1 is the first
+pass of a sub-frame, and it starts only after every partition has reported the last P4, which a
+partition does only after that pass's last sample has left the rotation CORDIC. If the two ever met,
+the cold sample would win and the P2 or P4 sample would be lost.
+
 CORDIC_ITERATIONS
 -----------------
 
-``CORDIC_ITERATIONS`` is a package parameter from 10 to 14, set to 12 at the start. It changes the
-latency of the constraint unit, not its throughput, and the model reads the same value. It is the
-parameter that moves the partition's size most, by about 450 cells an iteration for the two CORDICs
-(an estimate from the constraint unit's 5,500 cells at 12). You set it as follows. Count the
-partition's cells at the first synthesis and again at the first trial placement, then choose the
-value in the range that brings the placed partition nearest 25,000 cells, and record both counts and
-the choice in the run records. If the partition is still off its planned size, the planned size in
-this specification is corrected. Nothing is padded or removed to reach a size.
+``CORDIC_ITERATIONS`` is a package parameter from 10 to 14, set to 12. It changes the latency of
+the constraint unit, not its throughput, and the model reads the same value. Each iteration adds one
+stage to both CORDICs. It was meant to bring the placed partition near 25,000 cells, but the
+plain Yosys map of the RTL already gives about 38,200 cells at 12, of which the FFT alone is about
+23,900. No value in the range reaches the planned size, so the sizes in this specification are the
+measured ones. You count the partition's cells at the flow's first synthesis and at the first trial
+placement, and record both counts and the value chosen in the run records. The value stays at 12
+unless the trial placement shows that the partition must shrink. Nothing is padded or removed to
+reach a size.
 
 Cold-start field
 ----------------
@@ -446,6 +481,8 @@ Target and phase buffers
 Target buffers 0 and 1 are one 256x64 macro each. Target pixel ``(v, u = 16p + l)`` is byte ``l & 7``
 of word ``2*v + (l >> 3)``. The partition's load counter addresses the word that the next load beat
 fills, counts up by one a beat, wraps from 255 to 0, and returns to 0 on ``load_clear`` and at reset.
+If ``load_clear`` comes in the same cycle as a beat, the beat is written at the old count and the
+counter then returns to 0. The top never sends the two in one cycle.
 
 The last P4 of a sub-frame writes the phases into the sub-frame's own target buffer, which it no
 longer needs. The macro has no write mask, so the phases are packed in output order. Output position
@@ -453,8 +490,10 @@ longer needs. The macro has no write mask, so the phases are packed in output or
 outputs. Readout builds each raster beat from eight reads. Beat ``b`` (0 to 15) of line ``l`` covers
 columns ``8b`` to ``8b+7``, and pixel ``k`` comes from byte ``bitrev7(8b+k) & 7`` of word
 ``16*l + (bitrev7(8b+k) >> 3)``. A partition therefore sends at most one beat every eight cycles, and
-its 256 beats leave in the order line 0 to 15, beat 0 to 15. Its readout counter returns to beat 0 at
-reset and at the start of every last P4.
+its 256 beats leave in the order line 0 to 15, beat 0 to 15. Its readout counter wraps to beat 0
+after beat 255 and is cleared only by a reset. It is not cleared at the start of a last P4, because
+that P4 can start while the partition is still sending the previous tile (see Sub-frame start and
+end), and a clear would cut that tile.
 
 Target buffer states
 --------------------
@@ -463,9 +502,13 @@ The top keeps a state for each target buffer, EMPTY, TARGET or PHASES, and three
 pointer L, the sub-frame pointer C and the readout pointer R. All reset to EMPTY and 0. A buffer is
 loaded only when EMPTY, a sub-frame runs only on a buffer in TARGET, and only a buffer in PHASES is
 read out. A complete target moves buffer L to TARGET and flips L. The end of a sub-frame moves buffer
-C to PHASES, sets R to C and flips C. The end of readout moves buffer R to EMPTY. At the end of a
-memory BIST run both buffers are EMPTY and all three pointers are 0 again, so that the next two
-targets are used in the order they arrive. The interface specification gives the loading, discard
+C to PHASES, sets R to C and flips C. The end of readout moves buffer R to EMPTY.
+
+At the end of a memory BIST run both buffers are EMPTY and all three pointers are 0 again, so that
+the next two targets are used in the order they arrive. A target that was partly loaded is
+discarded, with the beats still held in the input skid buffer, and the partitions' load counters
+are cleared, so the next beat offered is beat 0. A target lost this way does not count in
+``TARGET_ERRORS``. The interface specification gives the loading, discard
 and readout rules seen at the ports.
 
 Units and memories
@@ -473,79 +516,77 @@ Units and memories
 
 .. list-table:: Partition units
    :header-rows: 1
-   :widths: 18 50 16 16
+   :widths: 18 52 16 14
 
    * - unit
      - function
      - memory
-     - cells (estimate)
-   * - field buffers
-     - buffers A and B, word gather, line address generation for layouts D and X
-     - 4 x 256x128
-     - 2,500
+     - cells
    * - FFT
      - the 13 steps above, two W8 constant multipliers, two general multipliers with their twiddle
-       ROM, conjugation outside the unit
+       ROMs, conjugation outside the unit
      - 64x64 (delay 64), 32x46 (delay 32)
-     - 13,000
-   * - output stage
-     - shift, saturation, peak and saturation counts
-     - none
-     - in the FFT figure
+     - 23,900
    * - constraint
      - vectoring CORDIC, phase quantiser, rotation CORDIC, cold-start generator
      - none
-     - 5,500 at 12 iterations
+     - 8,050
+   * - field buffers
+     - buffers A and B, word gather, line address generation for layouts D and X
+     - 4 x 256x128
+     - 3,000
    * - target and phase
      - two target buffers, load counter, phase packing and readout
      - 2 x 256x64
-     - 1,200
-   * - BIST collars
-     - test multiplexers on every macro input, comparators, one sticky fail flag a macro
+     - 1,700
+   * - output stage
+     - shift, saturation, peak and saturation counts
      - none
-     - 2,000
+     - 1,300
    * - control
      - pass counter with the slot delay, write-side pass queue, port registers
      - none
-     - 1,000
-   * - physical
-     - hold buffers at macro inputs and scan, clock tree, repair buffers
-     - none
-     - about 6,000
+     - 700
+   * - partition
+     - all of the above, mapped as one
+     -
+     - about 38,200
 
-The unit figures are synthesised cells, and the physical row adds what placement, scan and clock
-tree synthesis bring. Together they come to about 31,000 cells as placed, more than the planned
-25,000. The first synthesis and trial placement decide, ``CORDIC_ITERATIONS`` is then set as
-described above, and if the partition is still off its size, the planned size here is corrected.
-Hold repair can add up to five buffers on a macro input, so the macro clock pins hang
-on the register clock tree after clock tree synthesis rather than on a tree of their own.
+The cell counts are plain Yosys maps of the RTL to ASAP7 cells at ``CORDIC_ITERATIONS`` = 12,
+before the flow's synthesis, scan insertion, placement and clock tree synthesis. The unit rows add up
+to a little more than the partition's own map. The BIST collars are counted in the unit that holds
+their macro. The flow's synthesis, hold buffers at the macro inputs, scan
+repair and the clock tree will add to these figures, and the run records give the counts at each
+stage. Hold repair can add up to five buffers on a macro input, so the macro clock pins hang on the
+register clock tree after clock tree synthesis rather than on a tree of their own.
 
 .. list-table:: Top units
    :header-rows: 1
-   :widths: 22 62 16
+   :widths: 22 78
 
    * - unit
      - function
-     - cells (estimate)
    * - exchange
      - 8 x 8 crossbar of 32-bit samples with valid, five register stages on every path
-     - 4,000
    * - sequencer
      - iteration and pass counters, pass starts, block exponent, sub-frame control, buffer states
-     - 1,200
    * - stream interfaces
-     - target-in skid buffer and distribution, phase-out collection, FIFO and credits, pin-side
-       stage
-     - 2,500
+     - target-in skid buffer and distribution, phase-out collection, FIFO and credits, output
+       register beside the pins
    * - registers
      - AXI4-Lite slave, register file, event handshakes, interrupt
-     - 1,800
    * - MBIST controller
      - March C- with two backgrounds, broadcast to all slots, fail flag collection
-     - 1,500
    * - clock and reset
      - reset synchronisers, reset pipelines of equal depth to every slot, reset-done flag
-     - 1,000
+   * - spine
+     - register stages of every spine bus, one pipeline a slot for the reports and fail flags
+
+The top's own logic maps to 11,800 cells (3,900 flops) in a plain flat Yosys map, of which the
+exchange is about 4,160 and the report and fail pipelines of the slots about 1,360. A flat map
+merges the equal copies of the spine stages, which are meant to drive each half and column of the
+die separately. With those copies kept, the top maps to about 13,100 cells. Both figures are before
+the flow's synthesis, clock tree, hold and repair buffers.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -629,8 +670,9 @@ lasts two core cycles. Every crossing is therefore a level:
 - Each event kind (sub-frame done, tile sent, target error, BIST done) has its own four-phase
   handshake. The core sets ``pending`` on the event. The register file sets the status bit and
   ``ack`` when it sees ``pending`` without ``ack``. The core clears ``pending`` when it sees ``ack``,
-  and the register file clears ``ack`` when it sees ``pending`` low. Events of one kind that come
-  while a handshake is open are reported once.
+  and the register file clears ``ack`` when it sees ``pending`` low. A second event of one kind that
+  comes before the register file has seen the first merges with it. One that comes after is held in
+  the core and reported once the handshake is idle again.
 - Core status and counters are levels that the register file samples directly. While the core is in
   reset they read as their reset values.
 
@@ -713,11 +755,12 @@ Partition
 
 The partition's outline follows from its area at 53% utilisation and an aspect of about 1.2 to 1,
 the long side along the spine. The macro area is the sum over the eight macros,
-4 x 1,404.5 + 2 x 702.2 + 234.1 + 102.1 = 7,360 um2. The cells are about 25,000 as placed at about
-0.15 um2 each, 3,800 um2. This cell area is an estimate until the first synthesis and trial
-placement, and the outline is redone from their figures. With the unit estimates of about 31,000
-cells instead, the cells would take about 4,700 um2 and the outline would grow to about 165 by
-138 um.
+4 x 1,404.5 + 2 x 702.2 + 234.1 + 102.1 = 7,360 um2. The outline below still rests on the first
+estimate of 25,000 cells as placed at about 0.15 um2 each, 3,800 um2. The plain Yosys map of the RTL
+already gives about 38,200 cells, and with about 6,000 more from placement, scan and the clock tree
+the cells would take about 6,600 um2 and the outline would grow to about 178 by 148 um. The outline,
+and the top's sizes that follow from it, are redone from the flow's first synthesis and trial
+placement.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -745,11 +788,12 @@ orientation right when the partition is mirrored.
 The macros line the outer edge, opposite the spine. The field buffers stand in two pairs whose pin
 sides face a shared routing channel, the target buffers are stacked next to the load and phase pins,
 and the two-port macros sit beside the first FFT stages. The logic band runs along the spine edge.
-Every pin is on that edge, on M5 and M3, each port registered inside next to its pin. From the west
+Every pin is on that edge, on M5 and M3, and every port except the scan ports, ``scan_en`` and
+``test_mode`` is registered inside next to its pin. From the west
 corner the pins are grouped as target load, BIST and scan, exchange in, clock and reset, exchange
 out, sequencer and status, and phase, each bus in bit order, matching the spine's lanes. The exchange
 and the clock are in the middle of the edge, which keeps the farthest exchange route short. The
-partition has 279 pins against 3,312 M5 tracks along the edge.
+partition has 280 pins against 3,312 M5 tracks along the edge.
 
 Top
 ---
@@ -812,9 +856,9 @@ Phase output timing
 -------------------
 
 The phase outputs have an output delay of 470 ps, so 943 - 470 - 30 = 443 ps remain from the mean
-clock arrival at the registers to the pins. The last stage of the phase FIFO, with its
-``phase_ready`` logic, and the first target input stage therefore sit in the south margin beside
-the pins, fed by one register stage from the spine. Their clock comes from an early branch of the
+clock arrival at the registers to the pins. The phase output register, the four-entry phase FIFO
+that ``phase_ready`` pops in the same cycle, and the target skid buffer therefore sit in the south
+margin beside the pins. Their clock comes from an early branch of the
 ``core_clk`` tree, and its arrival at these registers is within 30 ps of the mean arrival at the core
 registers at every corner. With these registers at the spine's centre and a tree balanced from the
 west end, the path to the pins was estimated at about 505 ps before OCV, more than the 443 ps

@@ -1,0 +1,157 @@
+# Tilefish-CGH build
+
+SHELL := /bin/bash
+NUM_CORES ?= 6
+BUILD := build
+PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT alone, and repair may then take SLVT for
+# the paths that need it, which keeps SLVT under a quarter of the cells.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+# Run one ORFS target of a level
+# $(1) level, $(2) ORFS targets, $(3) cells not to use
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(if $(3),$(3),$(DONT_USE))" \
+	  $(2)
+endef
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: all test cases signoff early ci-flow check-floorplan clean \
+  partition top \
+  partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-abstract \
+  top-synth top-netlist top-plan top-floorplan top-place top-cts top-route top-finish
+
+all: partition top
+
+
+# ---------------------------------------------------------------- tests
+
+test:
+	@$(PYTHON) scripts/run_tests.py
+
+cases:
+	$(PYTHON) scripts/gen_cases.py
+
+
+# ---------------------------------------------------------------- partition
+
+partition: partition-finish partition-abstract
+
+partition-synth:
+	$(call orfs,cgh_partition,synth,$(SYNTH_DONT_USE))
+	openroad -python -no_splash -exit scripts/count_cells.py synthesis $(call results,cgh_partition)/1_synth.odb
+
+partition-plan: partition-synth
+	$(call plan,cgh_partition)
+
+partition-floorplan: partition-plan
+	$(call orfs,cgh_partition,floorplan)
+
+# Global placement alone, where the placement gate runs
+partition-global-place: partition-floorplan
+	$(call orfs,cgh_partition,3_3_place_gp)
+
+partition-place: partition-floorplan
+	$(call orfs,cgh_partition,place)
+	openroad -python -no_splash -exit scripts/count_cells.py placement $(call results,cgh_partition)/3_place.odb
+
+# Timing at placement and a picture of it
+partition-report:
+	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_9_report)
+
+partition-cts: partition-place
+	$(call orfs,cgh_partition,cts)
+
+partition-route: partition-cts
+	$(call orfs,cgh_partition,route)
+
+partition-finish: partition-route
+	$(call orfs,cgh_partition,finish)
+
+# Abstract views for the top, one corner a session
+partition-abstract: partition-finish
+	$(call orfs,cgh_partition,generate_abstract CORNERS=slow)
+	cp $(call results,cgh_partition)/cgh_partition.lib $(BUILD)/cgh_partition/cgh_partition_slow.lib
+	$(call orfs,cgh_partition,generate_abstract CORNERS=fast)
+	cp $(call results,cgh_partition)/cgh_partition.lib $(BUILD)/cgh_partition/cgh_partition_fast.lib
+	cp $(call results,cgh_partition)/cgh_partition.lef $(BUILD)/cgh_partition/cgh_partition.lef
+
+
+# ---------------------------------------------------------------- top
+
+top: top-finish
+
+top-synth:
+	$(call orfs,cgh_top,synth,$(SYNTH_DONT_USE))
+	openroad -python -no_splash -exit scripts/count_cells.py synthesis $(call results,cgh_top)/1_synth.odb
+
+# Netlist alone, with the partitions as black boxes
+top-netlist:
+	$(call orfs,cgh_top,$(CURDIR)/$(call results,cgh_top)/1_2_yosys.v,$(SYNTH_DONT_USE))
+
+top-plan: top-synth
+	$(call plan,cgh_top)
+
+top-floorplan: top-plan
+	$(call orfs,cgh_top,floorplan)
+
+top-place: top-floorplan
+	$(call orfs,cgh_top,place)
+	openroad -python -no_splash -exit scripts/count_cells.py placement $(call results,cgh_top)/3_place.odb
+
+top-cts: top-place
+	$(call orfs,cgh_top,cts)
+
+top-route: top-cts
+	$(call orfs,cgh_top,route)
+
+top-finish: top-route
+	$(call orfs,cgh_top,finish)
+
+
+# ---------------------------------------------------------------- floorplan generator
+
+# $(1) level
+define plan
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_plan
+endef
+
+
+# ---------------------------------------------------------------- checks
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py cgh_partition
+	$(PYTHON) scripts/check_floorplan.py cgh_top
+
+early:
+	signoff run signoff/cgh_partition.toml --early $(call results,cgh_partition)/3_place.odb
+	signoff run signoff/cgh_top.toml --early $(call results,cgh_top)/1_2_yosys.v
+
+
+# ---------------------------------------------------------------- sign-off
+
+signoff:
+	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top
+	$(MAKE) partition
+	signoff run signoff/cgh_partition.toml
+	$(MAKE) top
+	signoff run signoff/cgh_top.toml
+	$(PYTHON) scripts/check_floorplan.py cgh_partition
+	$(PYTHON) scripts/check_floorplan.py cgh_top
+
+clean:
+	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top

@@ -1,0 +1,50 @@
+# cgh_partition flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = cgh_partition
+export DESIGN_NICKNAME = cgh_partition
+export LEVEL = partition
+
+# Sources
+export RTL_DIRS ?= $(PROJECT_DIR)/rtl/common $(PROJECT_DIR)/rtl/partition
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cgh_pkg.sv $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(dir)/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cgh_partition.sdc
+export CGH_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Floorplan
+# The outline, the macro places and the pins come from the floorplan
+# generator, which reads the synthesised netlist.
+export PLAN_DIR = $(WORK_HOME)/plan
+-include $(PLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(PLAN_DIR)/macros.tcl
+export FOOTPRINT_TCL = $(PLAN_DIR)/pins.tcl
+export PLAN_UTILISATION = 0.53
+export PLAN_ASPECT = 1.2
+export PLAN_GROWTH = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
+
+# Power grid
+export PDN_M5_PITCH = 2.16
+export PDN_M5_OFFSET = 1.5
+export PDN_M6_PITCH = 4.32
+export PDN_M6_OFFSET = 1.504

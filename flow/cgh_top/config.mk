@@ -1,0 +1,62 @@
+# cgh_top flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = cgh_top
+export DESIGN_NICKNAME = cgh_top
+export LEVEL = top
+
+# Sources
+# The partition is a hardened block: its RTL gives the ports, its abstract
+# the views.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cgh_pkg.sv \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = cgh_partition
+export SDC_FILE = $(PROJECT_DIR)/constraints/cgh_top.sdc
+export CGH_SDC = $(SDC_FILE)
+
+# Hardened partition
+export PARTITION_DIR = $(WORK_HOME)/../cgh_partition
+export ADDITIONAL_LEFS = $(wildcard $(PARTITION_DIR)/cgh_partition.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_fast.lib)
+
+# Floorplan
+# Four columns by two rows around a 40 um spine, the north row R0 and the
+# south row mirrored, with the numbers of the specification's top sizes.
+export PLAN_DIR = $(WORK_HOME)/plan
+-include $(PLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(PLAN_DIR)/macros.tcl
+export FOOTPRINT_TCL = $(PLAN_DIR)/pins.tcl
+export PLAN_CHANNEL = 10.368
+export PLAN_SIDE_MARGIN = 12.096
+export PLAN_SPINE = 39.96
+export PLAN_SOUTH_MARGIN = 10.8
+export PLAN_NORTH_MARGIN = 7.02
+export SCAN_EXCLUDE = *u_core_sync* *u_axi_sync*
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Power grid
+# M7 straps on a 12.096 um pitch, which divides the slot pitch, and M8 and
+# M9 for the bumps, M9 under each bump column.
+export PDN_M7_PITCH = 12.096
+export PDN_BUMP_PITCH = 50
+export PDN_BUMP_COLUMNS = 14
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
