@@ -49,6 +49,9 @@ module cgh_target_in
   logic        beat_is_last;
   logic        forward;
   logic        discard;
+  logic        last_pending;
+  logic        last_pending_next;
+  logic        last_taken;
 
   assign accept = target_valid && target_ready;
 
@@ -57,17 +60,24 @@ module cgh_target_in
   assign head_free = !head_valid || consume;
   assign spare_valid_next = spare_valid ? !head_free : (accept && !head_free);
 
+  // A beat with target_last closes the pins until the buffer state has
+  // taken it, so no beat of the following target is accepted early.
+  assign last_taken = consume && head_last;
+  assign last_pending_next = (last_pending && !last_taken) || (accept && target_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_end) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      last_pending <= 1'b0;
       target_ready <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= spare_valid || accept;
       end
       spare_valid <= spare_valid_next;
-      target_ready <= core_ready && load_empty && !bist_busy && !spare_valid_next;
+      last_pending <= last_pending_next;
+      target_ready <= core_ready && load_empty && !bist_busy && !spare_valid_next && !last_pending_next && !last_taken && !target_done;
     end
   end
 
