@@ -1,7 +1,7 @@
 # cgh_top sign-off
 
 include = ["signoff/cgh_top.limits.toml"]
-design = "designs/cgh_top.json"
+design = "design.json"
 
 # core_clk and axi_clk come from one source through the outside divider
 related_clocks = [["core_clk", "axi_clk"]]
@@ -76,6 +76,156 @@ output_ns = [0.0, 2.5]
 name = "test_mode"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
+
+# Supply feed points
+# Bumps on a 50 um pitch over the whole die, columns alternating VDD and VSS
+# from the west. Each bump feeds its M9 strap over the 20 um of its pad, as
+# five points. Written by scripts/power_sources.py from the top floorplan.
+[power]
+sources.VDD = [
+  ["M9", 29.352, 27.650], ["M9", 29.352, 32.650], ["M9", 29.352, 37.650], ["M9", 29.352, 42.650],
+  ["M9", 29.352, 47.650], ["M9", 29.352, 77.650], ["M9", 29.352, 82.650], ["M9", 29.352, 87.650],
+  ["M9", 29.352, 92.650], ["M9", 29.352, 97.650], ["M9", 29.352, 127.650], ["M9", 29.352, 132.650],
+  ["M9", 29.352, 137.650], ["M9", 29.352, 142.650], ["M9", 29.352, 147.650], ["M9", 29.352, 177.650],
+  ["M9", 29.352, 182.650], ["M9", 29.352, 187.650], ["M9", 29.352, 192.650], ["M9", 29.352, 197.650],
+  ["M9", 29.352, 227.650], ["M9", 29.352, 232.650], ["M9", 29.352, 237.650], ["M9", 29.352, 242.650],
+  ["M9", 29.352, 247.650], ["M9", 29.352, 277.650], ["M9", 29.352, 282.650], ["M9", 29.352, 287.650],
+  ["M9", 29.352, 292.650], ["M9", 29.352, 297.650], ["M9", 29.352, 327.650], ["M9", 29.352, 332.650],
+  ["M9", 29.352, 337.650], ["M9", 29.352, 342.650], ["M9", 29.352, 347.650], ["M9", 129.352, 27.650],
+  ["M9", 129.352, 32.650], ["M9", 129.352, 37.650], ["M9", 129.352, 42.650], ["M9", 129.352, 47.650],
+  ["M9", 129.352, 77.650], ["M9", 129.352, 82.650], ["M9", 129.352, 87.650], ["M9", 129.352, 92.650],
+  ["M9", 129.352, 97.650], ["M9", 129.352, 127.650], ["M9", 129.352, 132.650], ["M9", 129.352, 137.650],
+  ["M9", 129.352, 142.650], ["M9", 129.352, 147.650], ["M9", 129.352, 177.650], ["M9", 129.352, 182.650],
+  ["M9", 129.352, 187.650], ["M9", 129.352, 192.650], ["M9", 129.352, 197.650], ["M9", 129.352, 227.650],
+  ["M9", 129.352, 232.650], ["M9", 129.352, 237.650], ["M9", 129.352, 242.650], ["M9", 129.352, 247.650],
+  ["M9", 129.352, 277.650], ["M9", 129.352, 282.650], ["M9", 129.352, 287.650], ["M9", 129.352, 292.650],
+  ["M9", 129.352, 297.650], ["M9", 129.352, 327.650], ["M9", 129.352, 332.650], ["M9", 129.352, 337.650],
+  ["M9", 129.352, 342.650], ["M9", 129.352, 347.650], ["M9", 229.352, 27.650], ["M9", 229.352, 32.650],
+  ["M9", 229.352, 37.650], ["M9", 229.352, 42.650], ["M9", 229.352, 47.650], ["M9", 229.352, 77.650],
+  ["M9", 229.352, 82.650], ["M9", 229.352, 87.650], ["M9", 229.352, 92.650], ["M9", 229.352, 97.650],
+  ["M9", 229.352, 127.650], ["M9", 229.352, 132.650], ["M9", 229.352, 137.650], ["M9", 229.352, 142.650],
+  ["M9", 229.352, 147.650], ["M9", 229.352, 177.650], ["M9", 229.352, 182.650], ["M9", 229.352, 187.650],
+  ["M9", 229.352, 192.650], ["M9", 229.352, 197.650], ["M9", 229.352, 227.650], ["M9", 229.352, 232.650],
+  ["M9", 229.352, 237.650], ["M9", 229.352, 242.650], ["M9", 229.352, 247.650], ["M9", 229.352, 277.650],
+  ["M9", 229.352, 282.650], ["M9", 229.352, 287.650], ["M9", 229.352, 292.650], ["M9", 229.352, 297.650],
+  ["M9", 229.352, 327.650], ["M9", 229.352, 332.650], ["M9", 229.352, 337.650], ["M9", 229.352, 342.650],
+  ["M9", 229.352, 347.650], ["M9", 329.352, 27.650], ["M9", 329.352, 32.650], ["M9", 329.352, 37.650],
+  ["M9", 329.352, 42.650], ["M9", 329.352, 47.650], ["M9", 329.352, 77.650], ["M9", 329.352, 82.650],
+  ["M9", 329.352, 87.650], ["M9", 329.352, 92.650], ["M9", 329.352, 97.650], ["M9", 329.352, 127.650],
+  ["M9", 329.352, 132.650], ["M9", 329.352, 137.650], ["M9", 329.352, 142.650], ["M9", 329.352, 147.650],
+  ["M9", 329.352, 177.650], ["M9", 329.352, 182.650], ["M9", 329.352, 187.650], ["M9", 329.352, 192.650],
+  ["M9", 329.352, 197.650], ["M9", 329.352, 227.650], ["M9", 329.352, 232.650], ["M9", 329.352, 237.650],
+  ["M9", 329.352, 242.650], ["M9", 329.352, 247.650], ["M9", 329.352, 277.650], ["M9", 329.352, 282.650],
+  ["M9", 329.352, 287.650], ["M9", 329.352, 292.650], ["M9", 329.352, 297.650], ["M9", 329.352, 327.650],
+  ["M9", 329.352, 332.650], ["M9", 329.352, 337.650], ["M9", 329.352, 342.650], ["M9", 329.352, 347.650],
+  ["M9", 429.352, 27.650], ["M9", 429.352, 32.650], ["M9", 429.352, 37.650], ["M9", 429.352, 42.650],
+  ["M9", 429.352, 47.650], ["M9", 429.352, 77.650], ["M9", 429.352, 82.650], ["M9", 429.352, 87.650],
+  ["M9", 429.352, 92.650], ["M9", 429.352, 97.650], ["M9", 429.352, 127.650], ["M9", 429.352, 132.650],
+  ["M9", 429.352, 137.650], ["M9", 429.352, 142.650], ["M9", 429.352, 147.650], ["M9", 429.352, 177.650],
+  ["M9", 429.352, 182.650], ["M9", 429.352, 187.650], ["M9", 429.352, 192.650], ["M9", 429.352, 197.650],
+  ["M9", 429.352, 227.650], ["M9", 429.352, 232.650], ["M9", 429.352, 237.650], ["M9", 429.352, 242.650],
+  ["M9", 429.352, 247.650], ["M9", 429.352, 277.650], ["M9", 429.352, 282.650], ["M9", 429.352, 287.650],
+  ["M9", 429.352, 292.650], ["M9", 429.352, 297.650], ["M9", 429.352, 327.650], ["M9", 429.352, 332.650],
+  ["M9", 429.352, 337.650], ["M9", 429.352, 342.650], ["M9", 429.352, 347.650], ["M9", 529.352, 27.650],
+  ["M9", 529.352, 32.650], ["M9", 529.352, 37.650], ["M9", 529.352, 42.650], ["M9", 529.352, 47.650],
+  ["M9", 529.352, 77.650], ["M9", 529.352, 82.650], ["M9", 529.352, 87.650], ["M9", 529.352, 92.650],
+  ["M9", 529.352, 97.650], ["M9", 529.352, 127.650], ["M9", 529.352, 132.650], ["M9", 529.352, 137.650],
+  ["M9", 529.352, 142.650], ["M9", 529.352, 147.650], ["M9", 529.352, 177.650], ["M9", 529.352, 182.650],
+  ["M9", 529.352, 187.650], ["M9", 529.352, 192.650], ["M9", 529.352, 197.650], ["M9", 529.352, 227.650],
+  ["M9", 529.352, 232.650], ["M9", 529.352, 237.650], ["M9", 529.352, 242.650], ["M9", 529.352, 247.650],
+  ["M9", 529.352, 277.650], ["M9", 529.352, 282.650], ["M9", 529.352, 287.650], ["M9", 529.352, 292.650],
+  ["M9", 529.352, 297.650], ["M9", 529.352, 327.650], ["M9", 529.352, 332.650], ["M9", 529.352, 337.650],
+  ["M9", 529.352, 342.650], ["M9", 529.352, 347.650], ["M9", 629.352, 27.650], ["M9", 629.352, 32.650],
+  ["M9", 629.352, 37.650], ["M9", 629.352, 42.650], ["M9", 629.352, 47.650], ["M9", 629.352, 77.650],
+  ["M9", 629.352, 82.650], ["M9", 629.352, 87.650], ["M9", 629.352, 92.650], ["M9", 629.352, 97.650],
+  ["M9", 629.352, 127.650], ["M9", 629.352, 132.650], ["M9", 629.352, 137.650], ["M9", 629.352, 142.650],
+  ["M9", 629.352, 147.650], ["M9", 629.352, 177.650], ["M9", 629.352, 182.650], ["M9", 629.352, 187.650],
+  ["M9", 629.352, 192.650], ["M9", 629.352, 197.650], ["M9", 629.352, 227.650], ["M9", 629.352, 232.650],
+  ["M9", 629.352, 237.650], ["M9", 629.352, 242.650], ["M9", 629.352, 247.650], ["M9", 629.352, 277.650],
+  ["M9", 629.352, 282.650], ["M9", 629.352, 287.650], ["M9", 629.352, 292.650], ["M9", 629.352, 297.650],
+  ["M9", 629.352, 327.650], ["M9", 629.352, 332.650], ["M9", 629.352, 337.650], ["M9", 629.352, 342.650],
+  ["M9", 629.352, 347.650], ["M9", 729.352, 27.650], ["M9", 729.352, 32.650], ["M9", 729.352, 37.650],
+  ["M9", 729.352, 42.650], ["M9", 729.352, 47.650], ["M9", 729.352, 77.650], ["M9", 729.352, 82.650],
+  ["M9", 729.352, 87.650], ["M9", 729.352, 92.650], ["M9", 729.352, 97.650], ["M9", 729.352, 127.650],
+  ["M9", 729.352, 132.650], ["M9", 729.352, 137.650], ["M9", 729.352, 142.650], ["M9", 729.352, 147.650],
+  ["M9", 729.352, 177.650], ["M9", 729.352, 182.650], ["M9", 729.352, 187.650], ["M9", 729.352, 192.650],
+  ["M9", 729.352, 197.650], ["M9", 729.352, 227.650], ["M9", 729.352, 232.650], ["M9", 729.352, 237.650],
+  ["M9", 729.352, 242.650], ["M9", 729.352, 247.650], ["M9", 729.352, 277.650], ["M9", 729.352, 282.650],
+  ["M9", 729.352, 287.650], ["M9", 729.352, 292.650], ["M9", 729.352, 297.650], ["M9", 729.352, 327.650],
+  ["M9", 729.352, 332.650], ["M9", 729.352, 337.650], ["M9", 729.352, 342.650], ["M9", 729.352, 347.650],
+]
+sources.VSS = [
+  ["M9", 79.352, 27.650], ["M9", 79.352, 32.650], ["M9", 79.352, 37.650], ["M9", 79.352, 42.650],
+  ["M9", 79.352, 47.650], ["M9", 79.352, 77.650], ["M9", 79.352, 82.650], ["M9", 79.352, 87.650],
+  ["M9", 79.352, 92.650], ["M9", 79.352, 97.650], ["M9", 79.352, 127.650], ["M9", 79.352, 132.650],
+  ["M9", 79.352, 137.650], ["M9", 79.352, 142.650], ["M9", 79.352, 147.650], ["M9", 79.352, 177.650],
+  ["M9", 79.352, 182.650], ["M9", 79.352, 187.650], ["M9", 79.352, 192.650], ["M9", 79.352, 197.650],
+  ["M9", 79.352, 227.650], ["M9", 79.352, 232.650], ["M9", 79.352, 237.650], ["M9", 79.352, 242.650],
+  ["M9", 79.352, 247.650], ["M9", 79.352, 277.650], ["M9", 79.352, 282.650], ["M9", 79.352, 287.650],
+  ["M9", 79.352, 292.650], ["M9", 79.352, 297.650], ["M9", 79.352, 327.650], ["M9", 79.352, 332.650],
+  ["M9", 79.352, 337.650], ["M9", 79.352, 342.650], ["M9", 79.352, 347.650], ["M9", 179.352, 27.650],
+  ["M9", 179.352, 32.650], ["M9", 179.352, 37.650], ["M9", 179.352, 42.650], ["M9", 179.352, 47.650],
+  ["M9", 179.352, 77.650], ["M9", 179.352, 82.650], ["M9", 179.352, 87.650], ["M9", 179.352, 92.650],
+  ["M9", 179.352, 97.650], ["M9", 179.352, 127.650], ["M9", 179.352, 132.650], ["M9", 179.352, 137.650],
+  ["M9", 179.352, 142.650], ["M9", 179.352, 147.650], ["M9", 179.352, 177.650], ["M9", 179.352, 182.650],
+  ["M9", 179.352, 187.650], ["M9", 179.352, 192.650], ["M9", 179.352, 197.650], ["M9", 179.352, 227.650],
+  ["M9", 179.352, 232.650], ["M9", 179.352, 237.650], ["M9", 179.352, 242.650], ["M9", 179.352, 247.650],
+  ["M9", 179.352, 277.650], ["M9", 179.352, 282.650], ["M9", 179.352, 287.650], ["M9", 179.352, 292.650],
+  ["M9", 179.352, 297.650], ["M9", 179.352, 327.650], ["M9", 179.352, 332.650], ["M9", 179.352, 337.650],
+  ["M9", 179.352, 342.650], ["M9", 179.352, 347.650], ["M9", 279.352, 27.650], ["M9", 279.352, 32.650],
+  ["M9", 279.352, 37.650], ["M9", 279.352, 42.650], ["M9", 279.352, 47.650], ["M9", 279.352, 77.650],
+  ["M9", 279.352, 82.650], ["M9", 279.352, 87.650], ["M9", 279.352, 92.650], ["M9", 279.352, 97.650],
+  ["M9", 279.352, 127.650], ["M9", 279.352, 132.650], ["M9", 279.352, 137.650], ["M9", 279.352, 142.650],
+  ["M9", 279.352, 147.650], ["M9", 279.352, 177.650], ["M9", 279.352, 182.650], ["M9", 279.352, 187.650],
+  ["M9", 279.352, 192.650], ["M9", 279.352, 197.650], ["M9", 279.352, 227.650], ["M9", 279.352, 232.650],
+  ["M9", 279.352, 237.650], ["M9", 279.352, 242.650], ["M9", 279.352, 247.650], ["M9", 279.352, 277.650],
+  ["M9", 279.352, 282.650], ["M9", 279.352, 287.650], ["M9", 279.352, 292.650], ["M9", 279.352, 297.650],
+  ["M9", 279.352, 327.650], ["M9", 279.352, 332.650], ["M9", 279.352, 337.650], ["M9", 279.352, 342.650],
+  ["M9", 279.352, 347.650], ["M9", 379.352, 27.650], ["M9", 379.352, 32.650], ["M9", 379.352, 37.650],
+  ["M9", 379.352, 42.650], ["M9", 379.352, 47.650], ["M9", 379.352, 77.650], ["M9", 379.352, 82.650],
+  ["M9", 379.352, 87.650], ["M9", 379.352, 92.650], ["M9", 379.352, 97.650], ["M9", 379.352, 127.650],
+  ["M9", 379.352, 132.650], ["M9", 379.352, 137.650], ["M9", 379.352, 142.650], ["M9", 379.352, 147.650],
+  ["M9", 379.352, 177.650], ["M9", 379.352, 182.650], ["M9", 379.352, 187.650], ["M9", 379.352, 192.650],
+  ["M9", 379.352, 197.650], ["M9", 379.352, 227.650], ["M9", 379.352, 232.650], ["M9", 379.352, 237.650],
+  ["M9", 379.352, 242.650], ["M9", 379.352, 247.650], ["M9", 379.352, 277.650], ["M9", 379.352, 282.650],
+  ["M9", 379.352, 287.650], ["M9", 379.352, 292.650], ["M9", 379.352, 297.650], ["M9", 379.352, 327.650],
+  ["M9", 379.352, 332.650], ["M9", 379.352, 337.650], ["M9", 379.352, 342.650], ["M9", 379.352, 347.650],
+  ["M9", 479.352, 27.650], ["M9", 479.352, 32.650], ["M9", 479.352, 37.650], ["M9", 479.352, 42.650],
+  ["M9", 479.352, 47.650], ["M9", 479.352, 77.650], ["M9", 479.352, 82.650], ["M9", 479.352, 87.650],
+  ["M9", 479.352, 92.650], ["M9", 479.352, 97.650], ["M9", 479.352, 127.650], ["M9", 479.352, 132.650],
+  ["M9", 479.352, 137.650], ["M9", 479.352, 142.650], ["M9", 479.352, 147.650], ["M9", 479.352, 177.650],
+  ["M9", 479.352, 182.650], ["M9", 479.352, 187.650], ["M9", 479.352, 192.650], ["M9", 479.352, 197.650],
+  ["M9", 479.352, 227.650], ["M9", 479.352, 232.650], ["M9", 479.352, 237.650], ["M9", 479.352, 242.650],
+  ["M9", 479.352, 247.650], ["M9", 479.352, 277.650], ["M9", 479.352, 282.650], ["M9", 479.352, 287.650],
+  ["M9", 479.352, 292.650], ["M9", 479.352, 297.650], ["M9", 479.352, 327.650], ["M9", 479.352, 332.650],
+  ["M9", 479.352, 337.650], ["M9", 479.352, 342.650], ["M9", 479.352, 347.650], ["M9", 579.352, 27.650],
+  ["M9", 579.352, 32.650], ["M9", 579.352, 37.650], ["M9", 579.352, 42.650], ["M9", 579.352, 47.650],
+  ["M9", 579.352, 77.650], ["M9", 579.352, 82.650], ["M9", 579.352, 87.650], ["M9", 579.352, 92.650],
+  ["M9", 579.352, 97.650], ["M9", 579.352, 127.650], ["M9", 579.352, 132.650], ["M9", 579.352, 137.650],
+  ["M9", 579.352, 142.650], ["M9", 579.352, 147.650], ["M9", 579.352, 177.650], ["M9", 579.352, 182.650],
+  ["M9", 579.352, 187.650], ["M9", 579.352, 192.650], ["M9", 579.352, 197.650], ["M9", 579.352, 227.650],
+  ["M9", 579.352, 232.650], ["M9", 579.352, 237.650], ["M9", 579.352, 242.650], ["M9", 579.352, 247.650],
+  ["M9", 579.352, 277.650], ["M9", 579.352, 282.650], ["M9", 579.352, 287.650], ["M9", 579.352, 292.650],
+  ["M9", 579.352, 297.650], ["M9", 579.352, 327.650], ["M9", 579.352, 332.650], ["M9", 579.352, 337.650],
+  ["M9", 579.352, 342.650], ["M9", 579.352, 347.650], ["M9", 679.352, 27.650], ["M9", 679.352, 32.650],
+  ["M9", 679.352, 37.650], ["M9", 679.352, 42.650], ["M9", 679.352, 47.650], ["M9", 679.352, 77.650],
+  ["M9", 679.352, 82.650], ["M9", 679.352, 87.650], ["M9", 679.352, 92.650], ["M9", 679.352, 97.650],
+  ["M9", 679.352, 127.650], ["M9", 679.352, 132.650], ["M9", 679.352, 137.650], ["M9", 679.352, 142.650],
+  ["M9", 679.352, 147.650], ["M9", 679.352, 177.650], ["M9", 679.352, 182.650], ["M9", 679.352, 187.650],
+  ["M9", 679.352, 192.650], ["M9", 679.352, 197.650], ["M9", 679.352, 227.650], ["M9", 679.352, 232.650],
+  ["M9", 679.352, 237.650], ["M9", 679.352, 242.650], ["M9", 679.352, 247.650], ["M9", 679.352, 277.650],
+  ["M9", 679.352, 282.650], ["M9", 679.352, 287.650], ["M9", 679.352, 292.650], ["M9", 679.352, 297.650],
+  ["M9", 679.352, 327.650], ["M9", 679.352, 332.650], ["M9", 679.352, 337.650], ["M9", 679.352, 342.650],
+  ["M9", 679.352, 347.650], ["M9", 779.352, 27.650], ["M9", 779.352, 32.650], ["M9", 779.352, 37.650],
+  ["M9", 779.352, 42.650], ["M9", 779.352, 47.650], ["M9", 779.352, 77.650], ["M9", 779.352, 82.650],
+  ["M9", 779.352, 87.650], ["M9", 779.352, 92.650], ["M9", 779.352, 97.650], ["M9", 779.352, 127.650],
+  ["M9", 779.352, 132.650], ["M9", 779.352, 137.650], ["M9", 779.352, 142.650], ["M9", 779.352, 147.650],
+  ["M9", 779.352, 177.650], ["M9", 779.352, 182.650], ["M9", 779.352, 187.650], ["M9", 779.352, 192.650],
+  ["M9", 779.352, 197.650], ["M9", 779.352, 227.650], ["M9", 779.352, 232.650], ["M9", 779.352, 237.650],
+  ["M9", 779.352, 242.650], ["M9", 779.352, 247.650], ["M9", 779.352, 277.650], ["M9", 779.352, 282.650],
+  ["M9", 779.352, 287.650], ["M9", 779.352, 292.650], ["M9", 779.352, 297.650], ["M9", 779.352, 327.650],
+  ["M9", 779.352, 332.650], ["M9", 779.352, 337.650], ["M9", 779.352, 342.650], ["M9", 779.352, 347.650],
+]
 
 # The hardened partition, eight copies
 [[macro]]

@@ -85,11 +85,13 @@ module cgh_mbist_ctrl
       finished <= 1'b0;
       fail_any <= 1'b0;
     end else begin
-      busy <= start_now || (busy && state != STATE_FINISH);
-      acknowledge <= request && (acknowledge || state == STATE_FINISH);
+      // Busy falls and done rises at the edge where the end of the run
+      // empties the target buffers, so no status read sees one without the other.
+      busy <= start_now || (busy && !finished);
+      acknowledge <= request && (acknowledge || finished);
       if (start_now) begin
         done <= 1'b0;
-      end else if (state == STATE_FINISH) begin
+      end else if (finished) begin
         done <= 1'b1;
       end
       started <= start_now;
