@@ -62,14 +62,14 @@ module cgh_field_buffer #(
   end
 
   // gather four own samples into a word
-  logic [127:0] own_word;
+  logic [3:0][31:0] own_word;
   logic         own_write;
   logic [7:0]   own_address;
   logic         own_macro;
 
   always_ff @(posedge clk) begin
     if (own_valid) begin
-      own_word[own_position[1:0]*32 +: 32] <= own_sample;
+      own_word[own_position[1:0]] <= own_sample;
     end
   end
 
@@ -78,14 +78,14 @@ module cgh_field_buffer #(
   assign own_macro = own_line[3];
 
   // gather four arrivals into a word
-  logic [127:0] arrival_word;
+  logic [3:0][31:0] arrival_word;
   logic         arrival_write;
   logic [3:0]   arrival_line;
   logic [7:0]   arrival_address;
 
   always_ff @(posedge clk) begin
     if (arrival_valid) begin
-      arrival_word[arrival_count[1:0]*32 +: 32] <= arrival_sample;
+      arrival_word[arrival_count[1:0]] <= arrival_sample;
     end
   end
 
@@ -250,12 +250,12 @@ module cgh_field_buffer #(
   end
 
   // select the lane
-  logic [127:0] selected_word;
+  logic [3:0][31:0] selected_word;
 
   assign selected_word = macro_rdata[stage2_macro];
 
   always_ff @(posedge clk) begin
-    out_sample <= selected_word[stage2_lane*32 +: 32];
+    out_sample <= selected_word[stage2_lane];
   end
 
 endmodule

@@ -76,13 +76,13 @@ module cgh_target_buffer (
   assign amplitude_address = {amplitude_frequency, amplitude_index[10]};
 
   // pack eight phases into a word
-  logic [63:0] phase_word;
+  logic [7:0][7:0] phase_word;
   logic        phase_write;
   logic [7:0]  phase_address;
 
   always_ff @(posedge clk) begin
     if (phase_valid) begin
-      phase_word[phase_index[2:0]*8 +: 8] <= phase;
+      phase_word[phase_index[2:0]] <= phase;
     end
   end
 
@@ -291,25 +291,25 @@ module cgh_target_buffer (
   end
 
   // select the amplitude byte
-  logic [63:0] amplitude_word;
+  logic [7:0][7:0] amplitude_word;
 
   assign amplitude_word = macro_rdata[amplitude_macro2];
 
   always_ff @(posedge clk) begin
-    amplitude <= amplitude_word[amplitude_byte2*8 +: 8];
+    amplitude <= amplitude_word[amplitude_byte2];
   end
 
   // assemble a beat from eight reads
-  logic [63:0] readout_word;
+  logic [7:0][7:0] readout_word;
   logic [7:0]  readout_pixel_value;
-  logic [55:0] beat_pixels;
+  logic [6:0][7:0] beat_pixels;
 
   assign readout_word = macro_rdata[readout_macro2];
-  assign readout_pixel_value = readout_word[readout_byte2*8 +: 8];
+  assign readout_pixel_value = readout_word[readout_byte2];
 
   always_ff @(posedge clk) begin
     if (readout_stage2 && !readout_last2) begin
-      beat_pixels[readout_pixel2*8 +: 8] <= readout_pixel_value;
+      beat_pixels[readout_pixel2] <= readout_pixel_value;
     end
   end
 
