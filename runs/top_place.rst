@@ -1,0 +1,37 @@
+Top placement
+=============
+
+The top was placed on LEF and Liberty views written from the placed partition (one corner a
+session, ideal clock, estimated parasitics), so its figures are estimates until the views of the
+routed partition replace them.
+
+Hierarchical synthesis keeps every ``cgh_pipe`` instance as its own module, so the copies of the
+spine stages that feed each half and each column of the die are not merged: every down stage
+keeps its 107 flops in each of its seven copies (749 flops where a merged netlist has 107). The
+placed top has 4,364 flops against 3,895 after flat synthesis.
+
+Routability-driven placement ran 4,842 iterations (10.5 minutes) and ended at an estimated
+congestion of 1.05, with 4.8% of the tiles overflowed. The partition abstracts block M1 to M6 over
+the slots, and all top logic sits in the 40 um spine. Routability-driven placement is now off at
+the top, and congestion is to be judged at global route, which this run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, ideal clocks)
+     - value
+   * - cells
+     - 16,378 (4,364 flops, 1,708 buffers), 14,780 taps
+   * - std-cell area
+     - 2,711 um2
+   * - WNS
+     - +12.4 ps (``phase_ready`` input, 425 ps budget, to the phase FIFO)
+   * - TNS
+     - 0
+   * - worst hold
+     - -14.7 ps
+   * - die
+     - 808.704 x 375.300 um, slot pitch 198.72 um, channels 10.368 um, spine 39.96 um
+
+.. image:: cgh_top_place.png
+   :width: 100%

@@ -5,28 +5,37 @@ Tilefish-CGH is a Gerchberg-Saxton hologram engine for a phase-only LCoS panel, 
 4,320 sub-frames a second, and streams the panel phases out. The top level `cgh_top` holds eight
 copies of one hardened partition `cgh_partition` and 64 SRAM macros.
 
-![Layout of cgh_top](runs/cgh_top_layout.png)
+![Placed top level](runs/cgh_top_place.png)
 
-The layout picture is made by the first routed run of the top and does not exist yet.
+The picture shows the top level after placement (run top-place-1): the eight partitions around the
+spine, with the top's logic in the spine and in the south centre channel.
 
 ## Targets and results
 
-| target | specification | measured | run/commit |
+Figures from RTL simulation come from the bench at commit 20e65d2. Layout figures come from the
+runs in runs/runs.rst, made from the RTL of commit a142f81 with the flow of the following commits.
+Placement and clock-tree figures use estimated parasitics and are estimates.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.06 GHz (0.943 ns) | not yet run | |
-| AXI4-Lite clock | 530 MHz, core clock divided by two | not yet run | |
-| scan shift clock | 100 MHz | not yet run | |
-| iteration | at most 8,800 cycles | not yet run | |
-| iterations a sub-frame at 4,320 sub-frames a second | at least 25 | not yet run | |
-| stream port budgets | target in 425 ps, phase out 470 ps | not yet run | |
-| AXI4-Lite port budgets | 850 ps each way | not yet run | |
-| partition outline | near 1.2 to 1 at 53% utilisation | not yet run | |
-| channels between partitions | at most 12 um | not yet run | |
-| SLVT cells | at most 25% | not yet run | |
-| static IR drop, each rail, 1.25 x peak | partition 0.75%, top 2.25%, flat 3% | not yet run | |
-| cells as placed | about 25,000 a partition, 12,000 at the top | not yet run | |
-| memory BIST on the final netlists | passes on all 64 macros | not yet run | |
-| sign-off, both levels | SIGNOFF PASS | not yet run | |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition +0.028 ns after the clock tree, top +0.012 ns at placement (estimates) | partition-cts-3, top-place-1 |
+| AXI4-Lite clock | 1.886 ns, core clock divided by two | timed in the top's placement, no miss | top-place-1 |
+| scan shift clock | 10 ns | not yet run | |
+| iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
+| iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
+| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | met at top placement (worst +12.4 ps on phase_ready) | top-place-1 |
+| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53% | partition-place-2 |
+| channels between partitions | at most 12 um | 10.368 um | top-place-1 |
+| SLVT cells | at most 25% | partition 23.1% after the clock tree | partition-cts-3 |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75%, top 2.25%, flat 3% | not yet run | |
+| cells as placed | about 25,000 a partition, 12,000 at the top | partition 54,889 (64,244 after the clock tree), top 16,378 | partition-place-2, top-place-1 |
+| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL in 5,167 cycles, netlists not yet run | bench mbist |
+| RTL coverage | 90% of lines and branches | passed at the top | signoff coverage |
+| sign-off, both levels | SIGNOFF PASS | lock, design, bench and coverage pass; the rest not yet run | |
+
+The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
+so no value of CORDIC_ITERATIONS reaches the plan, and the parameter is set to 10, the value
+nearest it. The specification carries the corrected size.
 
 ## Documents
 
@@ -51,5 +60,10 @@ make test
 
 ## Status
 
-Nothing is closed yet. The RTL, testbench, flow, sign-off runs and hand-off views are all open, and
-the design is not signed off.
+Closed: the specification, the reference model, the full RTL of both levels, and the bench, whose
+twelve runs pass on the RTL through `signoff` at both levels with the stated throughput.
+
+Open: mutants, gate-level simulation, equivalence, clock-domain crossings, the routed layouts of
+both levels, timing with extracted parasitics at every corner and mode, the power grid and IR drop,
+DRC and LVS, the scan shift simulation, the four-state reset simulation, MBIST on the final
+netlists, flat timing and the hand-off views. The design is not signed off.
