@@ -592,6 +592,16 @@ module cgh_tb;
         fail("irq is high while the register file is in reset");
       end
     end
+
+    // one write and one read open at a time
+    if (axi_rst_n && axi_release_age > 2) begin
+      if (seen_s_axi_bvalid === 1'b1 && (seen_s_axi_awready !== 1'b0 || seen_s_axi_wready !== 1'b0)) begin
+        fail($sformatf("awready %b wready %b while a write response is open", seen_s_axi_awready, seen_s_axi_wready));
+      end
+      if (seen_s_axi_rvalid === 1'b1 && seen_s_axi_arready !== 1'b0) begin
+        fail("arready high while read data is open");
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
