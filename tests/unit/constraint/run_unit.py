@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, HERE)
 
-import contract_reference as contract  # noqa: E402
+import specification_reference as reference_spec  # noqa: E402
 from model import cgh_arith as arith  # noqa: E402
 
 RTL = [
@@ -63,7 +63,7 @@ def out_corners(shift):
     values = [0, -1, 1, -(1 << 22), (1 << 22) - 1]
     for edge in (high, low):
         values += [edge - 1, edge, edge + 1]
-    return [contract.clamp(v, 23) for v in values]
+    return [reference_spec.clamp(v, 23) for v in values]
 
 
 def make_out_stream(rng, timeline):
@@ -127,16 +127,16 @@ def expect_out(passes, source):
             saturated = int(saturated.sum())
             peak = arith.leading_zeros22(arith.peak_bits(i_values, q_values))
         else:
-            q_values = [contract.conjugate_q(q) if conj else q for q in q_values]
+            q_values = [reference_spec.conjugate_q(q) if conj else q for q in q_values]
             out_i, out_q, saturated, bits = [], [], 0, 0
             for i_value, q_value in zip(i_values, q_values):
-                i_result, i_clamped = contract.shift_sample(i_value, shift)
-                q_result, q_clamped = contract.shift_sample(q_value, shift)
+                i_result, i_clamped = reference_spec.shift_sample(i_value, shift)
+                q_result, q_clamped = reference_spec.shift_sample(q_value, shift)
                 out_i.append(i_result)
                 out_q.append(q_result)
                 saturated += int(i_clamped or q_clamped)
-                bits |= contract.magnitude_bits(i_value) | contract.magnitude_bits(q_value)
-            peak = contract.leading_zeros(bits)
+                bits |= reference_spec.magnitude_bits(i_value) | reference_spec.magnitude_bits(q_value)
+            peak = reference_spec.leading_zeros(bits)
         for cycle, i_result, q_result in zip(item["cycles"], out_i, out_q):
             events[("O", cycle + OUT_LATENCY)] = (i_result, q_result)
         if item["complete"]:
@@ -212,8 +212,8 @@ def expect_constraint(samples, colds, iterations, latency, cold_latency, source)
                                                    iterations)]
         quantise = arith.phase8
     else:
-        phis = [contract.vector(s["i"], s["q"], iterations) for s in samples]
-        quantise = contract.quantise
+        phis = [reference_spec.vector(s["i"], s["q"], iterations) for s in samples]
+        quantise = reference_spec.quantise
     amplitudes = []
     angles = []
     phases = []
@@ -233,7 +233,7 @@ def expect_constraint(samples, colds, iterations, latency, cold_latency, source)
     for item in colds:
         if item["seed"]:
             state = arith.lfsr_seed(item["slot"]) if source == "model" else None
-            reference = contract.ColdSource()
+            reference = reference_spec.ColdSource()
             reference.seed(item["slot"])
         if not item["request"]:
             continue
@@ -251,7 +251,7 @@ def expect_constraint(samples, colds, iterations, latency, cold_latency, source)
         out_i, out_q = arith.cordic_rotate(amplitudes, angles, iterations)
         results = list(zip([int(v) for v in out_i], [int(v) for v in out_q]))
     else:
-        results = [contract.rotate(a, t, iterations) for a, t in zip(amplitudes, angles)]
+        results = [reference_spec.rotate(a, t, iterations) for a, t in zip(amplitudes, angles)]
     for item, phase, result in zip(samples, phases, results[:len(samples)]):
         events[("R", item["cycle"] + latency)] = (0,) + result + (phase,)
     for item, value, result in zip(colds, generated, results[len(samples):]):
@@ -288,8 +288,8 @@ def corrupt_stimulus(out_line, passes, constraint_line, samples):
     """Flip one input bit of each unit where the expected output must change."""
     for item in passes:
         for cycle, (i_value, _) in zip(item["cycles"], item["samples"]):
-            changed = contract.clamp(i_value ^ (1 << 12), 23)
-            if contract.shift_sample(changed, item["shift"]) != contract.shift_sample(i_value, item["shift"]):
+            changed = reference_spec.clamp(i_value ^ (1 << 12), 23)
+            if reference_spec.shift_sample(changed, item["shift"]) != reference_spec.shift_sample(i_value, item["shift"]):
                 out_line[cycle]["out_i"] = changed
                 log("corrupting output stage input I at cycle %d: %d -> %d" % (cycle, i_value, changed))
                 break
@@ -392,14 +392,14 @@ def run_iterations(args, iterations, rng):
     # the model first, then the specification's own text against the model
     expected_out = expect_out(passes, "model")
     expected_constraint = expect_constraint(samples, colds, iterations, latency, cold_latency, "model")
-    contract_out = expect_out(passes, "contract")
-    contract_constraint = expect_constraint(samples, colds, iterations, latency, cold_latency, "contract")
-    if contract_out == expected_out and contract_constraint == expected_constraint:
+    specification_out = expect_out(passes, "specification")
+    specification_constraint = expect_constraint(samples, colds, iterations, latency, cold_latency, "specification")
+    if specification_out == expected_out and specification_constraint == expected_constraint:
         log("iterations %d: model and specification agree on all %d expected events" %
             (iterations, len(expected_out) + len(expected_constraint)))
     else:
-        failures += compare("model against specification, output stage", contract_out, expected_out, "OD")
-        failures += compare("model against specification, constraint", contract_constraint,
+        failures += compare("model against specification, output stage", specification_out, expected_out, "OD")
+        failures += compare("model against specification, constraint", specification_constraint,
                             expected_constraint, "R")
     failures += compare("iterations %d output stage samples" % iterations, expected_out, actual, "O")
     failures += compare("iterations %d output stage pass reports" % iterations, expected_out, actual, "D")
