@@ -1,8 +1,8 @@
 # Tilefish-CGH build
 
 SHELL := /bin/bash
-NUM_CORES ?= 6
-BUILD := build
+NUM_CORES ?= 8
+BUILD ?= build
 PYTHON ?= python3
 
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command
@@ -18,18 +18,28 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 define orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	  WORK_HOME=$(abspath $(BUILD))/$(1) \
 	  NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(if $(3),$(3),$(DONT_USE))" \
 	  $(2)
+endef
+
+# Run one ORFS stage of a level after bringing synthesis up to date
+# Any ORFS target rebuilds synthesis when its inputs changed (the SDC
+# among them), and would do it with the cells of the later stage. The
+# synthesis target goes first with its own list.
+# $(1) level, $(2) ORFS targets
+define orfs_stage
+	$(call orfs,$(1),synth,$(SYNTH_DONT_USE))
+	$(call orfs,$(1),$(2))
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all test cases signoff early ci-flow check-floorplan clean \
   partition top \
-  partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-abstract \
-  top-synth top-netlist top-plan top-floorplan top-place top-cts top-route top-finish
+  partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-abstract partition-views \
+  top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish
 
 all: partition top
 
@@ -55,14 +65,14 @@ partition-plan: partition-synth
 	$(call plan,cgh_partition)
 
 partition-floorplan: partition-plan
-	$(call orfs,cgh_partition,floorplan)
+	$(call orfs_stage,cgh_partition,floorplan)
 
 # Global placement alone, where the placement gate runs
 partition-global-place: partition-floorplan
-	$(call orfs,cgh_partition,3_3_place_gp)
+	$(call orfs_stage,cgh_partition,3_3_place_gp)
 
 partition-place: partition-floorplan
-	$(call orfs,cgh_partition,place)
+	$(call orfs_stage,cgh_partition,place)
 	openroad -python -no_splash -exit scripts/count_cells.py placement $(call results,cgh_partition)/3_place.odb
 
 # Timing at placement and a picture of it
@@ -70,21 +80,25 @@ partition-report:
 	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_9_report)
 
 partition-cts: partition-place
-	$(call orfs,cgh_partition,cts)
+	$(call orfs_stage,cgh_partition,cts)
 
 partition-route: partition-cts
-	$(call orfs,cgh_partition,route)
+	$(call orfs_stage,cgh_partition,route)
 
 partition-finish: partition-route
-	$(call orfs,cgh_partition,finish)
+	$(call orfs_stage,cgh_partition,finish)
 
-# Abstract views for the top, one corner a session
+# Views for the top, one corner a session
+# VIEW_SOURCE=4_1_cts gives early views, which are estimates.
+VIEW_SOURCE ?= 6_final
 partition-abstract: partition-finish
-	$(call orfs,cgh_partition,generate_abstract CORNERS=slow)
-	cp $(call results,cgh_partition)/cgh_partition.lib $(BUILD)/cgh_partition/cgh_partition_slow.lib
-	$(call orfs,cgh_partition,generate_abstract CORNERS=fast)
-	cp $(call results,cgh_partition)/cgh_partition.lib $(BUILD)/cgh_partition/cgh_partition_fast.lib
-	cp $(call results,cgh_partition)/cgh_partition.lef $(BUILD)/cgh_partition/cgh_partition.lef
+	$(MAKE) --no-print-directory partition-views
+
+partition-views:
+	for corner in slow typical fast; do \
+	  $(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(BUILD))/cgh_partition) || exit 1; \
+	done
 
 
 # ---------------------------------------------------------------- top
@@ -97,26 +111,30 @@ top-synth:
 
 # Netlist alone, with the partitions as black boxes
 top-netlist:
-	$(call orfs,cgh_top,$(CURDIR)/$(call results,cgh_top)/1_2_yosys.v,$(SYNTH_DONT_USE))
+	$(call orfs,cgh_top,$(abspath $(call results,cgh_top))/1_2_yosys.v,$(SYNTH_DONT_USE))
 
 top-plan: top-synth
 	$(call plan,cgh_top)
 
 top-floorplan: top-plan
-	$(call orfs,cgh_top,floorplan)
+	$(call orfs_stage,cgh_top,floorplan)
 
 top-place: top-floorplan
-	$(call orfs,cgh_top,place)
+	$(call orfs_stage,cgh_top,place)
 	openroad -python -no_splash -exit scripts/count_cells.py placement $(call results,cgh_top)/3_place.odb
 
+# Timing at placement and a picture of it
+top-report:
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_9_report)
+
 top-cts: top-place
-	$(call orfs,cgh_top,cts)
+	$(call orfs_stage,cgh_top,cts)
 
 top-route: top-cts
-	$(call orfs,cgh_top,route)
+	$(call orfs_stage,cgh_top,route)
 
 top-finish: top-route
-	$(call orfs,cgh_top,finish)
+	$(call orfs_stage,cgh_top,finish)
 
 
 # ---------------------------------------------------------------- floorplan generator
@@ -125,7 +143,7 @@ top-finish: top-route
 define plan
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	  WORK_HOME=$(abspath $(BUILD))/$(1) \
 	  DONT_USE_CELLS="$(DONT_USE)" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_plan
 endef

@@ -6,11 +6,13 @@ source /opt/signoff/sdc.tcl
 # func and shift are the sign-off modes. The flow reads the file with no mode
 # set and gets the functional clock with scan_en and test_mode left free, so
 # that placement and repair see the shift paths at the functional period.
+# The views for the top take the flow's constraints without driving cells,
+# since write_timing_model would count the clock driver into every arc.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow views}} {
   error "cgh_partition.sdc: unknown mode $mode"
 }
 
@@ -53,13 +55,22 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# Give the free scan controls the shift period in the flow
+# Both sign-off modes hold them by case analysis, so their setup is never
+# judged. At the functional period repair would chase scan_en to every
+# flop and clock gate in one cycle.
+if {$mode in {flow views}} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}
+
 
 # ---------------------------------------------------------------- port drive
 
-set clock_port [get_ports core_clk]
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 

@@ -75,6 +75,15 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# Give the free scan controls the shift period in the flow
+# Both sign-off modes hold them by case analysis, so their setup is never
+# judged. At the functional period repair would chase scan_en to every
+# flop and clock gate in one cycle.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}
+
 
 # ---------------------------------------------------------------- port drive
 

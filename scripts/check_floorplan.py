@@ -20,6 +20,7 @@ CHANNEL_MAX = 12.0
 SLOT_GRID = 1.728
 ROW = 0.27
 MACRO_KEEPOUT = 2.0
+PORT_REGISTER_REACH = 10.0
 LAYERS = {"cgh_partition": ("M2", "M6"), "cgh_top": ("M2", "M7")}
 PARTITION_ORIENT = {"u_target0": "MY", "u_target1": "MY", "u_field_a0": "MY", "u_field_a1": "R0",
                     "u_delay64": "MY", "u_delay32": "MY", "u_field_b0": "MY", "u_field_b1": "R0"}
@@ -38,9 +39,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["cgh_partition", "cgh_top"])
 parser.add_argument("--odb", help="placed database (default: the level's 3_place.odb)")
 parser.add_argument("--config", help="flow settings (default: flow/LEVEL/config.mk)")
+parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder (default: build)")
 arguments = parser.parse_args()
 level = arguments.level
-results = os.path.join(ROOT, "build", level, "results", "asap7", level, "base")
+results = os.path.join(arguments.build, level, "results", "asap7", level, "base")
 odb_path = arguments.odb or os.path.join(results, "3_place.odb")
 config_path = arguments.config or os.path.join(ROOT, "flow", level, "config.mk")
 
@@ -186,7 +188,7 @@ if level == "cgh_partition":
         fault(f"{crowded} cells inside the {MACRO_KEEPOUT} um keep-out of a macro")
 
     # Pins on the spine edge in the plan's order
-    plan_path = os.path.join(ROOT, "build", level, "plan", "plan.json")
+    plan_path = os.path.join(arguments.build, level, "plan", "plan.json")
     bterms = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
     off_edge = []
     positions = {}
@@ -214,6 +216,75 @@ if level == "cgh_partition":
             fault(f"pin order departs from the plan at {order[first]} (plan: {plan['pin_order'][first]})")
     else:
         fault(f"no plan at {plan_path}")
+
+
+    # Port registers beside their pins
+    # Each port is followed through repeaters (hold buffers too), and one
+    # gate for a control register's synchronous reset, to its register.
+    def is_register(inst):
+        return re.match(r"(SDFH|DFFH)", inst.getMaster().getName()) is not None
+
+    def input_registers(net, depth, gate_allowed=True):
+        found = []
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_register(inst):
+                if iterm.getMTerm().getName() != "D":
+                    return []
+                found.append(inst)
+                continue
+            output = inst.getFirstOutput()
+            repeater = re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
+            if depth == 0 or output is None or output.getNet() is None or not (repeater or gate_allowed):
+                return []
+            following = input_registers(output.getNet(), depth - 1, gate_allowed and repeater)
+            if not following:
+                return []
+            found += following
+        return found
+
+    def output_register(net, depth):
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_register(inst):
+                return inst
+            if depth > 0 and re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                for other in inst.getITerms():
+                    if other.isInputSignal() and other.getNet() is not None:
+                        return output_register(other.getNet(), depth - 1)
+        return None
+
+    skipped = ("core_clk", "scan_en", "test_mode", "scan_in", "scan_out")
+    far = []
+    checked = 0
+    for bterm in bterms:
+        name = bterm.getName()
+        if re.sub(r"\[\d+\]$", "", name) in skipped or bterm.getNet() is None or not bterm.getBPins():
+            continue
+        pin = bterm.getBPins()[0].getBBox()
+        pin_x = um((pin.xMin() + pin.xMax()) // 2)
+        if bterm.getIoType() == "INPUT":
+            registers = input_registers(bterm.getNet(), 8)
+        else:
+            register = output_register(bterm.getNet(), 8)
+            registers = [register] if register is not None else []
+        if not registers:
+            far.append(f"{name} has no port register")
+            continue
+        for inst in registers:
+            x0, y0, x1, y1 = box(inst)
+            distance = abs((x0 + x1) / 2 - pin_x) + y0 - um(die.yMin())
+            if distance > PORT_REGISTER_REACH:
+                far.append(f"{name} register {inst.getName()} {distance:.1f} um from its pin")
+        checked += 1
+    if far:
+        fault(f"{len(far)} port registers not beside their pins, such as {far[0]}")
+    else:
+        passed(f"{checked} ports registered within {PORT_REGISTER_REACH} um of their pins")
 
 
 # ---------------------------------------------------------------- top

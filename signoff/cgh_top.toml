@@ -232,7 +232,7 @@ sources.VSS = [
 name = "cgh_partition"
 lef = "build/cgh_partition/cgh_partition.lef"
 gds = "build/cgh_partition/results/asap7/cgh_partition/base/6_final.gds"
-lib = { slow = "build/cgh_partition/cgh_partition_slow.lib", fast = "build/cgh_partition/cgh_partition_fast.lib" }
+lib = { slow = "build/cgh_partition/cgh_partition_slow.lib", typical = "build/cgh_partition/cgh_partition_typical.lib", fast = "build/cgh_partition/cgh_partition_fast.lib" }
 report = "build/signoff/cgh_partition/report.json"
 
 # SRAM macros inside the partitions

@@ -40,7 +40,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
+export PORT_REGISTER_SKIP = core_clk scan_en test_mode scan_in* scan_out*
+export PORT_REGISTER_ROWS = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
 
 # Power grid

@@ -44,11 +44,13 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # Power grid
-# M7 straps on a 12.096 um pitch, which divides the slot pitch, and M8 and
-# M9 for the bumps, M9 under each bump column.
-export PDN_M7_PITCH = 12.096
+# M7 straps on the pitch nearest 12 um that divides the slot pitch, and M8
+# and M9 for the bumps, M9 under each bump column. The generator writes the
+# pitch and the column count into the outline.
+export PDN_M7_TARGET = 12.0
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_OFFSET = 1.0
 export PDN_BUMP_PITCH = 50
-export PDN_BUMP_COLUMNS = 14
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -57,6 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.55
+# The abstracts block M1 to M6 over the slots. Routability-driven placement
+# ran 2,000 more iterations (10 minutes) without bringing the spine's
+# estimated congestion under 1.05, so congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl

@@ -14,16 +14,17 @@ add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {1.504}
 
 # M7 over the whole die, on a pitch that divides the slot pitch
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing [expr {$::env(PDN_M7_PITCH) / 2 - 0.544}] \
-  -pitch $::env(PDN_M7_PITCH) -offset {1.0} -extend_to_boundary
+set m7_width $::env(PDN_M7_WIDTH)
+add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing [expr {$::env(PDN_M7_PITCH) / 2 - $m7_width}] \
+  -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET) -extend_to_boundary
 
 # M8 across and M9 under each bump column, VDD in the westmost column
 set bump_pitch $::env(PDN_BUMP_PITCH)
-set die [ord::get_db_die_area]
-set core_box [ord::get_db_core]
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set columns $::env(PDN_BUMP_COLUMNS)
-set first_column [expr {[$die xMax] / 2000.0 - ($columns - 1) * $bump_pitch / 2.0}]
-set core_x [expr {[$core_box xMin] / 1000.0}]
+set first_column [expr {$die_width / 2.0 - ($columns - 1) * $bump_pitch / 2.0}]
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing [expr {$bump_pitch / 2 - 1.6}] \
   -pitch $bump_pitch -offset {5.0} -extend_to_boundary
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing [expr {$bump_pitch - 1.6}] \

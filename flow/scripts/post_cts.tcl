@@ -18,13 +18,17 @@ foreach inst [$block getInsts] {
     }
   }
   if {$feeds_registers} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+    set box [$inst getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+# Measure from the clock pin itself, since a macro's origin can lie 100 um
+# from its pin edge.
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
-  lassign [[$iterm getInst] getLocation] x y
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best $root
   set best_distance -1
   foreach leaf $leaves {
@@ -36,6 +40,7 @@ foreach entry $sram_clock_pins {
     }
   }
   $iterm connect $best
+  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 puts "post_cts: [llength $sram_clock_pins] macro clock pins hung on the register tree"
 
@@ -44,7 +49,16 @@ set ::clock_tree_built 1
 source $::env(CGH_SDC)
 estimate_parasitics -placement
 
+# Report the built tree's timing before repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
 # Repair setup and hold
 repair_timing_helper
-detailed_placement
+
+# Give back SLVT where the slack allows
+source $::env(FLOW_SCRIPTS)/recover_power.tcl
 check_placement -verbose

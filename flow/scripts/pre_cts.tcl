@@ -22,3 +22,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $sram_clock_pins] macro clock pins taken off the tree"
+
+# Estimate clock wires as M5
+# The platform's clock estimate of 51 ohm/um is the thinnest layer's, and
+# the tree is routed from M4 up.
+set_wire_rc -clock -layer M5

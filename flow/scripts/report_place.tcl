@@ -22,6 +22,5 @@ sta::redirect_file_end
 puts "report_place: timing in $out"
 
 # Save a picture of the placed layout
-if {[info commands save_image] ne ""} {
-  save_image -resolution 0.25 $::env(REPORTS_DIR)/cgh_place.png
-}
+set ::env(PICTURE) $::env(REPORTS_DIR)/cgh_place.png
+source $::env(FLOW_SCRIPTS)/picture.tcl

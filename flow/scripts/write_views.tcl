@@ -1,0 +1,51 @@
+# Partition views for the top
+
+# One session writes one corner, since with several corners loaded every
+# view gets the slow clock-to-output. VIEW_CORNER names the corner and
+# VIEW_SOURCE the stage (the routed 6_final unless an earlier one is asked
+# for, whose views are estimates).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(VIEW_CORNER)
+set stage [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Read the parasitics first, so that the port budgets count from the
+# built tree's mean arrival
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+
+# Read the constraints without driving cells
+# write_timing_model counts a clock port's driving cell into every arc.
+set ::env(SIGNOFF_MODE) views
+read_sdc $::env(CGH_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Write the timing view, without source latency
+set_clock_latency -source 0 [all_clocks]
+set view_dir $::env(VIEW_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_dir/$::env(DESIGN_NAME)_$corner.lib
+puts "write_views: $view_dir/$::env(DESIGN_NAME)_$corner.lib from $stage"
+
+# Write the abstract once, with the slow view
+# The south row of the top holds mirrored copies, and write_abstract_lef
+# states no symmetry, so the abstract gets X and Y.
+if {$corner eq "slow"} {
+  set lef $view_dir/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "write_views: $lef from $stage"
+}
