@@ -29,7 +29,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - 57,023
      - 8,218
-     - :doc:`partition_place`
+     - `partition_place <partition_place.rst>`_
    * - partition-place-2
      - cgh_partition
      - placement (CORDIC_ITERATIONS 10, port registers beside their pins)
@@ -40,7 +40,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - 54,889
      - 7,934
-     - :doc:`partition_place`
+     - `partition_place <partition_place.rst>`_
    * - partition-cts-1
      - cgh_partition
      - clock tree (scan_en timed at the functional period)
@@ -51,7 +51,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - not read
      - not read
-     - :doc:`partition_cts`
+     - `partition_cts <partition_cts.rst>`_
    * - partition-cts-3
      - cgh_partition
      - clock tree and repair (SRAM clock pins on the register tree)
@@ -62,7 +62,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - 64,244
      - 8,771
-     - :doc:`partition_cts`
+     - `partition_cts <partition_cts.rst>`_
    * - top-place-1
      - cgh_top
      - placement on views of the placed partition
@@ -73,4 +73,26 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - 16,378
      - 2,711
-     - :doc:`top_place`
+     - `top_place <top_place.rst>`_
+   * - partition-route-8
+     - cgh_partition
+     - GDS and views (RTL before the packed-array change)
+     - +0.029
+     - 0
+     - +0.008
+     - 0
+     - 0 (router)
+     - 64,681
+     - 8,836
+     - `partition_route <partition_route.rst>`_
+   * - top-place-2
+     - cgh_top
+     - placement on views of the routed partition
+     - -0.041 (``scan_out``)
+     - -0.105
+     - -0.028
+     - not run
+     - not run
+     - 16,392
+     - 2,715
+     - `top_place <top_place.rst>`_

@@ -33,5 +33,38 @@ the top, and congestion is to be judged at global route, which this run did not 
    * - die
      - 808.704 x 375.300 um, slot pitch 198.72 um, channels 10.368 um, spine 39.96 um
 
+A second placement used the views of the routed partition, which carry the partition's clock
+insertion (about 380 ps at SS) in every arc. Every path met its budget except the five scan outputs.
+Each chain ends in ``u_part7`` at the east end, about 750 um from the ``scan_out`` pins on the west
+edge, against the 236 ps output budget that the configuration gives the scan ports in the
+functional mode. A register for each chain beside the west pins, or the top's own segment placed
+last with its final stage there, is needed. That is a change of the scan order of the plan and is
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, ideal clocks)
+     - early views
+     - routed views
+   * - WNS
+     - +12.4 ps
+     - -41.2 ps (``scan_out[7]``)
+   * - TNS
+     - 0
+     - -104.5 ps, 5 endpoints, all ``scan_out``
+   * - worst path other than ``scan_out``
+     - +12.4 ps
+     - +20.0 ps (``phase_ready`` to the phase FIFO)
+   * - phase outputs
+     - not read
+     - +85.9 ps
+   * - AXI4-Lite
+     - not read
+     - inputs +427.8 ps, outputs +497 ps
+   * - worst hold
+     - -14.7 ps
+     - -28.2 ps
+
 .. image:: cgh_top_place.png
    :width: 100%

@@ -13,22 +13,22 @@ spine, with the top's logic in the spine and in the south centre channel.
 ## Targets and results
 
 Figures from RTL simulation come from the bench at commit 20e65d2. Layout figures come from the
-runs in runs/runs.rst, made from the RTL of commit a142f81 with the flow of the following commits.
+runs in runs/runs.rst, made from the RTL of commit a142f81 with the flow of commit 43e2ee6 and its predecessors.
 Placement and clock-tree figures use estimated parasitics and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition +0.028 ns after the clock tree, top +0.012 ns at placement (estimates) | partition-cts-3, top-place-1 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition routed +0.029 ns setup, +0.008 ns hold (flow extraction, RTL before 20e65d2); top placed: all paths met but the five scan outputs in the functional mode (-0.041 ns) | partition-route-8, top-place-2 |
 | AXI4-Lite clock | 1.886 ns, core clock divided by two | timed in the top's placement, no miss | top-place-1 |
 | scan shift clock | 10 ns | not yet run | |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
-| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | met at top placement (worst +12.4 ps on phase_ready) | top-place-1 |
+| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | met at top placement (worst +20.0 ps on phase_ready, phase outputs +85.9 ps) | top-place-2 |
 | partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53% | partition-place-2 |
 | channels between partitions | at most 12 um | 10.368 um | top-place-1 |
-| SLVT cells | at most 25% | partition 23.1% after the clock tree | partition-cts-3 |
+| SLVT cells | at most 25% | partition 22.9% routed | partition-route-8 |
 | static IR drop, each rail, 1.25 x peak power | partition 0.75%, top 2.25%, flat 3% | not yet run | |
-| cells as placed | about 25,000 a partition, 12,000 at the top | partition 54,889 (64,244 after the clock tree), top 16,378 | partition-place-2, top-place-1 |
+| cells as placed | about 25,000 a partition, 12,000 at the top | partition 64,681 routed, top 16,392 placed | partition-route-8, top-place-2 |
 | memory BIST on the final netlists | passes on all 64 macros | passes on the RTL in 5,167 cycles, netlists not yet run | bench mbist |
 | RTL coverage | 90% of lines and branches | passed at the top | signoff coverage |
 | sign-off, both levels | SIGNOFF PASS | lock, design, bench and coverage pass; the rest not yet run | |
