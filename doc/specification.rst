@@ -410,8 +410,8 @@ The two constraints use these units as follows:
   also the panel phase of the pixel in row ``16p + l`` and column ``bitrev7(a)``.
 
 The constraint unit has two fixed latencies. A P2 or P4 sample leaves it ``CONSTRAINT_LATENCY`` =
-2N+5 cycles after it enters (29 at N = 12), N+1 in the vectoring CORDIC and N+4 in the rotation
-CORDIC. A cold-start request gives its sample after ``COLD_LATENCY`` = N+4 cycles (16 at N = 12).
+2N+5 cycles after it enters (25 at N = 10), N+1 in the vectoring CORDIC and N+4 in the rotation
+CORDIC. A cold-start request gives its sample after ``COLD_LATENCY`` = N+4 cycles (14 at N = 10).
 
 The cold path and the constraint path share the rotation CORDIC, and a cold request enters it in the
 cycle in which it is made. A cold request must therefore not come in the cycle in which a P2 or P4
@@ -424,15 +424,13 @@ the cold sample would win and the P2 or P4 sample would be lost.
 CORDIC_ITERATIONS
 -----------------
 
-``CORDIC_ITERATIONS`` is a package parameter from 10 to 14, set to 12. It changes the latency of
-the constraint unit, not its throughput, and the model reads the same value. Each iteration adds one
-stage to both CORDICs. It was meant to bring the placed partition near 25,000 cells, but the
-plain Yosys map of the RTL already gives about 38,200 cells at 12, of which the FFT alone is about
-23,900. No value in the range reaches the planned size, so the sizes in this specification are the
-measured ones. You count the partition's cells at the flow's first synthesis and at the first trial
-placement, and record both counts and the value chosen in the run records. The value stays at 12
-unless the trial placement shows that the partition must shrink. Nothing is padded or removed to
-reach a size.
+``CORDIC_ITERATIONS`` is a package parameter from 10 to 14. It changes the latency of the
+constraint unit, not its throughput, and the model reads the same value from the package. Each
+iteration adds one stage to both CORDICs. The parameter is set to bring the placed partition nearest
+25,000 cells. At 12 iterations the flow's first synthesis gave 57,784 cells and the first trial
+placement 56,964, of which the FFT alone is about 23,900. No value in the range reaches the planned
+size, so the parameter is set to 10, the value nearest it, which gave 55,590 cells at synthesis. The
+sizes in this specification are the measured ones. Nothing is padded or removed to reach a size.
 
 Cold-start field
 ----------------
@@ -655,9 +653,10 @@ Clocks
 
 ``axi_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every
 second rising edge of ``core_clk``. The divider's skew between the two clock pins is at most 20 ps
-either way at every corner. The constraints model it as source latency on ``axi_clk``, -20 ps early
-and +20 ps late, and declare ``axi_clk`` as a clock generated from ``core_clk`` by division by two,
-so every path between the domains is timed. The ``axi_clk`` tree is balanced to the ``core_clk``
+either way at every corner. The constraints declare ``axi_clk`` as a clock generated from ``core_clk`` by
+division by two, so every path between the domains is timed, and add the 20 ps to the setup and
+hold uncertainty of every path between the two clocks. Source latency on the generated clock would
+replace the latency that sign-off measures through the tree, so it is not used. The ``axi_clk`` tree is balanced to the ``core_clk``
 tree.
 
 Because the paths are timed, a multi-bit level may be sampled directly in the other domain. A pulse
