@@ -31,6 +31,7 @@ Placement and clock-tree figures use estimated parasitics and are estimates.
 | cells as placed | about 25,000 a partition, 12,000 at the top | partition 64,681 routed, top 16,392 placed | partition-route-8, top-place-2 |
 | memory BIST on the final netlists | passes on all 64 macros | passes on the RTL in 5,167 cycles, netlists not yet run | bench mbist |
 | RTL coverage | 90% of lines and branches | passed at the top | signoff coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | top passed; partition 24 of 30, six survivors listed in signoff/pending | signoff mutants |
 | sign-off, both levels | SIGNOFF PASS | lock, design, bench and coverage pass; the rest not yet run | |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
@@ -61,9 +62,11 @@ make test
 ## Status
 
 Closed: the specification, the reference model, the full RTL of both levels, and the bench, whose
-twelve runs pass on the RTL through `signoff` at both levels with the stated throughput.
+twelve runs pass on the RTL through `signoff` at both levels with the stated throughput, with
+coverage and mutants passing at the top.
 
-Open: mutants, gate-level simulation, equivalence, clock-domain crossings, the routed layouts of
-both levels, timing with extracted parasitics at every corner and mode, the power grid and IR drop,
+Open: the partition's mutants (24 of 30), gate-level simulation, equivalence, clock-domain
+crossings, the partition routed from the current RTL (the routed run predates commit 20e65d2), the
+top's clock tree and routing, the scan outputs' functional-mode budget at the top, timing with extracted parasitics at every corner and mode, the power grid and IR drop,
 DRC and LVS, the scan shift simulation, the four-state reset simulation, MBIST on the final
 netlists, flat timing and the hand-off views. The design is not signed off.
