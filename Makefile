@@ -173,3 +173,6 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top
+
+# Own checks beside sign-off
+include mk/checks.mk

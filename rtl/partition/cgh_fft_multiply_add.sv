@@ -56,8 +56,8 @@ module cgh_fft_multiply_add (
       rows[j] = WIDTH'(booth_row(sample_a, one_a[j], two_a[j], negative_a[j])) << (2 * j);
       rows[8+j] = WIDTH'(booth_row(sample_b, one_b[j], two_b[j], negative_b[j])) << (2 * j);
       if (j > 0) begin
-        rows[j][2*j-2] = negative_a[j-1];
-        rows[8+j][2*j-2] = negative_b[j-1];
+        rows[j] = rows[j] | (WIDTH'(negative_a[j-1]) << (2 * j - 2));
+        rows[8+j] = rows[8+j] | (WIDTH'(negative_b[j-1]) << (2 * j - 2));
       end
     end
 

@@ -1,0 +1,19 @@
+# Project checks beside sign-off
+
+# Databases of the levels, final by default
+# Give CHECK_TOP_ODB= (empty) to check the partition alone.
+CHECK_PARTITION_ODB ?= $(BUILD)/cgh_partition/results/asap7/cgh_partition/base/6_final.odb
+CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
+
+.PHONY: checks check-fourstate check-scan check-mbist
+
+checks: check-fourstate check-scan check-mbist
+
+check-fourstate:
+	BUILD=$(BUILD) tests/fourstate/run.sh
+
+check-scan:
+	BUILD=$(BUILD) tests/scan/run.sh $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB)
+
+check-mbist:
+	BUILD=$(BUILD) tests/mbist/run.sh $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB)

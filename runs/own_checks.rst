@@ -1,0 +1,44 @@
+Own checks
+==========
+
+Three of the project's own checks ran on the databases of this session. The partition's database
+is the routed run of ``partition_route.rst`` and the top's is the placement of ``top_place.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+     - time
+   * - four-state reset simulation (Icarus, whole ``cgh_top`` RTL)
+     - ``make check-fourstate``
+     - pass: 4,001 core cycles after both resets, no control output X or Z, STATUS reads 00000001
+     - 6 s
+   * - scan shift, partition
+     - ``make check-scan CHECK_TOP_ODB=``
+     - pass: 8 chains of 934 flops, 7,472 scan flops
+     - about 2 min
+   * - scan shift, top with the partition netlists
+     - ``make check-scan``
+     - pass: 8 chains of 545 + 8 x 934 = 8,017 flops, inverted at the output as the SDFH cells give
+     - 148 s
+   * - MBIST on the partition netlist inside the top RTL
+     - ``make check-mbist CHECK_TOP_ODB=``
+     - pass: all 64 macros pass in 5,167 cycles, and each injected fault sets only its own flag
+     - 159 s
+   * - MBIST on both netlists
+     - ``make check-mbist``
+     - pass, as above
+     - 176 s
+
+Icarus first rejected ``rows[j][2*j-2] = ...`` in ``cgh_fft_multiply_add`` (a variable bit select
+on an element of a packed array, on the left of an assignment), so the four-state check failed on
+the RTL. The bit is now ORed into the row, which gives the same function, and the FFT unit test
+still matches the model. Each check was seen to fail once: the four-state check with the reset of
+``s_axi_rvalid`` removed, the scan check with one flop's scan enable disconnected (chain 5, 509 of
+950 bits differ), and the MBIST check with two data pins of one macro joined (macro 3 failed in
+every partition).
+
+The partition's database predates the packed-array change of ``bench_front_end.rst`` and the top has
+no database after placement, so the scan and MBIST checks are repeated on the final databases.
