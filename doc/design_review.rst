@@ -115,13 +115,13 @@ recompute.
      - a pitch of 170 um is 3,541.67 M5 tracks, so three slots' pins are off track and no M7 pitch
        divides it
      - minor
-     - slot pitch a multiple of 1.728 um (169.344 um), origins on the row grid
+     - slot pitch a multiple of 1.728 um (198.72 um), origins on the row grid
      - floorplan check script (``check_floorplan``)
    * - Die height
      - two partitions of 135 um with a 50 um spine and margins need 324 um, more than the 320 um
        stated
      - minor
-     - the die follows from the partition and a 40 um spine (323.46 um)
+     - the die follows from the partition and a 40 um spine (375.3 um)
      - ``check_floorplan``, outline recorded at RTL freeze
    * - Phase outputs against 470 ps
      - 443 ps remain for clock insertion, clock-to-output and 133 um of channel, and stream registers

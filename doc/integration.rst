@@ -2,7 +2,7 @@
 Tilefish-CGH integration notes
 ==============================
 
-Tilefish-CGH is delivered as one hardened top level, ``cgh_top``, of 691.2 by 323.46 um with eight
+Tilefish-CGH is delivered as one hardened top level, ``cgh_top``, of 808.704 by 375.3 um with eight
 hardened partitions inside. You connect two clocks, two resets, an AXI4-Lite slave, an interrupt,
 two 64-bit pixel streams, the scan ports and the power bumps. The ports and registers are specified
 in the interface specification, and the sizes below are derived in the specification.

@@ -754,12 +754,12 @@ Partition
 
 The partition's outline follows from its area at 53% utilisation and an aspect of about 1.2 to 1,
 the long side along the spine. The macro area is the sum over the eight macros,
-4 x 1,404.5 + 2 x 702.2 + 234.1 + 102.1 = 7,360 um2. The outline below still rests on the first
-estimate of 25,000 cells as placed at about 0.15 um2 each, 3,800 um2. The plain Yosys map of the RTL
-already gives about 38,200 cells, and with about 6,000 more from placement, scan and the clock tree
-the cells would take about 6,600 um2 and the outline would grow to about 178 by 148 um. The outline,
-and the top's sizes that follow from it, are redone from the flow's first synthesis and trial
-placement.
+4 x 1,404.5 + 2 x 702.2 + 234.1 + 102.1 = 7,360 um2. The floorplan generator (``flow/floorplan.py``)
+takes the standard-cell area of the synthesised netlist, adds the growth of every flop into its scan
+flop, and sizes the core so that macros and cells fill 53% of it. The figures below are from the
+synthesis at ``CORDIC_ITERATIONS`` = 10 (55,590 cells, 7,518 um2 before scan). The plan's first
+estimate of 25,000 cells gave a core of about 159 by 133 um. The partition is about 2.2 times that
+estimate, and every size below and in the top replaces the plan's.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -767,18 +767,17 @@ placement.
 
    * - step
      - value
-   * - macros and cells
-     - 7,360 + 3,800 = 11,160 um2
-   * - area at 53%
-     - 11,160 / 0.53 = 21,060 um2
-   * - width at 1.2 to 1
-     - sqrt(21,060 x 1.2) = 159.0 um
-   * - width on the 1.728 um grid
-     - 92 x 1.728 = 158.976 um
-   * - height on the 0.27 um row grid
-     - 492 rows = 132.84 um
-   * - outline, utilisation
-     - 158.976 x 132.84 um = 21,119 um2, 52.8%
+   * - die width on the 1.728 um grid
+     - 109 x 1.728 = 188.352 um
+   * - die height on the 0.27 um row grid
+     - 588 rows = 158.76 um
+   * - aspect
+     - 188.352 / 158.76 = 1.19
+   * - core
+     - 186.192 x 155.52 um, with 1.08 um side margins, a 2.16 um pin band on the spine edge and 1.08 um
+       on the outer edge
+   * - utilisation at placement
+     - 53.2% (routed, after the clock tree and hold repair: 56.3%)
 
 The 1.728 um grid is the least common multiple of the placement site (0.054 um) and the vertical
 track pitches of M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um). An even row count keeps the row
@@ -815,11 +814,11 @@ pin-side stage sits in the south margin at the foot of that channel.
    * - channel between partitions
      - 10.368 um (6 x 1.728), at most 12 um
    * - slot pitch east-west
-     - 158.976 + 10.368 = 169.344 um (98 x 1.728)
+     - 188.352 + 10.368 = 198.72 um (115 x 1.728)
    * - west and east margins
      - 12.096 um each (7 x 1.728)
    * - die width
-     - 2 x 12.096 + 4 x 158.976 + 3 x 10.368 = 691.2 um
+     - 2 x 12.096 + 3 x 198.72 + 188.352 = 808.704 um
    * - spine
      - 148 rows = 39.96 um, the 40 um spine
    * - south margin
@@ -827,11 +826,11 @@ pin-side stage sits in the south margin at the foot of that channel.
    * - north margin
      - 26 rows = 7.02 um
    * - die height
-     - 10.8 + 132.84 + 39.96 + 132.84 + 7.02 = 323.46 um
+     - 10.8 + 158.76 + 39.96 + 158.76 + 7.02 = 375.3 um
    * - slot origins, x
-     - 12.096, 181.44, 350.784, 520.128 um
+     - 12.096, 210.816, 409.536, 608.256 um
    * - slot origins, y
-     - 10.8 um (south row, MX), 183.6 um (north row, R0)
+     - 10.8 um (south row, MX), 209.52 um (north row, R0)
 
 Every x origin is a multiple of 1.728 um, so the pins of every slot lie on the top's M3, M5 and M7
 tracks and on the placement sites. Every y origin is an even number of rows.
@@ -843,11 +842,11 @@ has 832 M4 and 624 M6 tracks, about 1,300 after the straps.
 
 The worst exchange route runs from an outer-column partition to the crossbar and back to the
 partition of the same column in the other row. With the exchange pins in the middle of the edge it is
-about 2 x 254 um along the spine plus about 40 um across it, 550 um, in six hops of about 92 um. One
+about 2 x 300 um along the spine plus about 40 um across it, 640 um, in six hops of about 107 um. One
 reach figure, the distance a buffered spine wire covers in one cycle at SS, sets the stages of every
 spine bus, and every such bus has the same depth to every slot. The first estimate is 130 um a
 cycle. The other spine buses (``seq_*``, ``stat_*``, ``load_*``, ``phase_*``, ``bist_*``, reset)
-have three stages at the top and the partition's port register, four hops over at most about 350 um.
+have three stages at the top and the partition's port register, four hops over at most about 400 um.
 The longest stream hop is the centre channel, about 140 um from the spine to the pin-side stage. It
 is routed on M7 and is the hop that the top's timing must confirm first.
 
@@ -868,8 +867,8 @@ Power grid
 
 The package has bumps on a 50 um pitch over the whole die, on M9, with columns alternating between
 VDD and VSS. For sign-off each bump feeds its M9 strap over the bump's pad, taken as 20 um across.
-On the 691.2 by 323.46 um die the bumps form 14 columns and 6 rows centred on the die (84 bumps, 42 a
-rail), the westmost column being VDD.
+On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on the die (112 bumps,
+56 a rail), the westmost column being VDD.
 
 .. list-table::
    :header-rows: 1
@@ -890,8 +889,8 @@ rail), the westmost column being VDD.
      - rails and straps in the spine, channels and margins
    * - top
      - M7
-     - vertical VDD and VSS straps over the whole die on a 12.096 um pitch (189 M7 tracks), which
-       divides the slot pitch 14 times, so every slot gets the same feed points
+     - vertical VDD and VSS straps over the whole die on a 13.248 um pitch (207 M7 tracks), which
+       divides the slot pitch 15 times, so every slot gets the same feed points
    * - top
      - M8, M9
      - horizontal M8 and vertical M9 straps sized for the bump current, M9 under every bump column

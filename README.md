@@ -29,7 +29,9 @@ Placement and clock-tree figures use estimated parasitics and are estimates.
 | SLVT cells | at most 25% | partition 22.9% routed | partition-route-8 |
 | static IR drop, each rail, 1.25 x peak power | partition 0.75%, top 2.25%, flat 3% | not yet run | |
 | cells as placed | about 25,000 a partition, 12,000 at the top | partition 64,681 routed, top 16,392 placed | partition-route-8, top-place-2 |
-| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL in 5,167 cycles, netlists not yet run | bench mbist |
+| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL (5,167 cycles) and on the partition's routed and the top's placed netlists | bench mbist, own checks |
+| scan shift through every chain | 8 chains a level | passes: partition 8 x 934 flops, top 8 x 8,017 | own checks |
+| no control output unknown after reset | four-state simulation | passes | own checks |
 | RTL coverage | 90% of lines and branches | passed at the top | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top passed; partition 24 of 30, six survivors listed in signoff/pending | signoff mutants |
 | sign-off, both levels | SIGNOFF PASS | lock, design, bench and coverage pass; the rest not yet run | |
@@ -68,5 +70,4 @@ coverage and mutants passing at the top.
 Open: the partition's mutants (24 of 30), gate-level simulation, equivalence, clock-domain
 crossings, the partition routed from the current RTL (the routed run predates commit 20e65d2), the
 top's clock tree and routing, the scan outputs' functional-mode budget at the top, timing with extracted parasitics at every corner and mode, the power grid and IR drop,
-DRC and LVS, the scan shift simulation, the four-state reset simulation, MBIST on the final
-netlists, flat timing and the hand-off views. The design is not signed off.
+DRC and LVS, scan shift and MBIST on the final databases, flat timing and the hand-off views. The design is not signed off.
