@@ -51,6 +51,7 @@ test:
 
 cases:
 	$(PYTHON) scripts/gen_cases.py
+	$(PYTHON) tests/cases/partition/generate.py
 
 
 # ---------------------------------------------------------------- partition

@@ -79,9 +79,13 @@ if {$mode eq "shift"} {
 # Both sign-off modes hold them by case analysis, so their setup is never
 # judged. At the functional period repair would chase scan_en to every
 # flop and clock gate in one cycle.
+# axi_clk has twice the period, so its registers take half the cycles. Both
+# counts are of the capturing clock.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup -end 10 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+  set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+  set_multicycle_path -setup -end 5 -from [get_ports {scan_en test_mode}] -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 4 -from [get_ports {scan_en test_mode}] -to [get_clocks axi_clk]
 }
 
 

@@ -141,9 +141,9 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains
 
-Chain ``i`` runs through the top's own segment and then through chain ``i`` of partitions 0 to 7 in
-slot order. A chain holds about 5,600 flops, about 56 us of shift at 100 MHz (estimate until scan
-insertion). The scan ports have budgets of 2.5 ns at the 10 ns shift period. The reset synchronisers
+Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of partitions 0 to 7 in slot order and then
+through the top's own segment, which ends beside the west pins. A chain held 8,017 flops at the
+top's placement (run top-place-2), about 80 us of shift at 100 MHz. The scan ports have budgets of 2.5 ns at the 10 ns shift period. The reset synchronisers
 are not on the chains.
 
 Power

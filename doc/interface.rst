@@ -254,7 +254,7 @@ cycles, so at 25 iterations the panel driver and the video pipeline may stall fo
 204,800 - 18,550 = 186,250 cycles in all. If tile ``k`` has still not left when sub-frame ``k+1``
 has run its iterations, the end of sub-frame ``k+1`` waits for it, and so does its SUBFRAME_DONE.
 The sub-frame period at 4,320 sub-frames a second is 245,370 cycles, longer than 25 iterations take
-(about 215,200 cycles at 8,608 cycles an iteration), so at the panel rate the block finishes each
+(about 215,150 cycles at 8,606 cycles an iteration), so at the panel rate the block finishes each
 sub-frame early and waits for its next target.
 
 Registers
@@ -772,18 +772,15 @@ is high at the partition's pin.
 
    * - event
      - cycle
-   * - first sample of the pass enters the FFT
-     - 19 + ``slot_id``
    * - ``xchg_out_valid`` first high at the pin (P1, P3)
-     - 184 + ``slot_id``
+     - 183 + ``slot_id``
    * - ``stat_done`` high at the pin (P2, P4)
      - 2 after the last constraint output
    * - ``stat_done`` high at the pin (P1, P3)
      - 2 after the later of the last exchange arrival at the input register and the output stage's
        end of pass, one cycle after its last sample
 
-The 165 cycles between FFT input and exchange output are the FFT's 160, the output stage's 4 and the
-output port register. A cold P1 asks its generator early enough for its samples to enter the FFT in
+Of the 183 cycles to the first exchange output, the FFT takes 160 and the output stage 4. A cold P1 asks its generator early enough for its samples to enter the FFT in
 the same cycle as the reads of a warm pass would.
 
 Exchange
@@ -821,6 +818,12 @@ is high, the partition's functional macro accesses are blocked. The partition ap
 to its macros in the cycle after its port register. When the data of a read differs from the
 pattern, the macro's fail flag is set within four cycles of the operation's arrival at the port. Only
 ``bist_clear`` and a reset clear it.
+
+``bist_active`` must stay high for at least four cycles after the last operation. The FFT's two
+macros compare on the datapath clock, whose gate closes when ``bist_active`` falls in the functional
+mode, so a read in the last cycles would set no flag. The top's controller holds ``bist_active`` for
+32 cycles after the last operation. With ``test_mode`` high the clock gates stay open and the flags
+come within four cycles whenever ``bist_active`` falls.
 
 Reset
 -----

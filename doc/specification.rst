@@ -41,8 +41,8 @@ streams and the memory BIST controller. The interface specification gives every 
      - 64, eight in each partition
      -
    * - iteration
-     - 8,608 cycles
-     - derived from the RTL's pipeline depths, goal at most 8,800
+     - 8,606 cycles
+     - from the RTL's pipeline depths, measured by the bench, goal at most 8,800
    * - sub-frame
      - 245,370 cycles
      - 4,320 sub-frames a second
@@ -155,7 +155,7 @@ cycles after P2 starts, P4 starts when all have reported P3 done, and the next P
 The sub-frame ends when every partition has reported ``stat_done`` for its last P4 and the phase
 tile of the sub-frame before has left the block. That tile has normally left long before. It can
 still be leaving when the panel driver has stalled or when a sub-frame runs only a few iterations,
-because a tile takes about 16,500 cycles to read out and an iteration 8,608. The end of the
+because a tile takes about 16,500 cycles to read out and an iteration 8,606. The end of the
 sub-frame then waits for it. Only then does the target buffer move to PHASES. The pointers,
 ``SUBFRAME_DONE`` and ``SUBFRAME_COUNT`` change at the same time, and ``STATUS.BUSY`` stays 1 until
 then. The phase readout of the new tile begins after that.
@@ -193,16 +193,13 @@ which ``seq_start`` is high at the partition pins to the cycle in which the next
 
    * - part
      - cycles
-   * - ``seq_start`` at the pin to the first FFT input of slot 0
-     - 19
+   * - ``seq_start`` at the pin to the first exchange output of slot 0, with the FFT's 160 and the
+       output stage's 4
+     - 183
    * - stagger of slot 7
      - 7
    * - read side to its last sample
      - 2,047
-   * - FFT (``LATENCY`` of the FFT unit)
-     - 160
-   * - output stage and output port register
-     - 5
    * - exchange, register to register
      - 6
    * - last arrival to ``stat_done`` at the pin
@@ -214,15 +211,15 @@ which ``seq_start`` is high at the partition pins to the cycle in which the next
    * - spine to the partition pins
      - 3
    * - total
-     - 2,256
+     - 2,255
 
-One iteration then takes 2 x 2,048 + 2 x 2,256 = 8,608 cycles, against a goal of 8,800. The bench
+One iteration then takes 2 x 2,048 + 2 x 2,255 = 8,606 cycles, against a goal of 8,800. The bench
 measures it (figure ``iteration_cycles``), and the register ``ITERATION_CYCLES`` reports it. A
 sub-frame at 4,320 sub-frames a second lasts 1.06 GHz / 4,320 = 245,370 cycles. At the goal,
 25 iterations take 25 x 8,800 = 220,000 cycles and leave 25,370 cycles for the sub-frame's own
 overhead. That overhead is the wait for the last P4 to leave the constraint unit and report, about
 230 cycles. The cold-start field costs no time, because the generator is started early enough for
-its samples to reach the FFT in the same cycle as a warm pass's reads. At 8,608 cycles the block
+its samples to reach the FFT in the same cycle as a warm pass's reads. At 8,606 cycles the block
 could run 28 iterations a sub-frame. The largest count that fits at the panel rate is
 ``floor((245,370 - overhead) / ITERATION_CYCLES)``.
 
@@ -936,10 +933,15 @@ Scan
 ====
 
 Scan uses mux-D flops, swapped in after the floorplan and stitched after global placement by the
-project's own script. Each level has eight chains. A partition's chains have about 650 flops each.
-Chain ``i`` of the top is the top's own segment ``i``, followed by chain ``i`` of the partitions in slot
-order 0 to 7, from ``scan_in[i]`` to ``scan_out[i]``. A top chain then holds about 5,600 flops, about
-56 us of shift at 100 MHz (estimates). The reset synchronisers are kept off the chains, and no chain
+project's own script. Each level has eight chains. A partition's chains have 934 flops each (run
+partition-route-8). Chain ``i`` of the top runs from ``scan_in[i]`` through chain ``i`` of the
+partitions in slot order 0 to 7 and then through the top's own segment ``i`` to ``scan_out[i]``. The
+segment ends on the top's scan flop nearest the ``scan_out[i]`` pin on the west edge, so that the
+path from the last flop to the pin stays short in the functional mode, where the flop is a
+functional register and ``scan_out`` has the functional output budget; the jump from slot 7 in the
+south-east to the segment lies on the shift path alone. A top chain held 8,017 flops at the top's
+placement (run top-place-2), about 80 us of shift at 100 MHz. The reset synchronisers are kept off
+the chains, and no chain
 ends on a synchroniser's first stage. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock
 pins run at 10 ns in phase.
 

@@ -45,6 +45,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export SKIP_REPORT_METRICS = 0
+# Repair slews to 10% inside the Liberty limit, so that the routed wires'
+# extra load keeps them under it.
+export SLEW_MARGIN = 10
 
 # Clock tree
 # The tree is built on the registers alone and the SDC is read again after

@@ -5,9 +5,9 @@
 CHECK_PARTITION_ODB ?= $(BUILD)/cgh_partition/results/asap7/cgh_partition/base/6_final.odb
 CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
 
-.PHONY: checks check-fourstate check-scan check-mbist
+.PHONY: checks check-fourstate check-scan check-mbist check-flat
 
-checks: check-fourstate check-scan check-mbist
+checks: check-fourstate check-scan check-mbist check-flat
 
 check-fourstate:
 	BUILD=$(BUILD) tests/fourstate/run.sh
@@ -17,3 +17,7 @@ check-scan:
 
 check-mbist:
 	BUILD=$(BUILD) tests/mbist/run.sh $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB)
+
+# Flat timing reads the sign-off runs' final netlists and parasitics
+check-flat:
+	BUILD=$(BUILD) tests/flat/run.sh $(BUILD)/signoff/cgh_partition $(BUILD)/signoff/cgh_top

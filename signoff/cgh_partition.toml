@@ -329,3 +329,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for SDFH after the floorplan and stitches eight chains by place after global placement"
+
+# CORDIC stage arrays
+# Synthesis keeps the stages of the CORDICs' unpacked arrays x, y and z as
+# registers but names them in groups of four elements (x[0][0] to x[0][71]
+# for elements 0 to 3 of 18 bits), so they have no partner by name in the RTL.
+[[retimed]]
+registers = ["u_constraint.u_rotate.x*", "u_constraint.u_rotate.y*", "u_constraint.u_vector.x*", "u_constraint.u_vector.y*", "u_constraint.u_vector.z*"]
+reason = "synthesis renames the CORDIC stage arrays' registers by groups of four elements"
+
+# Partition bench at the partition's own ports
+[[extra_bench]]
+top = "cgh_partition_tb"
+files = ["tb/cgh_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=bist +slot=3",
+  "+test=bist +slot=6 +test_mode=1",
+  "+test=datapath +slot=5",
+]

@@ -66,3 +66,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
+
+# Clock tree
+# The core_clk register tree is delayed to the partitions' insertion, so the
+# axi_clk tree gets a matching chain at its pin (flow/scripts/post_cts.tcl).
+export CLOCK_BALANCE = axi_clk core_clk

@@ -20,7 +20,13 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
-# Reach the SRAMs' M4 pins from the M5 straps
+# Reach the SRAMs' M4 pins from fine M5 straps
+# Each macro's current enters the grid through the vias on its own M4 pin
+# strips. On the core's 2.16 um M5 pitch the small two-port register files
+# dropped 11 mV through the three vias of each strip, so the macros get M5
+# straps at a third of that pitch, joined to the core's M6.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells $::env(SRAM_NAMES) \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {0.72} -offset {0.3}
 add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}

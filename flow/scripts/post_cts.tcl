@@ -22,32 +22,115 @@ foreach inst [$block getInsts] {
     lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-# Measure from the clock pin itself, since a macro's origin can lie 100 um
-# from its pin edge.
+# Give each macro a clock buffer of its own beside its clock pins
+# A macro's clock pin hung on a leaf net slowed that leaf's edges past the
+# clock slew limit at its flops. The buffer is fed from the net above the
+# nearest leaf buffer, so the macro keeps the depth of the register tree.
+# It stands a quarter of the way from the pin to that leaf buffer. Distances
+# are measured from the clock pin itself, since a macro's origin can lie
+# 100 um from its pin edge.
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {$macro_buffer eq "NULL"} {
+  error "post_cts: no BUFx4_ASAP7_75t_L"
+}
+set macro_pins [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set buffers 0
+dict for {name entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best $root
   set best_distance -1
+  set best_x $x
+  set best_y $y
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_x $leaf_x
+      set best_y $leaf_y
     }
   }
-  $iterm connect $best
-  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+
+  # Feed the buffer from the leaf buffer's own input
+  set feed $best
+  set driver [$best getFirstOutput]
+  if {$driver ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$buffers"]
+  set net [odb::dbNet_create $block "clknet_macro_$buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x + ($best_x - $x) / 4.0)}] [expr {round($y + ($best_y - $y) / 4.0)}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts "post_cts: $name on clkbuf_macro_$buffers, fed from [$feed getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its leaf"
+  incr buffers
 }
-puts "post_cts: [llength $sram_clock_pins] macro clock pins hung on the register tree"
+global_connect
+detailed_placement
+puts "post_cts: [llength $sram_clock_pins] macro clock pins on $buffers buffers of the register tree"
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
 source $::env(CGH_SDC)
 estimate_parasitics -placement
+
+# Delay a clock's tree to another's mean arrival
+# At the top the tree builder delays the core_clk register tree to the
+# partitions' own insertion, while axi_clk, generated outside from the
+# same source, gets a short tree. A chain of buffers at the late clock's
+# pin brings its registers to the same mean arrival, as the divider's
+# pins are in step.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
+  lassign $::env(CLOCK_BALANCE) early_clock late_clock
+  set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set gap [expr {[mean_clock_arrival $late_clock slow] - [mean_clock_arrival $early_clock slow]}]
+  puts "post_cts: $early_clock arrives [format %.1f $gap] ps before $late_clock at slow"
+  set bterm [$block findBTerm $early_clock]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set chain_x [expr {[$box xMax] + [ord::microns_to_dbu 3.0]}]
+  set chain_y [$box yMin]
+  set stage 0
+  while {$gap > 12.0 && $stage < 40} {
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $chain_master "clkbuf_balance_$stage"]
+    set net [odb::dbNet_create $block "clknet_balance_$stage"]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$chain_x + $stage * [ord::microns_to_dbu 1.2]}] $chain_y
+    $buffer setPlacementStatus PLACED
+    incr stage
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival $late_clock slow] - [mean_clock_arrival $early_clock slow]}]
+  }
+  puts "post_cts: $stage buffers on $early_clock, [format %.1f $gap] ps left at slow"
+  global_connect
+  detailed_placement
+  set ::clock_tree_built 1
+  source $::env(CGH_SDC)
+  estimate_parasitics -placement
+}
 
 # Report the built tree's timing before repair
 report_worst_slack -max

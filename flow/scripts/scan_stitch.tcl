@@ -25,9 +25,47 @@ foreach inst [$block getInsts] {
   }
 }
 set count [llength $flops]
-if {$count < $chains} {
+if {$count < 2 * $chains} {
   error "scan_stitch: $count scan flops for $chains chains"
 }
+
+# At the top each chain ends on the free flop nearest its scan_out pin
+# The top's segment follows slot 7, the last partition on every chain.
+# Ending it beside the west pins keeps the functional-mode path from the
+# last flop to scan_out short; the long jump from slot 7 then lies on the
+# shift path alone, whose period is the tester's.
+set first_slot [$block findInst u_part0]
+set last_flops {}
+if {$first_slot ne "NULL"} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL"} {
+      error "scan_stitch: no port scan_out\[$chain\]"
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      error "scan_stitch: scan_out\[$chain\] has no pin shape"
+    }
+    set box [[lindex $bpins 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend last_flops [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    puts "scan_stitch: chain $chain ends on [[lindex $last_flops end 0] getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its pin"
+  }
+}
+set count [llength $flops]
 
 # Cut the flops into strips from west to east, one a chain
 # Each chain runs north along the west half of its strip and comes back
@@ -41,7 +79,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  lappend orders [concat $north $south]
+  set order [concat $north $south]
+  if {[llength $last_flops] > 0} {
+    lappend order [lindex $last_flops $chain]
+  }
+  lappend orders $order
 }
 
 # Find or make the net of a port
@@ -78,14 +120,23 @@ proc free_output {block name} {
 }
 
 # Stitch each chain from scan_in to scan_out
-# At the top the RTL already joins the partitions' chains in slot order,
-# so the top's own segment goes between scan_in and slot 0.
-set first_slot [$block findInst u_part0]
+# At the top the RTL already joins the partitions' chains in slot order from
+# scan_in, so the top's own segment goes between slot 7 and scan_out.
 # SDFH has only QN, so every stage inverts the shifted data.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain 0
+set total [expr {$count + [llength $last_flops]}]
 foreach order $orders {
-  set net [port_net $block "scan_in\[$chain\]"]
+  if {$first_slot ne "NULL"} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "scan_stitch: scan_out\[$chain\] is not driven by the last slot"
+    }
+    $bterm disconnect
+  } else {
+    set net [port_net $block "scan_in\[$chain\]"]
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -96,15 +147,9 @@ foreach order $orders {
       [$inst findITerm QN] connect $net
     }
   }
-  if {$first_slot ne "NULL"} {
-    set iterm [$first_slot findITerm "scan_in\[$chain\]"]
-    $iterm disconnect
-    $iterm connect $net
-  } else {
-    set bterm [free_output $block "scan_out\[$chain\]"]
-    $bterm connect $net
-  }
+  set bterm [free_output $block "scan_out\[$chain\]"]
+  $bterm connect $net
   incr chain
 }
 close $report
-puts "scan_stitch: $count flops in $chains chains of [expr {$count / $chains}] or more"
+puts "scan_stitch: $total flops in $chains chains of [expr {$total / $chains}] or more"

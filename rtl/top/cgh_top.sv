@@ -517,7 +517,7 @@ module cgh_top
   );
 
   // Scan chains run through the slots in order. The flow stitches the top's
-  // own segment ahead of slot 0.
+  // own segment after slot 7, ending beside the scan_out pins.
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[SLOTS];
 

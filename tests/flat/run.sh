@@ -1,0 +1,86 @@
+#!/bin/bash
+# Flat timing across the hierarchy
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+partition=${1:-${BUILD:-build}/signoff/cgh_partition}
+top=${2:-${BUILD:-build}/signoff/cgh_top}
+folder=${BUILD:-build}/flat
+libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+mkdir -p "$folder"
+rm -f "$folder"/*.log "$folder"/*.setup "$folder"/*.hold
+
+fail() {
+  echo "flat: $1"
+  echo "FLAT FAIL"
+  exit 1
+}
+
+# Find each level's final netlist
+for level in "$partition" "$top"; do
+  [ -f "$level/layout/final.v" ] || fail "no final netlist in $level/layout"
+done
+command -v sta > /dev/null || fail "no sta on PATH"
+
+# Time every corner and mode
+misses=0
+for corner in slow fast; do
+  case $corner in
+    slow) process=SS ;;
+    fast) process=FF ;;
+  esac
+
+  # Collect the cell and macro views of the corner
+  libs=()
+  for group in AO INVBUF OA SIMPLE SEQ; do
+    for flavour in LVT RVT SLVT; do
+      found=("$libraries"/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*)
+      [ -f "${found[0]}" ] || fail "no $group $flavour $process Liberty in $libraries"
+      libs+=("${found[0]}")
+    done
+  done
+  for macro in fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46; do
+    [ -f "$libraries/$macro.lib" ] || fail "no Liberty of $macro"
+    libs+=("$libraries/$macro.lib")
+  done
+
+  # Take the extracted parasitics of the corner
+  partition_spef=$(ls "$partition"/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
+  top_spef=$(ls "$top"/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
+  [ -n "$partition_spef" ] || fail "no $corner SPEF in $partition/parasitics"
+  [ -n "$top_spef" ] || fail "no $corner SPEF in $top/parasitics"
+
+  for mode in func shift; do
+    log=$folder/$mode.$corner.log
+    echo "flat: timing $mode at $corner"
+    FLAT_LIBS="${libs[*]}" FLAT_PARTITION_V=$partition/layout/final.v FLAT_TOP_V=$top/layout/final.v \
+      FLAT_PARTITION_SPEF=$partition_spef FLAT_TOP_SPEF=$top_spef FLAT_MODE=$mode \
+      FLAT_SDC=constraints/cgh_top.sdc FLAT_REPORT=$folder/$mode.$corner \
+      timeout 1800 sta -no_splash -exit tests/flat/flat.tcl > "$log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || fail "sta stopped with status $status in $mode at $corner, see $log"
+    grep -q '^Error' "$log" && fail "sta reported an error in $mode at $corner, see $log"
+    line=$(grep '^flat: setup' "$log")
+    [ -n "$line" ] || fail "no slack line in $log"
+    unannotated=$(grep -oE 'Found [0-9]+ unannotated drivers' "$log" | grep -oE '[0-9]+' | head -1)
+    [ -n "$unannotated" ] || fail "no annotation report in $log"
+    echo "$line, $unannotated unannotated drivers ($mode, $corner)"
+    setup=$(echo "$line" | sed -E 's/^flat: setup (-?[0-9.]+) ps.*/\1/')
+    hold=$(echo "$line" | sed -E 's/.* hold (-?[0-9.]+) ps.*/\1/')
+    if [[ ! $setup =~ ^-?[0-9.]+$ || ! $hold =~ ^-?[0-9.]+$ ]]; then
+      fail "unparsed slack line: $line"
+    fi
+    if awk -v s="$setup" 'BEGIN { exit !(s < 0) }'; then
+      echo "flat: setup missed by $setup ps in $mode at $corner"
+      misses=$((misses + 1))
+    fi
+    if awk -v h="$hold" 'BEGIN { exit !(h < 0) }'; then
+      echo "flat: hold missed by $hold ps in $mode at $corner"
+      misses=$((misses + 1))
+    fi
+  done
+done
+
+[ $misses -eq 0 ] || fail "$misses misses"
+echo "FLAT PASS"
