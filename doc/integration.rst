@@ -141,8 +141,9 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains
 
-Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of partitions 0 to 7 in slot order and then
-through the top's own segment, which ends beside the west pins. A chain held 8,017 flops at the
+Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of partitions 0 to 7 in slot order, with one
+top flop between slots 3 and 4, and then through the top's own segment, which ends beside the west
+pins. A chain held 8,017 flops at the
 top's placement (run top-place-2), about 80 us of shift at 100 MHz. The scan ports have budgets of 2.5 ns at the 10 ns shift period. The reset synchronisers
 are not on the chains.
 

@@ -936,10 +936,12 @@ Scan uses mux-D flops, swapped in after the floorplan and stitched after global 
 project's own script. Each level has eight chains. A partition's chains have 934 flops each (run
 partition-route-8). Chain ``i`` of the top runs from ``scan_in[i]`` through chain ``i`` of the
 partitions in slot order 0 to 7 and then through the top's own segment ``i`` to ``scan_out[i]``. The
-segment ends on the top's scan flop nearest the ``scan_out[i]`` pin on the west edge, so that the
-path from the last flop to the pin stays short in the functional mode, where the flop is a
-functional register and ``scan_out`` has the functional output budget; the jump from slot 7 in the
-south-east to the segment lies on the shift path alone. A top chain held 8,017 flops at the top's
+partitions' timing views time their scan pins at the functional period, so two hops get a top flop.
+One top flop stands in the spine halfway between slot 3, which ends the north row in the east, and
+slot 4, which starts the south row in the west. The segment runs through the spine from slot 7 in
+the east to the west edge and ends on the top's scan flop nearest the ``scan_out[i]`` pin, so that
+the path from the last flop to the pin stays short in the functional mode, where that flop is a
+functional register and ``scan_out`` has the functional output budget. A top chain held 8,017 flops at the top's
 placement (run top-place-2), about 80 us of shift at 100 MHz. The reset synchronisers are kept off
 the chains, and no chain
 ends on a synchroniser's first stage. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock

@@ -36,6 +36,45 @@ if {$count < 2 * $chains} {
 # shift path alone, whose period is the tester's.
 set first_slot [$block findInst u_part0]
 set last_flops {}
+set middle_flops {}
+
+# Return the free flop nearest a point and take it from the list
+proc take_nearest {x y} {
+  upvar flops flops
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return [list $flop $best_distance]
+}
+
+# Put a top flop halfway between slot 3 and slot 4 on every chain
+# Slot 3 ends the north row in the east and slot 4 starts the south row in
+# the west, so their scan pins lie about 600 um apart along the spine. The
+# partitions' views time that hop at the functional period in the flow and
+# in the functional mode, so a flop in the spine halves it.
+if {$first_slot ne "NULL"} {
+  set north_end [$block findInst u_part3]
+  set south_start [$block findInst u_part4]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set from [[$north_end findITerm "scan_out\[$chain\]"] getBBox]
+    set to [[$south_start findITerm "scan_in\[$chain\]"] getBBox]
+    set x [expr {([$from xMin] + [$to xMin]) / 2}]
+    set y [expr {([$from yMin] + [$to yMin]) / 2}]
+    lassign [take_nearest $x $y] flop distance
+    lappend middle_flops $flop
+    puts "scan_stitch: chain $chain passes [[lindex $flop 0] getName] between slots 3 and 4, [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from the midpoint"
+  }
+}
 if {$first_slot ne "NULL"} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -47,43 +86,41 @@ if {$first_slot ne "NULL"} {
       error "scan_stitch: scan_out\[$chain\] has no pin shape"
     }
     set box [[lindex $bpins 0] getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach flop $flops {
-      set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lappend last_flops [lindex $flops $best]
-    set flops [lreplace $flops $best $best]
-    puts "scan_stitch: chain $chain ends on [[lindex $last_flops end 0] getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its pin"
+    lassign [take_nearest [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] flop distance
+    lappend last_flops $flop
+    puts "scan_stitch: chain $chain ends on [[lindex $flop 0] getName], [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from its pin"
   }
 }
 set count [llength $flops]
 
-# Cut the flops into strips from west to east, one a chain
-# Each chain runs north along the west half of its strip and comes back
-# south along the east half, so it starts and ends at the pin edge.
-set flops [lsort -integer -index 1 $flops]
+# Order each chain's own flops
+# In a partition the flops are cut into strips from west to east, one a
+# chain, and each chain runs north along the west half of its strip and
+# back south along the east half, so it starts and ends at the pin edge.
+# At the top the flops lie in the spine, and each chain takes every eighth
+# of them from east to west, from slot 7 to its pin on the west edge.
 set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  set order [concat $north $south]
-  if {[llength $last_flops] > 0} {
+if {$first_slot ne "NULL"} {
+  set flops [lsort -integer -decreasing -index 1 $flops]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set order {}
+    for {set index $chain} {$index < $count} {incr index $chains} {
+      lappend order [lindex $flops $index]
+    }
     lappend order [lindex $last_flops $chain]
+    lappend orders $order
   }
-  lappend orders $order
+} else {
+  set flops [lsort -integer -index 1 $flops]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    lappend orders [concat $north $south]
+  }
 }
 
 # Find or make the net of a port
@@ -125,9 +162,25 @@ proc free_output {block name} {
 # SDFH has only QN, so every stage inverts the shifted data.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain 0
-set total [expr {$count + [llength $last_flops]}]
+set total [expr {$count + [llength $last_flops] + [llength $middle_flops]}]
 foreach order $orders {
   if {$first_slot ne "NULL"} {
+    set middle [lindex $middle_flops $chain 0]
+    set north_net [[$north_end findITerm "scan_out\[$chain\]"] getNet]
+    set south_in [$south_start findITerm "scan_in\[$chain\]"]
+    if {$north_net eq "NULL"} {
+      error "scan_stitch: u_part3/scan_out\[$chain\] is not connected"
+    }
+    $south_in disconnect
+    [$middle findITerm SI] connect $north_net
+    set middle_net [[$middle findITerm QN] getNet]
+    if {$middle_net eq "NULL"} {
+      set middle_net [odb::dbNet_create $block "scan_net_[$middle getId]"]
+      [$middle findITerm QN] connect $middle_net
+    }
+    $south_in connect $middle_net
+    puts $report "$chain [$middle getName]"
+
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set net [$bterm getNet]
     if {$net eq "NULL"} {
