@@ -36,9 +36,9 @@ endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all test cases signoff early ci-flow check-floorplan clean \
+.PHONY: all test cases signoff early ci-flow check-floorplan clean pictures \
   partition top \
-  partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-abstract partition-views \
+  partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-eco partition-abstract partition-views \
   top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish
 
 all: partition top
@@ -56,7 +56,7 @@ cases:
 
 # ---------------------------------------------------------------- partition
 
-partition: partition-finish partition-abstract
+partition: partition-eco partition-abstract
 
 partition-synth:
 	$(call orfs,cgh_partition,synth,$(SYNTH_DONT_USE))
@@ -89,10 +89,19 @@ partition-route: partition-cts
 partition-finish: partition-route
 	$(call orfs_stage,cgh_partition,finish)
 
+# Slew ECO on the filled database, then the final report and GDS again
+partition-eco: partition-route
+	$(call orfs_stage,cgh_partition,finish)
+	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
+	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
+	$(call orfs,cgh_partition,do-6_report)
+	rm -f $(call results,cgh_partition)/6_final.gds
+	$(call orfs,cgh_partition,finish)
+
 # Views for the top, one corner a session
 # VIEW_SOURCE=4_1_cts gives early views, which are estimates.
 VIEW_SOURCE ?= 6_final
-partition-abstract: partition-finish
+partition-abstract: partition-eco
 	$(MAKE) --no-print-directory partition-views
 
 partition-views:
@@ -136,6 +145,16 @@ top-route: top-cts
 
 top-finish: top-route
 	$(call orfs_stage,cgh_top,finish)
+
+
+# ---------------------------------------------------------------- pictures
+
+# Routed layouts for runs/
+pictures:
+	for level in cgh_partition cgh_top; do \
+	  $(call orfs,$$level,run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_final.tcl RUN_LOG_NAME_STEM=7_picture) || exit 1; \
+	  cp $(BUILD)/$$level/reports/asap7/$$level/base/cgh_final.png runs/$${level}_routed.png; \
+	done
 
 
 # ---------------------------------------------------------------- floorplan generator

@@ -165,3 +165,34 @@ recompute.
      - every event kind has a four-phase handshake of levels, so a reset on either side returns it to
        idle without a change
      - bench runs ``core_reset``, ``axi_reset`` (after odd and even event counts)
+
+Found by the partition bench
+============================
+
+The partition's own bench (``tb/cgh_partition_tb.sv``), written from the interface specification,
+found two points where the documents and the RTL disagreed. Both were settled in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BIST fail flags of the FFT macros lost at the end of a run
+     - a failing read in the last cycle of ``bist_active`` sets no flag in the functional mode,
+       because the two-port macros compare on the datapath clock, whose gate closes when
+       ``bist_active`` falls
+     - minor (the top's controller holds ``bist_active`` 32 cycles after the last operation)
+     - the interface requires ``bist_active`` to stay high four cycles after the last operation
+     - partition bench runs ``test=bist`` (functional mode, held four cycles) and ``test=bist,
+       test_mode=1`` (flags with the gates open)
+   * - Pass timing one cycle off the documents
+     - ``xchg_out_valid`` rises 183 + ``slot_id`` cycles after ``seq_start``, against 184 in the
+       interface, and an iteration takes 8,606 cycles, against 8,608 in the specification
+     - minor
+     - the documents give the measured 183 cycles, 2,255 a transposing pass and 8,606 an
+       iteration
+     - partition bench run ``test=datapath``, top bench run ``workload``

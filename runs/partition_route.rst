@@ -80,3 +80,34 @@ The causes and the fixes that went into the next run:
 
 The run also showed the floorplan check's utilisation at 56.2% on the final database, above the 56%
 that it allows at placement, from the hold buffers.
+
+Run partition-route-10
+----------------------
+
+The flow ran from the floorplan with the fixes above. After the tree, setup read +98.3 ps before
+repair and 7,970 hold buffers went in. The flow's final report read setup +38.5 ps and hold +6.2 ps,
+with one pin over the slew limit. Sign-off run 10 on that database passed everything but three
+checks::
+
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst u_field/_3258_/A1 0.3277 ns (at most 0.32)
+    FAIL  clocks       fail slew/func/TT: 64.413 ps (at most 60), u_ctrl/u_amplitude_delay/stage[0][0]$_SDFF_PN0_/CLK; 1 of 7472 pins over
+    FAIL  ir           fail drop/VDD: 0.64286 % (at most 0.6), 4.5 mV at u_fft/u_delay32/u_macro (102.454, 120.096)
+                       fail drop/VSS: 1.3763 % (at most 0.6), 9.63 mV at u_fft/u_delay32/u_macro (102.454, 119.328)
+
+The RTL comparison passed with the ``[[retimed]]`` entry. The fine macro straps lowered the drop
+but left it at the register files' own pins, and it stays open.
+
+A slew ECO (``make partition-eco``, ``flow/scripts/eco_slew.tcl``) followed on the filled database.
+It moves every leaf clock buffer (710) and the driver of each pin within 3% of the slew limit (one)
+to the SLVT cell of the same footprint. The flow's report after it read setup +37.3 ps, hold +9.1 ps
+and no slew violation. Its first version wrote the database after ``extract_parasitics``, which
+dropped the router's patches, and sign-off run 11 on it failed::
+
+    FAIL  routing      fail rules/Corner_Spacing/M3: 3249 in .../routing/violations.txt
+    FAIL  lvs          fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS
+    FAIL  clocks       fail slew/func/TT: 65.032 ps (at most 60), u_ctrl/u_amplitude_delay/stage[0][0]$_SDFF_PN0_/CLK
+
+The ECO now finds the drivers in one session and swaps them in another, which reads the routed
+database untouched. That database and its views were built, but no sign-off run has read them. The
+SLVT leaf buffers did not bring the one clock pin under 60 ps, so the leaf that drives it needs a
+stronger buffer or fewer sinks, which is open.

@@ -96,3 +96,47 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 16,392
      - 2,715
      - `top_place <top_place.rst>`_
+   * - partition-route-9
+     - cgh_partition
+     - GDS and views, whole sign-off run
+     - +0.035
+     - 0
+     - +0.007
+     - 0
+     - 0 (router)
+     - 64,040
+     - 8,808
+     - `partition_route <partition_route.rst>`_
+   * - partition-route-10
+     - cgh_partition
+     - GDS, slew ECO and views, whole sign-off run 11
+     - +0.038
+     - 0
+     - +0.008
+     - 0
+     - 0 (router, before the ECO)
+     - 68,272 with taps
+     - 8,940
+     - `partition_route <partition_route.rst>`_
+   * - top-route-1
+     - cgh_top
+     - GDS on partition-route-9 views, no sign-off run
+     - -0.072
+     - -2.942
+     - not judged (flow-mode artefact)
+     - 0
+     - 0 (router)
+     - 40,532 with taps
+     - 3,945
+     - `top_route <top_route.rst>`_
+   * - top-route-2
+     - cgh_top
+     - GDS on partition-route-10 views, no sign-off run
+     - -0.054
+     - -0.540
+     - -0.015
+     - 0
+     - 0 (router)
+     - 38,275 with taps
+     - 3,831
+     - `top_route <top_route.rst>`_

@@ -21,6 +21,7 @@ export CGH_SDC = $(SDC_FILE)
 export PARTITION_DIR = $(WORK_HOME)/../cgh_partition
 export ADDITIONAL_LEFS = $(wildcard $(PARTITION_DIR)/cgh_partition.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
+export ADDITIONAL_GDS = $(wildcard $(PARTITION_DIR)/results/asap7/cgh_partition/base/6_final.gds)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_fast.lib)
 

@@ -12,29 +12,31 @@ spine, with the top's logic in the spine and in the south centre channel.
 
 ## Targets and results
 
-Figures from RTL simulation come from the bench at commit 20e65d2. Layout figures come from the
-runs in runs/runs.rst, made from the RTL of commit a142f81 with the flow of commit 43e2ee6 and its predecessors.
-Placement and clock-tree figures use estimated parasitics and are estimates.
+Figures from RTL simulation come from the bench at the commit of this README. Layout figures come
+from the runs in runs/runs.rst, all made from the RTL as committed here (the last RTL change before
+them was commit 20e65d2, and later commits changed comments only). Placement and clock-tree figures
+use estimated parasitics and are estimates. Paths through the SRAM macros are estimates, since
+their timing views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition routed +0.029 ns setup, +0.008 ns hold (flow extraction, RTL before 20e65d2); top placed: all paths met but the five scan outputs in the functional mode (-0.041 ns) | partition-route-8, top-place-2 |
-| AXI4-Lite clock | 1.886 ns, core clock divided by two | timed in the top's placement, no miss | top-place-1 |
-| scan shift clock | 10 ns | not yet run | |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: sign-off slack passes (36 of 36 items), setup +38.4 ps, hold +8.0 ps; top: flow's final report -54.4 ps setup (phase_ready path), -15.0 ps hold, no sign-off run | partition-route-10 (sign-off run 11), top-route-2 |
+| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by 26 buffers to the core register tree's mean arrival (1.0 ps apart in the trial) | top-route-2 |
+| scan shift clock | 10 ns | partition: sign-off slack passes in shift; top not signed off | partition-route-10 |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
-| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | met at top placement (worst +20.0 ps on phase_ready, phase outputs +85.9 ps) | top-place-2 |
-| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53% | partition-place-2 |
-| channels between partitions | at most 12 um | 10.368 um | top-place-1 |
-| SLVT cells | at most 25% | partition 22.9% routed | partition-route-8 |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75%, top 2.25%, flat 3% | not yet run | |
-| cells as placed | about 25,000 a partition, 12,000 at the top | partition 64,681 routed, top 16,392 placed | partition-route-8, top-place-2 |
-| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL (5,167 cycles) and on the partition's routed and the top's placed netlists | bench mbist, own checks |
-| scan shift through every chain | 8 chains a level | passes: partition 8 x 934 flops, top 8 x 8,017 | own checks |
+| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | top: phase_ready path misses in the flow (see slack) | top-route-2 |
+| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53.2% placed, 56.3% routed | partition-route-10 |
+| channels between partitions | at most 12 um | 10.368 um | top-route-2 |
+| SLVT cells | at most 25% | partition 0.2% before the slew ECO, which adds 711 SLVT cells (about 1.2%) | partition-route-10 |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25%, flat 3% | partition VDD 0.643%, VSS 1.376% at the run's power (fails); top not run | sign-off run 11 |
+| cells | about 25,000 a partition, 12,000 at the top | partition 68,272 standard cells routed, taps included; top 38,275 routed, taps and hold buffers included | partition-route-10, top-route-2 |
+| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL (5,167 cycles) and in sign-off gate-level simulation of the partition; the own netlist check was not rerun on these databases | bench mbist, gatesim |
+| scan shift through every chain | 8 chains a level | not rerun on these databases (passed on partition-route-8 and top-place-2) | own checks |
 | no control output unknown after reset | four-state simulation | passes | own checks |
-| RTL coverage | 90% of lines and branches | passed at the top | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | top passed; partition 24 of 30, six survivors listed in signoff/pending | signoff mutants |
-| sign-off, both levels | SIGNOFF PASS | lock, design, bench and coverage pass; the rest not yet run | |
+| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top passed | signoff coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 with its own bench (24 of 30 by the top's bench alone, which binds at a release); top passed | signoff mutants |
+| sign-off, both levels | SIGNOFF PASS | partition FAIL (ir, clocks, and routing, lvs and drc on a faulty ECO database); top not run | sign-off run 11 |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
 so no value of CORDIC_ITERATIONS reaches the plan, and the parameter is set to 10, the value
@@ -63,11 +65,18 @@ make test
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL of both levels, and the bench, whose
-twelve runs pass on the RTL through `signoff` at both levels with the stated throughput, with
-coverage and mutants passing at the top.
+Closed: the specification, the reference model, the full RTL of both levels, the top's bench (twelve
+runs) and the partition's own bench (three runs), which pass with the stated throughput, coverage
+at both levels, and mutants at both levels by the benches together.
 
-Open: the partition's mutants (24 of 30), gate-level simulation, equivalence, clock-domain
-crossings, the partition routed from the current RTL (the routed run predates commit 20e65d2), the
-top's clock tree and routing, the scan outputs' functional-mode budget at the top, timing with extracted parasitics at every corner and mode, the power grid and IR drop,
-DRC and LVS, scan shift and MBIST on the final databases, flat timing and the hand-off views. The design is not signed off.
+The partition ran from synthesis to GDS and views (partition-route-10) and through a whole sign-off
+run. Timing, equivalence, the RTL comparison, crossings, gate-level simulation, power and the bench
+pass there. Open at the partition: static IR drop (1.38% on VSS against 0.6%, at the two-port
+register files), one clock pin at 65 ps against 60 at TT, and a whole sign-off run on the corrected
+slew ECO, whose first version lost the router's patches and failed routing, LVS and DRC.
+
+The top was routed to GDS on the partition's views (top-route-2) with no overflow and no router
+violation, but it has had no sign-off run, and its flow report shows the phase_ready path 54 ps
+short and 172 slew violations. Flat timing, the flat IR figure, the top's IR maps and the own scan
+and MBIST netlist checks on these databases have not run. signoff/pending lists every open item.
+RTL freeze is not declared. The design is not signed off.
