@@ -851,9 +851,12 @@ Phase output timing
 -------------------
 
 The phase outputs have an output delay of 470 ps, so 943 - 470 - 30 = 443 ps remain from the mean
-clock arrival at the registers to the pins. The phase output register, the four-entry phase FIFO
-that ``phase_ready`` pops in the same cycle, and the target skid buffer therefore sit in the south
-margin beside the pins. Their clock comes from an early branch of the
+clock arrival at the registers to the pins. The phase output register with its skid register, the four-entry phase FIFO
+and the target skid buffer therefore sit in the south margin beside the pins. ``phase_ready``
+has 943 - 425 - 30 = 488 ps, less OCV on the clock latency, and it reaches only the enables of the
+output register. The FIFO pops whenever the skid register is empty, so no FIFO logic waits for
+``phase_ready``. The first layout, with ``phase_ready`` popping the FIFO in the same cycle, had 350
+ps of logic on this input and missed by 54 ps (run top-route-2). Their clock comes from an early branch of the
 ``core_clk`` tree, and its arrival at these registers is within 30 ps of the mean arrival at the core
 registers at every corner. With these registers at the spine's centre and a tree balanced from the
 west end, the path to the pins was estimated at about 505 ps before OCV, more than the 443 ps
