@@ -45,6 +45,13 @@ export PORT_REGISTER_SKIP = core_clk scan_en test_mode scan_in* scan_out*
 export PORT_REGISTER_ROWS = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
 
+# Clock tree
+# Leaves of about ten sinks left the clock pin slew at 64 to 65 ps at TT
+# against 60 on a few leaves. Smaller clusters on a shorter span load each
+# leaf buffer less.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 25
+
 # Power grid
 export PDN_M5_PITCH = 2.16
 export PDN_M5_OFFSET = 1.5

@@ -45,10 +45,13 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # Power grid
-# M7 straps on the pitch nearest 12 um that divides the slot pitch, and M8
+# M7 straps on the pitch nearest 4.4 um that divides the slot pitch, and M8
 # and M9 for the bumps, M9 under each bump column. The generator writes the
 # pitch and the column count into the outline.
-export PDN_M7_TARGET = 12.0
+# The partition is fed where these straps cross its M6 pins. At a 13.248 um
+# pitch its two-port register files sat up to 6 um along M6 from a feed of
+# one rail and dropped 1.38% on VSS; at 4.416 um both rails stay under 0.6%.
+export PDN_M7_TARGET = 4.4
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_OFFSET = 1.0
 export PDN_BUMP_PITCH = 50
@@ -56,6 +59,12 @@ export PDN_BUMP_PITCH = 50
 # Layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Slews
+# The spine's nets are long, and their routed wires load the drivers more
+# than the estimate that repair used: top-route-2 ended with 172 pins over
+# the slew limit at a margin of 10%. The slew ECO (top-eco) follows.
+export SLEW_MARGIN = 30
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
