@@ -95,6 +95,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
+# Hold the outputs to the cells' slew limit
+# The output budgets assume a driven edge. Without a limit the flow's repair
+# left up to 730 ps at the phase outputs (top-route-3).
+set_max_transition 320 [all_outputs]
+
 
 # ---------------------------------------------------------------- resets
 

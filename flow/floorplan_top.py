@@ -66,8 +66,7 @@ def plan_top(db, block, out, write):
 
     # M7 strap centres inside a slot, the same in every slot, where the
     # partition's grid is fed
-    m7_width = env_float("PDN_M7_WIDTH")
-    first_strap = core[0] + env_float("PDN_M7_OFFSET") + m7_width / 2 - side
+    first_strap = core[0] + env_float("PDN_M7_OFFSET") - side
     m7_local = {}
     for index, net in enumerate(["VDD", "VSS"]):
         start = (first_strap + index * m7_pitch / 2) % m7_pitch

@@ -227,6 +227,18 @@ sources.VSS = [
   ["M9", 779.352, 332.650], ["M9", 779.352, 337.650], ["M9", 779.352, 342.650], ["M9", 779.352, 347.650],
 ]
 
+# AXI4-Lite bits without a register behind them
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY, and an address without a register reads 0 and ignores writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the two low address bits are ignored, and no register has a writable bit above bit 15"
+
 # The hardened partition, eight copies
 [[macro]]
 name = "cgh_partition"
@@ -279,6 +291,6 @@ reason = "the reset synchronisers are kept off the scan chains, so shift sees th
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part4/scan_in*"]
 stage = "layout"
-reason = "the flow swaps the flops for SDFH after the floorplan and stitches the top's segment of each chain ahead of the partitions' chains in slot order"
+reason = "the flow swaps the flops for SDFH after the floorplan, puts a spine flop between slots 3 and 4 on each chain, and stitches the top's own segment after slot 7"

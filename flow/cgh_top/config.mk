@@ -74,7 +74,11 @@ export PLACE_DENSITY = 0.55
 # estimated congestion under 1.05, so congestion is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
+# The stream ports' registers stand beside their pins on the south edge.
+# The AXI4-Lite ports have 850 ps each way and stay where placement puts them.
+export PORT_REGISTER_SKIP = core_clk axi_clk core_rst_n axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out*
+export PORT_REGISTER_ROWS = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
 
 # Clock tree

@@ -47,7 +47,10 @@ if {$::env(ECO_STEP) eq "find"} {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       set pin [get_pins -quiet $pin_name]
       if {$pin eq ""} {
-        error "eco_slew: no pin $pin_name"
+        set pin [get_ports -quiet $pin_name]
+      }
+      if {$pin eq ""} {
+        error "eco_slew: no pin or port $pin_name"
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin_name

@@ -15,8 +15,9 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 
 # M7 over the whole die, on a pitch that divides the slot pitch
 set m7_width $::env(PDN_M7_WIDTH)
+# pdngen starts with VSS unless told, and its offset is to a strap's centre.
 add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing [expr {$::env(PDN_M7_PITCH) / 2 - $m7_width}] \
-  -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET) -extend_to_boundary
+  -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET) -starts_with POWER -extend_to_boundary
 
 # M8 across and M9 under each bump column, VDD in the westmost column
 set bump_pitch $::env(PDN_BUMP_PITCH)
@@ -28,7 +29,7 @@ set first_column [expr {$die_width / 2.0 - ($columns - 1) * $bump_pitch / 2.0}]
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing [expr {$bump_pitch / 2 - 1.6}] \
   -pitch $bump_pitch -offset {5.0} -extend_to_boundary
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing [expr {$bump_pitch - 1.6}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$first_column - $core_x - 0.8}] -extend_to_boundary
+  -pitch [expr {2 * $bump_pitch}] -offset [expr {$first_column - $core_x}] -starts_with POWER -extend_to_boundary
 
 # Via stacks
 # The deck wants wider V6 and V8 spacing than pdngen's default arrays.

@@ -85,6 +85,93 @@ global_connect
 detailed_placement
 puts "post_cts: [llength $sram_clock_pins] macro clock pins on $buffers buffers of the register tree"
 
+# Move registers off the tree's branch nets
+# The tree builder leaves a few registers on branch nets, up to 85 um from a
+# branch buffer that also drives leaf buffers, and their clock pins saw 65 to
+# 89 ps of slew at TT against 60. Each moves to the nearest leaf buffer of
+# its own tree, which also gives it the leaf level's delay. The tree's dummy
+# loads are inverters that drive nothing, and they stay.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc is_tree_cell {inst} {
+  return [expr {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"}]
+}
+proc tree_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Sort the clock nets into leaves and branches
+set tree_leaves {}
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+    continue
+  }
+  set children 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      incr children
+    } elseif {![is_buffer $inst] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$registers eq {}} {
+    continue
+  }
+  set root [[tree_root $net] getName]
+  if {$children == 0} {
+    dict lappend tree_leaves $root [$driver getInst]
+  } else {
+    lappend branches [list $net $root $registers]
+  }
+}
+
+# Reconnect each to the nearest leaf buffer of its tree
+set moved 0
+foreach branch $branches {
+  lassign $branch net root registers
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [$register getLocation] rx ry
+    if {![dict exists $tree_leaves $root]} {
+      error "post_cts: no leaf of $root for [$register getName]"
+    }
+    set best ""
+    set best_distance 0
+    foreach buffer [dict get $tree_leaves $root] {
+      lassign [$buffer getLocation] bx by
+      set d [expr {abs($bx - $rx) + abs($by - $ry)}]
+      if {$best eq "" || $d < $best_distance} {
+        set best $buffer
+        set best_distance $d
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+    puts "post_cts: [$register getName] from [$net getName] to [$leaf getName],\
+      [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+  }
+}
+puts "post_cts: $moved registers moved off branch nets"
+
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
 source $::env(CGH_SDC)

@@ -187,6 +187,10 @@ foreach order $orders {
       error "scan_stitch: scan_out\[$chain\] is not driven by the last slot"
     }
     $bterm disconnect
+
+    # Rename the slot's net, which keeps the port's name
+    # Written as Verilog, a net named like the port drives that port too.
+    $net rename "scan_tail_$chain"
   } else {
     set net [port_net $block "scan_in\[$chain\]"]
   }

@@ -31,8 +31,25 @@ if {$::clock_tree_built} {
 # Write the timing view, without source latency
 set_clock_latency -source 0 [all_clocks]
 set view_dir $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_dir/$::env(DESIGN_NAME)_$corner.lib
-puts "write_views: $view_dir/$::env(DESIGN_NAME)_$corner.lib from $stage"
+set lib $view_dir/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# Give every input the cells' slew limit
+# The view's input checks are scalar, so the top would not see a slow edge
+# at a pin, and the input's register beside the pin holds it to the
+# library's limit. Without a limit the top's repair left up to 830 ps at
+# the partitions' pins (top-route-3).
+# The ASAP7 libraries give every pin 320 ps at every corner, and the view is
+# in ps too.
+set limit 320
+set file [open $lib]
+set text [read $file]
+close $file
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text]
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+puts "write_views: $lib from $stage, $inputs inputs limited to $limit"
 
 # Write the abstract once, with the slow view
 # The south row of the top holds mirrored copies, and write_abstract_lef
