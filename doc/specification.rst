@@ -889,11 +889,16 @@ On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on t
      - rails and straps in the spine, channels and margins
    * - top
      - M7
-     - vertical VDD and VSS straps over the whole die on a 13.248 um pitch (207 M7 tracks), which
-       divides the slot pitch 15 times, so every slot gets the same feed points
+     - vertical VDD and VSS straps over the whole die on a 4.416 um pitch (69 M7 tracks), which
+       divides the slot pitch 45 times, so every slot gets the same feed points
    * - top
      - M8, M9
      - horizontal M8 and vertical M9 straps sized for the bump current, M9 under every bump column
+
+The M7 pitch sets how far a partition's current runs along its M6 pins to a feed point. The two-port
+register files draw 1.5 mW each from a 6 um wide footprint. On a 13.248 um pitch the nearest VSS
+strap was up to 6 um away and the drop at the 32x46 register file was 1.38% on VSS. On the 4.416 um
+pitch it is 0.49% on VSS and 0.56% on VDD (runs in runs/partition_route.rst).
 
 The IR limit is 3% of the supply on each rail at 1.25 times peak power, at each level and flat.
 Static drop is linear in the load current, so the limits at peak power are the same figures divided

@@ -111,3 +111,122 @@ The ECO now finds the drivers in one session and swaps them in another, which re
 database untouched. That database and its views were built, but no sign-off run has read them. The
 SLVT leaf buffers did not bring the one clock pin under 60 ps, so the leaf that drives it needs a
 stronger buffer or fewer sinks, which is open.
+
+Run partition-route-11
+----------------------
+
+The flow ran again from synthesis on the same RTL, with the leaf clusters of the clock tree limited
+to 8 sinks within 25 um (948 leaf buffers, against 710). After the tree, setup read +95.4 ps before
+repair and 8,309 hold buffers went in. Global route had no overflow, detailed route ended with no
+violation, and the flow's final report after the slew ECO read setup +30.9 ps, hold +9.3 ps and no
+slew violation. The ECO found no driver near the slew limit and moved the 952 leaf and macro clock
+buffers to SLVT.
+
+IR feed points
+~~~~~~~~~~~~~~
+
+Sign-off's IR check on this database with the old feed points gave the same drop as run 10, so the
+register files' drop did not depend on the logic around them::
+
+    fail drop/VDD: 0.64329 % (at most 0.6), 4.5 mV at u_fft/u_delay32/u_macro (102.454, 120.096)
+    fail drop/VSS: 1.3763 % (at most 0.6), 9.63 mV at u_fft/u_delay32/u_macro (102.454, 119.328)
+
+The 32x46 register file spans x = 99.4 to 105.5 um. On the 13.248 um M7 pitch a VDD strap crosses
+it at x = 101.2 um, but the nearest VSS straps lie at 94.6 and 107.8 um, so its VSS current ran up
+to 6 um along the 0.288 um M6 pins. The M7 pitch is the top's, and the IR check was run again on the
+same partition database with the feed points of each pitch that divides the slot pitch, and once on
+a second partition built with M6 straps at 2.16 um instead of 4.32 um (flow report: setup +20.4 ps,
+hold +7.7 ps, no router violation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch (um)
+     - partition M6 pitch (um)
+     - VDD drop
+     - VSS drop
+   * - 13.248
+     - 4.32
+     - 0.643%
+     - 1.376%
+   * - 7.36
+     - 4.32
+     - 0.890%
+     - 0.507%
+   * - 4.416
+     - 4.32
+     - 0.563%
+     - 0.494%
+   * - 4.416
+     - 2.16
+     - 0.438%
+     - 0.358%
+
+At 7.36 um the VDD straps moved away from the register file. The top now has M7 straps every 4.416
+um, and the partition keeps its 4.32 um M6 pitch, which costs fewer M6 tracks at the spine edge and
+kept 10 ps more setup slack. These feed points were taken where the plan puts the M7 straps. The top's
+grid as built then had the rails of each strap pair swapped (see top_route.rst, run top-route-3),
+which the flow has since corrected, so the plan's places are where the straps now are.
+
+Sign-off run 12
+~~~~~~~~~~~~~~~
+
+The whole sign-off run on this database, with the new feed points, passed every check but one. The
+routing, LVS, DRC and IR rows of the pending list had nothing left to hold and were removed::
+
+    OPEN  clocks       fail slew/func/TT: 89.267 ps (at most 60), xchg_in_valid_q$_SDFF_PN0_/CLK; 2 of 7472 pins over
+    PASS  slack        36 of 36 items passed
+    PASS  ir           drop/VDD 0.56343 %, drop/VSS 0.494 % (at most 0.6)
+    figures: power_mw=86.736 setup_slack_ns=0.030944 hold_slack_ns=0.011483
+
+The own scan shift check (8 chains of 934 flops) and the MBIST check on the final netlist (all
+macros, and an injected fault found) passed on this database.
+
+Clock pins on branch nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slow clock pins are registers that the tree builder left on branch nets of the tree, not on
+a leaf. Four registers are so placed. ``xchg_in_valid_q`` sits 85 um from the BUFx8 that drives it,
+which also drives five leaf buffers, and ``u_ctrl/u_amplitude_delay/stage[0][0]``, the pin of runs 9
+to 11, 47 um from its. The smaller clusters did not cure this, and the worst pin is now worse than
+in run 10 (64.4 ps).
+
+A routing ECO that moved them to leaf nets on the routed database stopped in detailed route on a
+scan enable pin that it had not touched::
+
+    [ERROR DRT-1231] Pin u_field/macro_address\[2\]\[4\]$_DFF_P_/SE does not have access point
+
+The move now happens in ``flow/scripts/post_cts.tcl`` instead, right after the tree is built and
+before repair and routing: each register on a branch net goes to the nearest leaf buffer of its own
+tree. The four registers moved up to 41 um (``u_ctrl/u_amplitude_delay/stage[0][0]``, whose tree has
+no nearer leaf).
+
+Run partition-route-12
+----------------------
+
+The flow ran again from the clock tree of partition-route-11 with the branch registers moved. The
+tree itself came out the same. After the tree, 8,309 hold buffers went in, detailed route ended with
+no violation, and the flow's final report after the slew ECO read setup +26.5 ps, hold +10.0 ps and
+no slew violation. The views now give every input the cells' slew limit of 320 ps.
+
+Sign-off run 13 on it, with the feed points of the corrected top grid, passed every check. Its only
+failure was the pending row of the clock check, which had nothing left to hold::
+
+    FAIL  clocks       fail pending/*: nothing fails under the pending row cgh_partition:clocks: remove the row
+    PASS  slack        36 of 36 items passed
+    figures: setup_slack_ns=0.026536 hold_slack_ns=0.011349 power_mw=86.6835
+
+Sign-off run 14 read the same database again with the clock row removed, and signed it off::
+
+    PASS  clocks       17.056 ps (at most 60), xchg_out_data[31]$_DFF_P_/CLK; 0 of 7472 pins over
+    PASS  ir           0.58943 % (at most 0.6), 4.13 mV at u_fft/u_delay32/u_macro (102.454, 120.096)
+                       0.493 % (at most 0.6), 3.45 mV at u_fft/u_delay32/u_macro (102.454, 119.328)
+    PASS  slack        0.026536 ns, u_fft/power1[0]$_DFF_P_/QN to u_fft/u_w8_1/u_imaginary/operand[20]$_DFF_P_/D
+    PASS  power        86.68 mW on the run test=workload, mode func, corner TT
+    SIGNOFF PASS cgh_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its feed points are those of the corrected top grid, the M7 strap centres 0.272 um west of the
+ones in the table above, and VDD rose from 0.563% to 0.589%. At 1.25 times the run's power the
+drops are 0.74% and 0.62% against 0.75% (``runs/ir_cgh_partition_VDD.png`` and
+``runs/ir_cgh_partition_VSS.png``). The VDD margin is 2%, so a further current at the register
+files would need more of it, for example the 2.16 um M6 pitch of the table.

@@ -118,6 +118,28 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 68,272 with taps
      - 8,940
      - `partition_route <partition_route.rst>`_
+   * - partition-route-11
+     - cgh_partition
+     - GDS, slew ECO and views, whole sign-off run 12 (all but clocks pass)
+     - +0.031
+     - 0
+     - +0.011
+     - 0
+     - 0 (sign-off)
+     - 64,282
+     - 8,843
+     - `partition_route <partition_route.rst>`_
+   * - partition-route-12
+     - cgh_partition
+     - GDS, slew ECO and views from the tree of run 11, branch registers moved; sign-off runs 13 to 15, SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.011
+     - 0
+     - 0 (sign-off)
+     - 64,282
+     - 8,839
+     - `partition_route <partition_route.rst>`_
    * - top-route-1
      - cgh_top
      - GDS on partition-route-9 views, no sign-off run
@@ -139,4 +161,26 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 0 (router)
      - 38,275 with taps
      - 3,831
+     - `top_route <top_route.rst>`_
+   * - top-route-3
+     - cgh_top
+     - GDS on partition-route-11 views, sign-off run top-1 (before the slew ECO)
+     - -0.030
+     - -0.800
+     - +0.002
+     - 0
+     - 0 (sign-off)
+     - 24,449
+     - 3,532
+     - `top_route <top_route.rst>`_
+   * - top-route-4
+     - cgh_top
+     - GDS on partition-route-12 views, before the slew ECO; part of sign-off run top-2
+     - -0.028
+     - -0.114
+     - -0.018
+     - 0
+     - 0 (router)
+     - 26,598
+     - 3,713
      - `top_route <top_route.rst>`_

@@ -291,6 +291,6 @@ reason = "the reset synchronisers are kept off the scan chains, so shift sees th
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part4/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for SDFH after the floorplan, puts a spine flop between slots 3 and 4 on each chain, and stitches the top's own segment after slot 7"

@@ -46,10 +46,10 @@ for corner in slow fast; do
   done
 
   # Take the extracted parasitics of the corner
-  partition_spef=$(ls "$partition"/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
-  top_spef=$(ls "$top"/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
-  [ -n "$partition_spef" ] || fail "no $corner SPEF in $partition/parasitics"
-  [ -n "$top_spef" ] || fail "no $corner SPEF in $top/parasitics"
+  partition_spef=$partition/parasitics/$process.spef
+  top_spef=$top/parasitics/$process.spef
+  [ -f "$partition_spef" ] || fail "no $process SPEF in $partition/parasitics"
+  [ -f "$top_spef" ] || fail "no $process SPEF in $top/parasitics"
 
   for mode in func shift; do
     log=$folder/$mode.$corner.log

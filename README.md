@@ -5,38 +5,41 @@ Tilefish-CGH is a Gerchberg-Saxton hologram engine for a phase-only LCoS panel, 
 4,320 sub-frames a second, and streams the panel phases out. The top level `cgh_top` holds eight
 copies of one hardened partition `cgh_partition` and 64 SRAM macros.
 
-![Placed top level](runs/cgh_top_place.png)
+![Routed top level](runs/cgh_top_routed.png)
 
-The picture shows the top level after placement (run top-place-1): the eight partitions around the
-spine, with the top's logic in the spine and in the south centre channel.
+The picture shows the routed top level (run top-route-3): the eight partitions as blocks around the
+spine, which holds the top's logic, and the stream pins and their logic in the south centre channel.
 
 ## Targets and results
 
 Figures from RTL simulation come from the bench at the commit of this README. Layout figures come
-from the runs in runs/runs.rst, all made from the RTL as committed here (the last RTL change before
-them was commit 20e65d2, and later commits changed comments only). Placement and clock-tree figures
-use estimated parasitics and are estimates. Paths through the SRAM macros are estimates, since
-their timing views are typical only.
+from the runs in runs/runs.rst: the partition from partition-route-12 and its sign-off runs 14 and
+15, the top from top-route-4 (before its slew ECO) with the checks of sign-off run top-2 that were
+run, and from top-route-3 with its whole sign-off run top-1 where top-2 did not run. Paths through
+the SRAM macros are estimates, since their timing views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: sign-off slack passes (36 of 36 items), setup +38.4 ps, hold +8.0 ps; top: flow's final report -54.4 ps setup (phase_ready path), -15.0 ps hold, no sign-off run | partition-route-10 (sign-off run 11), top-route-2 |
-| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by 26 buffers to the core register tree's mean arrival (1.0 ps apart in the trial) | top-route-2 |
-| scan shift clock | 10 ns | partition: sign-off slack passes in shift; top not signed off | partition-route-10 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: setup +26.5 ps, hold +11.3 ps (signed off); top: setup -27.8 ps at 15 `target_data` endpoints, hold -17.5 ps at FF at 34 exchange inputs from the partitions | partition-route-12, top-route-4 |
+| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by 24 buffers to the core register tree's mean arrival, 9.8 ps past it | top-route-4 |
+| scan shift clock | 10 ns | partition passes in shift; top shift setup passes, shift hold as in the functional mode | sign-off runs 15 and top-2 |
+| flat timing, both levels | setup and hold met | setup -13.5 ps (top sequencer), hold -19.9 ps at SS and -25.2 ps at FF on the partitions' exchange outputs to the spine | tests/flat on top-route-4 with partition-route-12 |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
-| stream and AXI4-Lite port budgets | 425, 470 and 850 ps | top: phase_ready path misses in the flow (see slack) | top-route-2 |
-| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53.2% placed, 56.3% routed | partition-route-10 |
-| channels between partitions | at most 12 um | 10.368 um | top-route-2 |
-| SLVT cells | at most 25% | partition 0.2% before the slew ECO, which adds 711 SLVT cells (about 1.2%) | partition-route-10 |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25%, flat 3% | partition VDD 0.643%, VSS 1.376% at the run's power (fails); top not run | sign-off run 11 |
-| cells | about 25,000 a partition, 12,000 at the top | partition 68,272 standard cells routed, taps included; top 38,275 routed, taps and hold buffers included | partition-route-10, top-route-2 |
-| memory BIST on the final netlists | passes on all 64 macros | passes on the RTL (5,167 cycles) and in sign-off gate-level simulation of the partition; the own netlist check was not rerun on these databases | bench mbist, gatesim |
-| scan shift through every chain | 8 chains a level | not rerun on these databases (passed on partition-route-8 and top-place-2) | own checks |
+| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 158.760 um (1.19), 53.2% placed, 56% routed | partition-route-12 |
+| top outline | from the partition | 808.704 x 375.3 um (303,507 um2) | top-route-4 |
+| channels between partitions | at most 12 um | 10.368 um | top-route-4 |
+| clock pin slew at TT | at most 60 ps | partition 17.1 ps; top 69.6 ps at 2 of 4,430 pins | sign-off runs 15 and top-2 |
+| port register skew | at most 47.2 ps | partition passes; top 62.7 ps at 24 of 210 exchange registers | sign-off runs 15 and top-2 |
+| SLVT cells | at most 25% | partition 1.5%, top 0.9% | partition-route-12, top-route-4 |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition VDD 0.589% and VSS 0.493% at the run's power (0.74% and 0.62% at 1.25 times); top 1.15% and 1.58% (1.44% and 1.97% at 1.25 times) without the partitions' own current, so an estimate; flat not made | sign-off runs 15 and top-2 |
+| cells | about 25,000 a partition, 12,000 at the top | partition 64,282 standard cells routed; top 26,598, taps and fill aside | partition-route-12, top-route-4 |
+| memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,167 cycles, and injected faults found); sign-off gate-level simulation of the partition passes | tests/mbist on top-route-4 with partition-route-12 |
+| scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 or 8,026 flops through all partitions; all pass | tests/scan on the same databases |
 | no control output unknown after reset | four-state simulation | passes | own checks |
-| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top passed | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 with its own bench (24 of 30 by the top's bench alone, which binds at a release); top passed | signoff mutants |
-| sign-off, both levels | SIGNOFF PASS | partition FAIL (ir, clocks, and routing, lvs and drc on a faulty ECO database); top not run | sign-off run 11 |
+| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top passes | sign-off runs 15 and top-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | both levels pass | sign-off runs 15 and top-1 |
+| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF PASS; top FAIL in run top-1 (see Status) | sign-off runs 15 and top-1 |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
 so no value of CORDIC_ITERATIONS reaches the plan, and the parameter is set to 10, the value
@@ -65,18 +68,21 @@ make test
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL of both levels, the top's bench (twelve
-runs) and the partition's own bench (three runs), which pass with the stated throughput, coverage
-at both levels, and mutants at both levels by the benches together.
+Closed: the specification, the reference model, the full RTL of both levels, the top's bench and the
+partition's own bench, which pass with the stated throughput, coverage at both levels, and mutants
+at both levels.
 
-The partition ran from synthesis to GDS and views (partition-route-10) and through a whole sign-off
-run. Timing, equivalence, the RTL comparison, crossings, gate-level simulation, power and the bench
-pass there. Open at the partition: static IR drop (1.38% on VSS against 0.6%, at the two-port
-register files), one clock pin at 65 ps against 60 at TT, and a whole sign-off run on the corrected
-slew ECO, whose first version lost the router's patches and failed routing, LVS and DRC.
+The partition is signed off: sign-off runs 14 and 15 on partition-route-12 ended in SIGNOFF PASS,
+and that database was made with the partition flow of commit b98b45e. Its IR drop meets the
+partition's share since the top's M7 straps were put on a 4.416 um pitch, with 2% of margin on VDD.
 
-The top was routed to GDS on the partition's views (top-route-2) with no overflow and no router
-violation, but it has had no sign-off run, and its flow report shows the phase_ready path 54 ps
-short and 172 slew violations. Flat timing, the flat IR figure, the top's IR maps and the own scan
-and MBIST netlist checks on these databases have not run. signoff/pending lists every open item.
-RTL freeze is not declared. The design is not signed off.
+The top is not signed off. Its first whole sign-off run (top-1, on top-route-3) passed DRC, LVS,
+routing, the bench, coverage and mutants and failed on structure, equivalence, the RTL comparison,
+gate-level simulation, slack, slew, clock slew and IR. The second layout (top-route-4) fixed the
+structure check and the grid's feed points and most slew misses, and the checks run on it (top-2)
+leave the `target_data` inputs' setup, hold at the exchange inputs from the partitions, the
+exchange registers' port skew and two clock pins open. Its IR figure leaves out the partitions'
+current. Gate-level simulation of the top stops on an assertion in the partition's RTL that fires
+from a random start, and the RTL comparison of the top is not yet diagnosed. signoff/pending lists
+every open item with its figure. RTL freeze is not declared, since the partition's assertions
+still need a guard against a random start, which changes its synthesis.
