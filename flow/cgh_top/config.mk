@@ -14,6 +14,13 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cgh_pkg.sv \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv)) \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SYNTH_BLACKBOXES = cgh_partition
+# Synthesis infers no memories from unpacked arrays, since the top has no
+# RAM. Memory widening named the register arrays' flops after wide words,
+# and once the scan chains were stitched the final netlist's registers could
+# no longer be paired with the RTL's. Without memories an array is flattened
+# with element 0 in its top bits, so a one-bit register array in rtl/top is
+# written as a packed vector, whose bit names match its elements.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = $(PROJECT_DIR)/constraints/cgh_top.sdc
 export CGH_SDC = $(SDC_FILE)
 
@@ -45,9 +52,9 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # Power grid
-# M7 straps on the pitch nearest 4.4 um that divides the slot pitch, and M8
-# and M9 for the bumps, M9 under each bump column. The generator writes the
-# pitch and the column count into the outline.
+# M7 straps on the pitch nearest 4.4 um that divides the slot pitch, and
+# meshes of both rails on M8 and M9 under the bumps. The generator writes
+# the pitch and the column count into the outline.
 # The partition is fed where these straps cross its M6 pins. At a 13.248 um
 # pitch its two-port register files sat up to 6 um along M6 from a feed of
 # one rail and dropped 1.38% on VSS; at 4.416 um both rails stay under 0.6%.
@@ -79,9 +86,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
 # The AXI4-Lite ports have 850 ps each way and stay where placement puts them.
 export PORT_REGISTER_SKIP = core_clk axi_clk core_rst_n axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out*
 export PORT_REGISTER_ROWS = 12
+# Synthesis gives the target skid buffer's head register three gates from
+# each target_data pin, the first shared with the spare register.
+export PORT_REGISTER_GATES = 3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
 
 # Clock tree
+export SYNC_FIRST_STAGES = *u_core_sync/meta* *u_axi_sync/meta*
 # The core_clk register tree is delayed to the partitions' insertion, so the
 # axi_clk tree gets a matching chain at its pin (flow/scripts/post_cts.tcl).
 export CLOCK_BALANCE = axi_clk core_clk

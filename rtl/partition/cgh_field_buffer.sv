@@ -133,8 +133,20 @@ module cgh_field_buffer #(
     end
   end
 
+  // Start the checks once a reset has acted
+  // From a random start the reset reads released before any reset has
+  // reached the logic, so the checks wait until it has been low. Only the
+  // checks read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       no_read_write_collision: assert ((read_request & write_request) == '0);
     end
   end

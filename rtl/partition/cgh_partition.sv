@@ -356,8 +356,20 @@ module cgh_partition (
     .r_phase8(r_phase8)
   );
 
+  // Start the checks once a reset has acted
+  // From a random start the reset reads released before any reset has
+  // reached the logic, so the checks wait until it has been low. Only the
+  // checks read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_n && reset_seen) begin
       amplitude_in_time: assert (amplitude_out_valid == (constraint_valid && !constraint_panel));
     end
   end

@@ -237,8 +237,20 @@ module cgh_partition_ctrl #(
     fft_in_q <= wide_q;
   end
 
+  // Start the checks once a reset has acted
+  // From a random start the reset reads released before any reset has
+  // reached the logic, so the checks wait until it has been low. Only the
+  // checks read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       cold_sample_in_time: assert (!(tag_valid && tag_cold) || (r_valid && r_cold));
     end
   end
@@ -404,7 +416,7 @@ module cgh_partition_ctrl #(
   assign stat_sat = sat_hold;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       one_report_per_cycle: assert (!(transpose_done && constraint_written));
     end
   end
@@ -433,7 +445,7 @@ module cgh_partition_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       pass_count_above_zero: assert (!(datapath_end && passes_in_flight == 2'd0));
       pass_count_below_limit: assert (!(seq_start && passes_in_flight == 2'd2));
     end

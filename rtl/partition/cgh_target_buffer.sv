@@ -171,8 +171,20 @@ module cgh_target_buffer (
     end
   end
 
+  // Start the checks once a reset has acted
+  // From a random start the reset reads released before any reset has
+  // reached the logic, so the checks wait until it has been low. Only the
+  // checks read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       amplitude_phase_apart: assert ((amplitude_request & phase_request) == '0);
       amplitude_readout_apart: assert ((amplitude_request & readout_request) == '0);
       phase_readout_apart: assert ((phase_request & readout_request) == '0);
@@ -196,7 +208,7 @@ module cgh_target_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       load_alone: assert ((load_hit & request_ce) == '0);
     end
   end

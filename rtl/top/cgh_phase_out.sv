@@ -55,7 +55,7 @@ module cgh_phase_out
   logic [FIFO_BITS-1:0] write_pointer;
   logic [FIFO_BITS-1:0] read_pointer_fifo;
   logic [63:0]          fifo_data [FIFO_DEPTH];
-  logic                 fifo_last [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_last;
   logic                 grant;
   logic                 push;
   logic                 pop;

@@ -521,6 +521,20 @@ module cgh_top
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[SLOTS];
 
+  // Register the hop from slot 3 to slot 4
+  // Slot 3 ends the north row in the east and slot 4 starts the south row in
+  // the west, about 600 um apart along the spine, and the partitions' views
+  // time that hop at the functional period. A register halfway halves it.
+  // The flow joins its scan input to its data input.
+  logic [7:0] scan_north_out;
+  logic [7:0] scan_spine;
+
+  always_ff @(posedge core_clk) begin
+    scan_spine <= scan_north_out;
+  end
+
+  assign scan_chain[4] = scan_spine;
+
   // partitions
   cgh_partition u_part0 (
     .core_clk(core_clk),
@@ -691,7 +705,7 @@ module cgh_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_chain[3]),
-    .scan_out(scan_chain[4])
+    .scan_out(scan_north_out)
   );
 
   cgh_partition u_part4 (
