@@ -39,7 +39,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 .PHONY: all test cases signoff early ci-flow check-floorplan clean pictures \
   partition top \
   partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-eco partition-abstract partition-views \
-  top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco
+  top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco sources
 
 all: partition top
 
@@ -176,6 +176,14 @@ define plan
 	  DONT_USE_CELLS="$(DONT_USE)" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_plan
 endef
+
+
+# ---------------------------------------------------------------- supply feed points
+
+# Both levels' sign-off sources from the floorplans
+sources:
+	$(PYTHON) scripts/power_sources.py cgh_partition --build $(BUILD) --toml signoff/cgh_partition.toml
+	$(PYTHON) scripts/power_sources.py cgh_top --build $(BUILD) --toml signoff/cgh_top.toml
 
 
 # ---------------------------------------------------------------- checks

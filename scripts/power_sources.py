@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -26,7 +27,8 @@ except ImportError:
 parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["cgh_partition", "cgh_top"])
 parser.add_argument("--build", default=os.path.join(ROOT, "build"))
-parser.add_argument("--out", required=True, help="TOML fragment to write")
+parser.add_argument("--out", help="TOML fragment to write")
+parser.add_argument("--toml", help="sign-off configuration whose sources to replace")
 arguments = parser.parse_args()
 top_plan_path = os.path.join(arguments.build, "cgh_top", "plan", "plan.json")
 with open(top_plan_path) as file:
@@ -74,18 +76,49 @@ if arguments.level == "cgh_partition":
             sys.exit(f"power_sources: no M7 strap crosses an M6 strap of {net_name}")
         entries.append(toml_points(net_name, points))
 
-# Top: the points of each bump's M9 strap under its pad
+# Top: points on each M9 strap of a bump's rail under its pad
 else:
+    results = os.path.join(arguments.build, "cgh_top", "results", "asap7", "cgh_top", "base")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, os.path.join(results, "2_floorplan.odb"))
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
     for net_name in ["VDD", "VSS"]:
+        straps = set()
+        for wire in block.findNet(net_name).getSWires():
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M9":
+                    straps.add((box.xMin() / unit, box.xMax() / unit))
         points = []
         for bump in top_plan["bumps"]:
             if bump["net"] != net_name:
                 continue
-            for index in range(PAD_POINTS):
-                offset = -PAD_UM / 2 + index * PAD_UM / (PAD_POINTS - 1)
-                points.append(("M9", bump["x"], bump["y"] + offset))
+            under = [(low + high) / 2 for low, high in straps
+                     if low >= bump["x"] - PAD_UM / 2 and high <= bump["x"] + PAD_UM / 2]
+            if not under:
+                sys.exit(f"power_sources: no M9 strap of {net_name} under the bump at {bump['x']}, {bump['y']}")
+            for x in sorted(under):
+                for index in range(PAD_POINTS):
+                    offset = -PAD_UM / 2 + index * PAD_UM / (PAD_POINTS - 1)
+                    points.append(("M9", x, bump["y"] + offset))
         entries.append(toml_points(net_name, points))
 
-with open(arguments.out, "w") as file:
-    file.write("\n".join(entries) + "\n")
-print(f"power_sources: {arguments.level} feed points in {arguments.out}")
+if arguments.out:
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(entries) + "\n")
+    print(f"power_sources: {arguments.level} feed points in {arguments.out}")
+
+# Replace the sources in a sign-off configuration
+if arguments.toml:
+    with open(arguments.toml) as file:
+        text = file.read()
+    for net_name, entry in zip(["VDD", "VSS"], entries):
+        pattern = re.compile(rf"^sources\.{net_name} = \[\n.*?^\]\n", re.MULTILINE | re.DOTALL)
+        if len(pattern.findall(text)) != 1:
+            sys.exit(f"power_sources: {arguments.toml} has no single sources.{net_name} list")
+        text = pattern.sub(lambda match: entry + "\n", text)
+    with open(arguments.toml, "w") as file:
+        file.write(text)
+    print(f"power_sources: {arguments.level} feed points written into {arguments.toml}")
+if not arguments.out and not arguments.toml:
+    sys.exit("power_sources: give --out or --toml")

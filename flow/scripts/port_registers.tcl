@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set site_width [expr {round($::env(SITE_WIDTH) * $unit)}]
 set skipped_ports [expr {[info exists ::env(PORT_REGISTER_SKIP)] ? $::env(PORT_REGISTER_SKIP) : {}}]
+set gates [expr {[info exists ::env(PORT_REGISTER_GATES)] ? $::env(PORT_REGISTER_GATES) : 1}]
 
 proc is_register {inst} {
   return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
@@ -19,8 +20,9 @@ proc is_repeater {inst} {
 
 # Follow an input port forward to the registers it feeds
 # A control register has its synchronous reset in a gate ahead of D, so
-# one gate whose output feeds registers alone counts as part of it.
-proc input_registers {net depth {gate_allowed 1}} {
+# gates whose outputs feed registers alone count as part of it, one by
+# default. A skid buffer's head register takes its pin through more.
+proc input_registers {net depth gates} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -36,10 +38,10 @@ proc input_registers {net depth {gate_allowed 1}} {
     }
     set output [$inst getFirstOutput]
     set repeater [is_repeater $inst]
-    if {$depth == 0 || $output eq "NULL" || [$output getNet] eq "NULL" || !($repeater || $gate_allowed)} {
+    if {$depth == 0 || $output eq "NULL" || [$output getNet] eq "NULL" || !($repeater || $gates > 0)} {
       return {}
     }
-    set next [input_registers [$output getNet] [expr {$depth - 1}] [expr {$gate_allowed && $repeater}]]
+    set next [input_registers [$output getNet] [expr {$depth - 1}] [expr {$repeater ? $gates : $gates - 1}]]
     if {[llength $next] == 0} {
       return {}
     }
@@ -90,7 +92,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   if {[$bterm getIoType] eq "INPUT"} {
-    set registers [input_registers $net 3]
+    set registers [input_registers $net 3 $gates]
   } else {
     set register [output_register $net 3]
     set registers [expr {$register eq "" ? {} : [list $register]}]

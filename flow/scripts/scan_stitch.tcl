@@ -57,22 +57,26 @@ proc take_nearest {x y} {
   return [list $flop $best_distance]
 }
 
-# Put a top flop halfway between slot 3 and slot 4 on every chain
-# Slot 3 ends the north row in the east and slot 4 starts the south row in
-# the west, so their scan pins lie about 600 um apart along the spine. The
-# partitions' views time that hop at the functional period in the flow and
-# in the functional mode, so a flop in the spine halves it.
+# Take the spine registers between slot 3 and slot 4 off the free flops
+# The RTL registers the hop from slot 3 to slot 4 in scan_spine, so each
+# chain keeps that register, and its scan input joins its data input.
 if {$first_slot ne "NULL"} {
-  set north_end [$block findInst u_part3]
-  set south_start [$block findInst u_part4]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set from [[$north_end findITerm "scan_out\[$chain\]"] getBBox]
-    set to [[$south_start findITerm "scan_in\[$chain\]"] getBBox]
-    set x [expr {([$from xMin] + [$to xMin]) / 2}]
-    set y [expr {([$from yMin] + [$to yMin]) / 2}]
-    lassign [take_nearest $x $y] flop distance
-    lappend middle_flops $flop
-    puts "scan_stitch: chain $chain passes [[lindex $flop 0] getName] between slots 3 and 4, [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from the midpoint"
+    set index -1
+    set position 0
+    foreach flop $flops {
+      set name [string map [list "\\" ""] [[lindex $flop 0] getName]]
+      if {[string first "scan_spine\[$chain\]" $name] == 0} {
+        set index $position
+        break
+      }
+      incr position
+    }
+    if {$index < 0} {
+      error "scan_stitch: no spine register scan_spine\[$chain\]"
+    }
+    lappend middle_flops [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
   }
 }
 if {$first_slot ne "NULL"} {
@@ -166,19 +170,11 @@ set total [expr {$count + [llength $last_flops] + [llength $middle_flops]}]
 foreach order $orders {
   if {$first_slot ne "NULL"} {
     set middle [lindex $middle_flops $chain 0]
-    set north_net [[$north_end findITerm "scan_out\[$chain\]"] getNet]
-    set south_in [$south_start findITerm "scan_in\[$chain\]"]
-    if {$north_net eq "NULL"} {
-      error "scan_stitch: u_part3/scan_out\[$chain\] is not connected"
+    set data_net [[$middle findITerm D] getNet]
+    if {$data_net eq "NULL"} {
+      error "scan_stitch: [$middle getName] has no data input"
     }
-    $south_in disconnect
-    [$middle findITerm SI] connect $north_net
-    set middle_net [[$middle findITerm QN] getNet]
-    if {$middle_net eq "NULL"} {
-      set middle_net [odb::dbNet_create $block "scan_net_[$middle getId]"]
-      [$middle findITerm QN] connect $middle_net
-    }
-    $south_in connect $middle_net
+    [$middle findITerm SI] connect $data_net
     puts $report "$chain [$middle getName]"
 
     set bterm [$block findBTerm "scan_out\[$chain\]"]
