@@ -5,9 +5,9 @@
 CHECK_PARTITION_ODB ?= $(BUILD)/cgh_partition/results/asap7/cgh_partition/base/6_final.odb
 CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
 
-.PHONY: checks check-fourstate check-scan check-mbist check-flat
+.PHONY: checks check-fourstate check-scan check-mbist check-flat check-ir-top
 
-checks: check-fourstate check-scan check-mbist check-flat
+checks: check-fourstate check-scan check-mbist check-flat check-ir-top
 
 check-fourstate:
 	BUILD=$(BUILD) tests/fourstate/run.sh
@@ -21,3 +21,7 @@ check-mbist:
 # Flat timing reads the sign-off runs' final netlists and parasitics
 check-flat:
 	BUILD=$(BUILD) tests/flat/run.sh $(BUILD)/signoff/cgh_partition $(BUILD)/signoff/cgh_top
+
+# Top IR drop with the partitions fed at the top's M7 crossings
+check-ir-top:
+	BUILD=$(BUILD) tests/ir_top/run.sh $(BUILD)/signoff/cgh_top $(BUILD)/signoff/cgh_partition

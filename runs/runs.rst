@@ -184,3 +184,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 26,598
      - 3,713
      - `top_route <top_route.rst>`_
+   * - partition-route-13
+     - cgh_partition
+     - GDS and views from synthesis with the assertion guard, after the slew ECO; no sign-off run
+     - +0.036 (flow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - `top_grid <top_grid.rst>`_
+   * - top-route-5
+     - cgh_top
+     - global route failed with congestion (hold margin 45 ps, dense M8 and M9 grid, target registers at the pins)
+     - not read
+     - not read
+     - -0.071 (after the tree)
+     - GRT-0116
+     - not run
+     - not read
+     - not read
+     - `top_grid <top_grid.rst>`_
