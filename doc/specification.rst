@@ -866,7 +866,8 @@ Power grid
 ==========
 
 The package has bumps on a 50 um pitch over the whole die, on M9, with columns alternating between
-VDD and VSS. For sign-off each bump feeds its M9 strap over the bump's pad, taken as 20 um across.
+VDD and VSS. For sign-off each bump feeds the M9 straps of its rail under the bump's pad, taken as
+20 um across.
 On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on the die (112 bumps,
 56 a rail), the westmost column being VDD.
 
@@ -893,7 +894,8 @@ On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on t
        divides the slot pitch 45 times, so every slot gets the same feed points
    * - top
      - M8, M9
-     - horizontal M8 and vertical M9 straps sized for the bump current, M9 under every bump column
+     - horizontal M8 and vertical M9 straps of both rails, 2 um wide every 6.4 um, since M8 and M9
+       have the sheet resistance of M7
 
 The M7 pitch sets how far a partition's current runs along its M6 pins to a feed point. The two-port
 register files draw 1.5 mW each from a 6 um wide footprint. On a 13.248 um pitch the nearest VSS
