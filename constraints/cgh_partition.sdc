@@ -83,6 +83,15 @@ set outside [at_mean_arrival core_clk]
 set budget [expr {round(0.6 * $period)}]
 set launch_min 0
 
+# Hold every output 40 ps past the mean clock arrival
+# The top's registers that take the partition's outputs are clocked up to
+# 5% of the period from the mean, and with a hold budget of 0 the top's
+# sign-off missed hold by 17.5 ps at FF on the exchange outputs (run top-2)
+# and flat timing by 25.2 ps (u_part7/xchg_out_data[25]), while the top's
+# flow read +15 ps there. The partition now gives the top 40 ps of that
+# margin on every output.
+set hold_min -40
+
 # Reset and slot number
 set_input_delay {*}$outside -max $budget [get_ports {rst_n slot_id[*]}]
 set_input_delay {*}$outside -min $launch_min [get_ports {rst_n slot_id[*]}]
@@ -91,13 +100,13 @@ set_input_delay {*}$outside -min $launch_min [get_ports {rst_n slot_id[*]}]
 set_input_delay {*}$outside -max $budget [get_ports {seq_*}]
 set_input_delay {*}$outside -min $launch_min [get_ports {seq_*}]
 set_output_delay {*}$outside -max $budget [get_ports {stat_*}]
-set_output_delay {*}$outside -min 0 [get_ports {stat_*}]
+set_output_delay {*}$outside -min $hold_min [get_ports {stat_*}]
 
 # Exchange
 set_input_delay {*}$outside -max $budget [get_ports {xchg_in_*}]
 set_input_delay {*}$outside -min $launch_min [get_ports {xchg_in_*}]
 set_output_delay {*}$outside -max $budget [get_ports {xchg_out_*}]
-set_output_delay {*}$outside -min 0 [get_ports {xchg_out_*}]
+set_output_delay {*}$outside -min $hold_min [get_ports {xchg_out_*}]
 
 # Target load
 set_input_delay {*}$outside -max $budget [get_ports {load_*}]
@@ -107,16 +116,16 @@ set_input_delay {*}$outside -min $launch_min [get_ports {load_*}]
 set_input_delay {*}$outside -max $budget [get_ports {phase_ready phase_buf}]
 set_input_delay {*}$outside -min $launch_min [get_ports {phase_ready phase_buf}]
 set_output_delay {*}$outside -max $budget [get_ports {phase_valid phase_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {phase_valid phase_data[*]}]
+set_output_delay {*}$outside -min $hold_min [get_ports {phase_valid phase_data[*]}]
 
 # Memory BIST
 set_input_delay {*}$outside -max $budget [get_ports {bist_active bist_valid bist_write bist_read bist_addr[*] bist_invert bist_checker bist_clear bist_inject bist_inject_sel[*]}]
 set_input_delay {*}$outside -min $launch_min [get_ports {bist_active bist_valid bist_write bist_read bist_addr[*] bist_invert bist_checker bist_clear bist_inject bist_inject_sel[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {bist_fail[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {bist_fail[*]}]
+set_output_delay {*}$outside -min $hold_min [get_ports {bist_fail[*]}]
 
 # Scan
 set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min $launch_min [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $hold_min [get_ports {scan_out[*]}]

@@ -847,12 +847,22 @@ have three stages at the top and the partition's port register, four hops over a
 The longest stream hop is the centre channel, about 140 um from the spine to the pin-side stage. It
 is routed on M7 and is the hop that the top's timing must confirm first.
 
+The partition's port budgets count from the mean clock arrival at its registers. The outside has
+60% of the period, 566 ps, on every input and output, and every output holds its value 40 ps past
+the mean arrival, since the top's registers that take it may be clocked up to 5% of the period
+before their mean. With no such hold budget the top's sign-off missed hold by 17.5 ps on the
+exchange outputs (run top-2).
+
 Phase output timing
 -------------------
 
 The phase outputs have an output delay of 470 ps, so 943 - 470 - 30 = 443 ps remain from the mean
-clock arrival at the registers to the pins. The phase output register with its skid register, the four-entry phase FIFO
-and the target skid buffer therefore sit in the south margin beside the pins. ``phase_ready``
+clock arrival at the registers to the pins. The phase output register with its skid register and
+the target skid buffer therefore sit in the south margin beside the pins, and the four-entry phase
+FIFO stands in the spine above the centre channel. Soft placement blockages keep every other cell
+out of the channels and margins, so the centre channel carries only the streams' wires and
+repeaters; with the FIFO in the channel the clock tree's root was built there and global routing
+overflowed (runs top-route-5 and top-route-6). ``phase_ready``
 has 943 - 425 - 30 = 488 ps, less OCV on the clock latency, and it reaches only the enables of the
 output register. The FIFO pops whenever the skid register is empty, so no FIFO logic waits for
 ``phase_ready``. The first layout, with ``phase_ready`` popping the FIFO in the same cycle, had 350
@@ -883,8 +893,8 @@ On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on t
      - standard cell rails
    * - partition
      - M5, M6
-     - vertical M5 and horizontal M6 straps, the M6 straps being the supply pins, with gaps in the pin
-       band of the spine edge sized from the pin count
+     - vertical M5 and horizontal M6 straps, both every 2.16 um, the M6 straps being the supply
+       pins, with gaps in the pin band of the spine edge sized from the pin count
    * - top
      - M1 to M6
      - rails and straps in the spine, channels and margins
@@ -900,7 +910,9 @@ On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on t
 The M7 pitch sets how far a partition's current runs along its M6 pins to a feed point. The two-port
 register files draw 1.5 mW each from a 6 um wide footprint. On a 13.248 um pitch the nearest VSS
 strap was up to 6 um away and the drop at the 32x46 register file was 1.38% on VSS. On the 4.416 um
-pitch it is 0.49% on VSS and 0.56% on VDD (runs in runs/partition_route.rst).
+pitch it is 0.49% on VSS and 0.56% on VDD with the partition's M6 straps every 4.32 um, and sign-off
+run 16 read 0.601% on VDD against 0.6% there. With M6 every 2.16 um a trial gave 0.44% on VDD and 0.36%
+on VSS, and the partition has that pitch (runs in runs/partition_route.rst).
 
 The IR limit is 3% of the supply on each rail at 1.25 times peak power, at each level and flat.
 Static drop is linear in the load current, so the limits at peak power are the same figures divided
@@ -948,10 +960,13 @@ partition-route-8). Chain ``i`` of the top runs from ``scan_in[i]`` through chai
 partitions in slot order 0 to 7 and then through the top's own segment ``i`` to ``scan_out[i]``. The
 partitions' timing views time their scan pins at the functional period, so two hops get a top flop.
 One top flop stands in the spine halfway between slot 3, which ends the north row in the east, and
-slot 4, which starts the south row in the west. The segment runs through the spine from slot 7 in
-the east to the west edge and ends on the top's scan flop nearest the ``scan_out[i]`` pin, so that
-the path from the last flop to the pin stays short in the functional mode, where that flop is a
-functional register and ``scan_out`` has the functional output budget. A top chain held 8,017 flops at the top's
+slot 4, which starts the south row in the west. The segment takes its share of the top's
+``core_clk`` flops from slot 7 in the east to the west edge, then its share of the ``axi_clk``
+flops in the same direction, and ends on the ``axi_clk`` flop nearest the ``scan_out[i]`` pin, so
+each chain crosses between the two clocks once. The flops beside the south pins count as standing
+at their mean x, so each segment visits them once, down the centre channel and back. In the
+functional mode the last flop is a functional register and ``scan_out`` has the functional output
+budget; the register file stands near the spine's centre, so that path is about 400 um long. A top chain held 8,017 flops at the top's
 placement (run top-place-2), about 80 us of shift at 100 MHz. The reset synchronisers are kept off
 the chains, and no chain
 ends on a synchroniser's first stage. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock

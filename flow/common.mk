@@ -12,6 +12,14 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+# Synthesis infers no memories from unpacked arrays, since the RAMs are
+# macros. Memory widening named the register arrays' flops after wide words
+# (u_fft.u_line16.stage as 7 words of 92 bits for the RTL's 13 of 46), and
+# sign-off's RTL comparison could then not pair 322 of the partition's
+# registers (run 16) nor 610 of the top's (run top-1). Without memories an
+# array is flattened with element 0 in its top bits, so a one-bit register
+# array is written as a packed vector, whose bit names match its elements.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ADDER_MAP_FILE =
 export CORNER = WC
 

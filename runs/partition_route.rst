@@ -230,3 +230,65 @@ ones in the table above, and VDD rose from 0.563% to 0.589%. At 1.25 times the r
 drops are 0.74% and 0.62% against 0.75% (``runs/ir_cgh_partition_VDD.png`` and
 ``runs/ir_cgh_partition_VSS.png``). The VDD margin is 2%, so a further current at the register
 files would need more of it, for example the 2.16 um M6 pitch of the table.
+
+Sign-off run 16
+---------------
+
+Run 16 read partition-route-13, the database built from synthesis with the assertion guard. It
+failed three checks::
+
+    FAIL  electrical   fail slew/func/SS: 18 pins over; worst u_field/_3939_/A 0.3376 ns (at most 0.32)
+    FAIL  rtl          fail registers: 322 of 7595 registers' next states differ from the RTL:
+                       u_fft.u_line16.stage[1][0], ...
+                       note: 230 registers of the RTL have no partner: u_fft.u_line16.stage[12][44], ...
+                       note: 276 registers of the final netlist have no partner: u_fft.u_line16.stage[0][46], ...
+    FAIL  ir           fail drop/VDD: 0.60057 % (at most 0.6), 4.2 mV at u_fft/u_delay32/u_macro (102.454, 120.624)
+    figures: setup_slack_ns=0.035901 hold_slack_ns=0.009479 power_mw=86.694
+    SIGNOFF FAIL cgh_partition (not signed off): 24 passed; failed: rtl, ir, electrical
+
+- Slew: one BUFx5, already SLVT and so beyond the slew ECO, drove 66 loads in ``u_field`` and
+  ``u_ctrl``. The flow's own extraction read it under 97% of the limit.
+- RTL: synthesis had turned ``u_fft.u_line16``, a ``cgh_pipe`` of 13 stages of 46 bits, into a
+  memory and widened it to 7 words of 92 bits, so the netlist's register names no longer matched the
+  RTL's. The top had the same fault in run top-1.
+- IR: the VDD drop at the 32x46 register file rose from 0.589% (run 15) to 0.601% with the new
+  synthesis.
+
+Run partition-route-14
+----------------------
+
+The partition ran from synthesis with four changes, each from run 16 or from the top's runs:
+
+- ``SYNTH_SLANG_ARGS = --no-implicit-memories`` at both levels (``flow/common.mk``).
+- ``SLEW_MARGIN = 20`` in the partition (10 before).
+- M6 straps every 2.16 um (4.32 before), the pitch of the IR table above.
+- Every output holds 40 ps past the mean clock arrival (``set_output_delay -min -40``), since the
+  top's sign-off missed hold by 17.5 ps on the exchange outputs (run top-2) and flat timing by 25.2
+  ps.
+
+Synthesis gave 55,833 cells and placement 54,847. After the tree 8,456 hold buffers went in (8,113
+in partition-route-13). Global route had no overflow and detailed route ended with no violation.
+The slew ECO found no driver within 3% of the limit and swapped 950 leaf clock buffers to SLVT, and
+the flow's final report read setup +31.6 ps with no negative slack. The views were written one corner a
+session, from the SDC without driving cells.
+
+Sign-off run 17
+~~~~~~~~~~~~~~~
+
+Run 17 read partition-route-14. The IR drop, slew and slack pass; two checks failed on one cause::
+
+    FAIL  equiv        fail macros: 2 of 956 macro inputs differ from the synthesised netlist:
+                       u_fft.u_delay32.u_macro/rclk, u_fft.u_delay32.u_macro/wclk
+    FAIL  rtl          error registers: 27 of 7842 registers' next states are undecided, with differences
+                       elsewhere: u_constraint.u_rotate.x[160], ...
+                       fail macros: 2 of 956 macro inputs differ from the RTL: u_fft.u_delay32.u_macro/rclk, ...
+    PASS  ir           drop/VDD 0.53071 % (at most 0.6), 3.71 mV at u_fft/u_delay32/u_macro (102.454, 120.624)
+                       drop/VSS 0.43443 % (at most 0.6), 3.04 mV at u_fft/u_delay32/u_macro (102.454, 119.856)
+    PASS  electrical   slew/func/SS 0 pins over; worst u_target/_2281_/B 0.2986 ns (at most 0.32)
+    figures: setup_slack_ns=0.031608 hold_slack_ns=0.00911 power_mw=87.903
+    SIGNOFF FAIL cgh_partition (not signed off): 25 passed; failed: equiv, rtl
+
+The post-tree step had hung the FFT's 32x46 register file, which the gated datapath clock drives, on
+a leaf of the free-running core_clk tree that stood nearer than any datapath leaf. The undecided
+registers rest on random runs only where nothing else differs. ``post_cts.tcl`` now takes only
+leaves of the macro's own tree.

@@ -206,3 +206,58 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not read
      - not read
      - `top_grid <top_grid.rst>`_
+   * - top-route-6
+     - cgh_top
+     - global route stopped with overflow (hold margin 15 ps again; channel full of FIFO registers)
+     - not read
+     - not read
+     - -0.071 (after the tree)
+     - stopped
+     - not run
+     - not read
+     - not read
+     - `top_channel <top_channel.rst>`_
+   * - sign-off 16
+     - cgh_partition
+     - whole sign-off run on partition-route-13: rtl, ir and electrical fail
+     - +0.036
+     - 0
+     - +0.009
+     - 0
+     - passed
+     - not read
+     - 8,886
+     - `partition_route <partition_route.rst>`_
+   * - top-route-7
+     - cgh_top
+     - global route failed with 2,016 overflow in the pin pocket (soft blockages, one clock crossing a chain)
+     - +0.000 (after the tree)
+     - not read
+     - -0.032 (after the tree)
+     - 2,016
+     - not run
+     - not read
+     - not read
+     - `top_channel <top_channel.rst>`_
+   * - top-route-8 (trial)
+     - cgh_top
+     - global route, no overflow (pocket registers once a chain, late leaves moved up the tree)
+     - -0.011 (global route)
+     - -0.013
+     - +0.014 (flow margin 15)
+     - 0
+     - not run
+     - not read
+     - not read
+     - `top_channel <top_channel.rst>`_
+   * - partition-route-14
+     - cgh_partition
+     - GDS and views (no memories, M6 every 2.16 um, slew margin 20%, outputs held 40 ps)
+     - +0.032 (flow)
+     - 0
+     - repaired
+     - 0
+     - 0 (router)
+     - 54,847 placed
+     - 7,921 placed
+     - `partition_route <partition_route.rst>`_

@@ -52,8 +52,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 25
 
+# Repair slews to 20% inside the Liberty limit
+# At 10% a BUFx5 (already SLVT, so beyond the slew ECO) drove 66 loads of
+# u_field and u_ctrl at 0.338 ns against 0.32 in sign-off run 16, while the
+# flow's own extraction put it under 0.31.
+export SLEW_MARGIN = 20
+
 # Power grid
+# M6 straps every 2.16 um: at 4.32 um the register files' VDD drop was
+# 0.601% against 0.6% (sign-off run 16), and a trial at 2.16 um gave 0.438%
+# (runs/partition_route.rst). The M6 straps are the supply pins, and the
+# top's M7 straps land on them.
 export PDN_M5_PITCH = 2.16
 export PDN_M5_OFFSET = 1.5
-export PDN_M6_PITCH = 4.32
+export PDN_M6_PITCH = 2.16
 export PDN_M6_OFFSET = 1.504

@@ -14,13 +14,6 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cgh_pkg.sv \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv)) \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SYNTH_BLACKBOXES = cgh_partition
-# Synthesis infers no memories from unpacked arrays, since the top has no
-# RAM. Memory widening named the register arrays' flops after wide words,
-# and once the scan chains were stitched the final netlist's registers could
-# no longer be paired with the RTL's. Without memories an array is flattened
-# with element 0 in its top bits, so a one-bit register array in rtl/top is
-# written as a packed vector, whose bit names match its elements.
-export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = $(PROJECT_DIR)/constraints/cgh_top.sdc
 export CGH_SDC = $(SDC_FILE)
 
@@ -81,6 +74,11 @@ export PLACE_DENSITY = 0.55
 # estimated congestion under 1.05, so congestion is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = 8
+# Soft blockages keep global placement in the spine and in a pocket at
+# the south stream pins (channel_blockages.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/channel_blockages.tcl
+export CHANNEL_POCKET_DEPTH = 20
+export CHANNEL_POCKET_SIDE = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
 # The stream ports' registers stand beside their pins on the south edge.
 # The AXI4-Lite ports have 850 ps each way and stay where placement puts them.
@@ -96,3 +94,7 @@ export SYNC_FIRST_STAGES = *u_core_sync/meta* *u_axi_sync/meta*
 # The core_clk register tree is delayed to the partitions' insertion, so the
 # axi_clk tree gets a matching chain at its pin (flow/scripts/post_cts.tcl).
 export CLOCK_BALANCE = axi_clk core_clk
+# Leaves of the registers south of the spine later than 20 ps after the
+# mean move up the tree
+# (post_cts.tcl)
+export PORT_LEAF_HOIST = core_clk 20

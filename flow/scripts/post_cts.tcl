@@ -3,7 +3,28 @@
 global sram_clock_pins
 set block [ord::get_db_block]
 
-# Hang each SRAM clock pin on the nearest leaf net of the register tree
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc is_tree_cell {inst} {
+  return [expr {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"}]
+}
+proc tree_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Hang each SRAM clock pin on the nearest leaf net of its own register tree
+# A macro behind a clock gate must stay behind it: in partition-route-14 the
+# 32x46 register file of the FFT, clocked by the gated datapath clock, was
+# hung on a leaf of the free-running core_clk tree that stood nearer, and
+# sign-off's equivalence and RTL checks failed on its rclk and wclk. Only
+# leaves whose tree starts at the macro's own clock net count.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -19,7 +40,7 @@ foreach inst [$block getInsts] {
   }
   if {$feeds_registers} {
     set box [$inst getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[tree_root $net] getName]]
   }
 }
 # Give each macro a clock buffer of its own beside its clock pins
@@ -49,7 +70,10 @@ dict for {name entries} $macro_pins {
   set best_x $x
   set best_y $y
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y leaf_root
+    if {$leaf_root ne [$root getName]} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $net
@@ -57,6 +81,10 @@ dict for {name entries} $macro_pins {
       set best_x $leaf_x
       set best_y $leaf_y
     }
+  }
+
+  if {$best_distance < 0} {
+    error "post_cts: no leaf of the tree of [$root getName] for $name"
   }
 
   # Feed the buffer from the leaf buffer's own input
@@ -91,22 +119,6 @@ puts "post_cts: [llength $sram_clock_pins] macro clock pins on $buffers buffers 
 # 89 ps of slew at TT against 60. Each moves to the nearest leaf buffer of
 # its own tree, which also gives it the leaf level's delay. The tree's dummy
 # loads are inverters that drive nothing, and they stay.
-proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
-}
-proc is_tree_cell {inst} {
-  return [expr {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"}]
-}
-proc tree_root {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 # Sort the clock nets into leaves and branches
 set tree_leaves {}
 set branches {}
@@ -217,6 +229,124 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
   set ::clock_tree_built 1
   source $::env(CGH_SDC)
   estimate_parasitics -placement
+}
+
+# Bring the late leaves of the port registers toward the mean arrival
+# The stream ports' registers and their skid registers stand beside the
+# south pins, 160 um down the channel from the spine, and their leaves hung
+# below a branch buffer in the spine and a wire buffer on the way down: they
+# arrived 57 ps after the mean at slow, against the 47.2 ps that sign-off
+# allows port registers (top-route-7 after the tree), and the skid registers,
+# which phase_ready enables, 69 ps after it once only the fixed port
+# registers' leaves had moved. The leaves of every register south of the
+# spine are therefore judged. Each such leaf, with the single-load and
+# repair buffers above it, moves from its branch buffer's output to that
+# buffer's input, which takes the branch buffer's delay off its registers,
+# as long as that does not take them further early than they were late. PORT_LEAF_HOIST
+# names the clock and the lateness in ps that is left alone.
+# Arrivals are measured as sign-off's port skew measures them: the middle
+# of the early and late arrival at slow, against the mean over the clock's
+# registers. The late arrival alone read these leaves 50 ps later.
+proc clock_pin_arrivals {clock} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+  }
+  return $arrivals
+}
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+if {[info exists ::env(PORT_LEAF_HOIST)] && $::env(PORT_LEAF_HOIST) ne ""} {
+  lassign $::env(PORT_LEAF_HOIST) hoist_clock hoist_limit
+  set south_top -1
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < $middle} {
+      set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  if {$south_top < 0} {
+    error "post_cts: no partition in the south row"
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set arrivals [clock_pin_arrivals $hoist_clock]
+    set mean [mean_of [dict values $arrivals]]
+    set port_leaves [dict create]
+    foreach inst [$block getInsts] {
+      if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [lindex [$inst getLocation] 1] >= $south_top} {
+        continue
+      }
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+        continue
+      }
+      dict lappend port_leaves [[$driver getInst] getName] "[$inst getName]/CLK"
+    }
+    # Find each late leaf's branch buffer and the node below it
+    # Repair's wire buffers (wire*) on the way down count as wire, so a
+    # leaf never moves above the repeater that drives its long wire.
+    set moves [dict create]
+    dict for {leaf_name pins} $port_leaves {
+      set child [$block findInst $leaf_name]
+      set branch ""
+      while 1 {
+        set input_net [[$child findITerm A] getNet]
+        set driver [$input_net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+          break
+        }
+        set loads 0
+        foreach iterm [$input_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads > 1 && ![string match wire* [[$driver getInst] getName]]} {
+          set branch [$driver getInst]
+          break
+        }
+        set child [$driver getInst]
+      }
+      if {$branch ne ""} {
+        dict lappend moves "[$child getName] [$branch getName]" {*}$pins
+      }
+    }
+    set hoisted 0
+    dict for {key pins} $moves {
+      lassign $key child_name branch_name
+      set own {}
+      foreach pin $pins {
+        set pin [string map [list "\\" ""] $pin]
+        if {[dict exists $arrivals $pin]} {
+          lappend own [dict get $arrivals $pin]
+        }
+      }
+      if {[llength $own] == 0} {
+        continue
+      }
+      set excess [expr {[mean_of $own] - $mean}]
+      if {$excess <= $hoist_limit} {
+        continue
+      }
+      set delay [expr {[get_property [get_pins $branch_name/Y] arrival_max_rise] - [get_property [get_pins $branch_name/A] arrival_max_rise]}]
+      if {$delay > $excess + $hoist_limit} {
+        continue
+      }
+      set child [$block findInst $child_name]
+      set feed [[[$block findInst $branch_name] findITerm A] getNet]
+      [$child findITerm A] disconnect
+      [$child findITerm A] connect $feed
+      incr hoisted
+      puts [format "post_cts: %s (%d registers, %.1f ps late) from %s to %s, %.1f ps earlier" \
+        $child_name [llength $pins] $excess $branch_name [$feed getName] $delay]
+    }
+    puts "post_cts: pass $pass hoisted $hoisted leaves of $hoist_clock registers south of the spine"
+    if {$hoisted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
 
 # Report the built tree's timing before repair
