@@ -767,11 +767,11 @@ estimate, and every size below and in the top replaces the plan's.
    * - die width on the 1.728 um grid
      - 109 x 1.728 = 188.352 um
    * - die height on the 0.27 um row grid
-     - 588 rows = 158.76 um
+     - 590 rows = 159.30 um (588 rows, 158.76 um, up to partition-route-12)
    * - aspect
-     - 188.352 / 158.76 = 1.19
+     - 188.352 / 159.30 = 1.18
    * - core
-     - 186.192 x 155.52 um, with 1.08 um side margins, a 2.16 um pin band on the spine edge and 1.08 um
+     - 186.192 x 156.06 um, with 1.08 um side margins, a 2.16 um pin band on the spine edge and 1.08 um
        on the outer edge
    * - utilisation at placement
      - 53.2% (routed, after the clock tree and hold repair: 56.3%)
@@ -823,7 +823,7 @@ pin-side stage sits in the south margin at the foot of that channel.
    * - north margin
      - 26 rows = 7.02 um
    * - die height
-     - 10.8 + 158.76 + 39.96 + 158.76 + 7.02 = 375.3 um
+     - 10.8 + 159.30 + 39.96 + 159.30 + 7.02 = 376.38 um
    * - slot origins, x
      - 12.096, 210.816, 409.536, 608.256 um
    * - slot origins, y
@@ -866,11 +866,11 @@ overflowed (runs top-route-5 and top-route-6). ``phase_ready``
 has 943 - 425 - 30 = 488 ps, less OCV on the clock latency, and it reaches only the enables of the
 output register. The FIFO pops whenever the skid register is empty, so no FIFO logic waits for
 ``phase_ready``. The first layout, with ``phase_ready`` popping the FIFO in the same cycle, had 350
-ps of logic on this input and missed by 54 ps (run top-route-2). Their clock comes from an early branch of the
-``core_clk`` tree, and its arrival at these registers is within 30 ps of the mean arrival at the core
-registers at every corner. With these registers at the spine's centre and a tree balanced from the
-west end, the path to the pins was estimated at about 505 ps before OCV, more than the 443 ps
-available.
+ps of logic on this input and missed by 54 ps (run top-route-2). Their leaves are moved up the register tree after it is built until they arrive within 20 ps of
+the mean arrival at the core registers at SS (estimate); sign-off run top-3 found the phase port
+registers within the 47.2 ps port limit at SS but up to 48.7 ps late at TT and 53.9 ps at FF, which
+is open. With these registers at the spine's centre and a tree balanced from the west end, the path
+to the pins was estimated at about 505 ps before OCV, more than the 443 ps available.
 
 Power grid
 ==========
@@ -878,7 +878,7 @@ Power grid
 The package has bumps on a 50 um pitch over the whole die, on M9, with columns alternating between
 VDD and VSS. For sign-off each bump feeds the M9 straps of its rail under the bump's pad, taken as
 20 um across.
-On the 808.704 by 375.3 um die the bumps form 16 columns and 7 rows centred on the die (112 bumps,
+On the 808.704 by 376.38 um die the bumps form 16 columns and 7 rows centred on the die (112 bumps,
 56 a rail), the westmost column being VDD.
 
 .. list-table::

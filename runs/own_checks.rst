@@ -42,3 +42,43 @@ every partition).
 
 The partition's database predates the packed-array change of ``bench_front_end.rst`` and the top has
 no database after placement, so the scan and MBIST checks are repeated on the final databases.
+
+Final databases of top-route-9 and partition-route-15
+-----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+     - time
+   * - four-state reset simulation
+     - ``make check-fourstate``
+     - pass: 4,001 core cycles after the resets, no unknown control output
+     - 5 s
+   * - scan shift, partition (partition-route-14)
+     - ``make check-scan CHECK_TOP_ODB=``
+     - pass: 8 chains of 934 flops
+     - 99 s
+   * - scan shift, top with the partition netlists
+     - ``make check-scan``
+     - pass: 8 chains of 8,025 or 8,026 flops through all eight partitions
+     - 149 s
+   * - MBIST on both final netlists
+     - ``make check-mbist``
+     - pass: all 64 macros in 5,167 cycles, partitions in parallel, injected faults found
+     - 170 s
+   * - flat timing across the hierarchy (``sta``, both netlists, each copy's SPEF by path)
+     - ``make check-flat``
+     - fail, 3 misses: setup -53.1 ps in func at SS (``u_regs/bist_request`` to ``u_seq/drop_row[4]``);
+       hold -30.4 ps in func and -25.9 ps in shift at FF (``phase_ready`` to
+       ``u_phase_out/u_port/phase_data[44]``); hold +8.7 ps at SS; 980 drivers without parasitics
+     - about 8 min
+   * - top IR with the partitions fed at the top's M7 crossings
+     - ``make check-ir-top``
+     - pass: VDD 3.27 mV (0.47%), VSS 3.49 mV (0.50%) against 1.8%, 714.5 mW with 86.81 mW a partition
+     - about 4 min
+
+The flat timing no longer misses on the partitions' exchange outputs (-25.2 ps on top-route-4), which
+the partition's 40 ps output hold budget was meant to fix. Its misses are the top's own.

@@ -261,3 +261,58 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 54,847 placed
      - 7,921 placed
      - `partition_route <partition_route.rst>`_
+   * - sign-off 17
+     - cgh_partition
+     - whole sign-off run on partition-route-14: equiv and rtl fail on one macro's clock
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - passed
+     - not read
+     - 8,917
+     - `partition_route <partition_route.rst>`_
+   * - partition-route-15
+     - cgh_partition
+     - GDS and views, each macro on its own clock tree
+     - +0.036 (flow)
+     - 0
+     - repaired
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - `top_channel <top_channel.rst>`_
+   * - sign-off 18
+     - cgh_partition
+     - whole sign-off run on partition-route-15: SIGNOFF PASS
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - not read
+     - 8,898
+     - `top_channel <top_channel.rst>`_
+   * - top-route-9
+     - cgh_top
+     - GDS on partition-route-14's views, merged with partition-route-15's layout, after the slew ECO
+     - -0.053 (flow)
+     - -0.594
+     - -0.031 (flow)
+     - 0
+     - 0 (router)
+     - 25,988
+     - 3,677
+     - `top_channel <top_channel.rst>`_
+   * - sign-off top-3
+     - cgh_top
+     - whole sign-off run on top-route-9: slack, clocks, electrical and IR open; DRC, LVS, RTL, equivalence and gate-level pass
+     - -0.053
+     - -0.733
+     - -0.018 (FF)
+     - 0
+     - passed
+     - 25,988
+     - 3,677
+     - `top_channel <top_channel.rst>`_

@@ -4,34 +4,34 @@ cgh_partition,bench_busy_end_ns,83556
 cgh_partition,bench_busy_start_ns,26835
 cgh_partition,bench_iteration_cycles,8606
 cgh_partition,bench_subframe_overhead_cycles,227
-cgh_partition,cell_area_um2,8916.49
+cgh_partition,cell_area_um2,8898.38
 cgh_partition,core_area_um2,29057.1
 cgh_partition,die_area_um2,30004.5
 cgh_partition,excepted_endpoints,0
 cgh_partition,exceptions,4
-cgh_partition,hold_slack_ns,0.00911
+cgh_partition,hold_slack_ns,0.010566
 cgh_partition,period_ns,0.943
-cgh_partition,power_mw,87.9033
-cgh_partition,setup_slack_ns,0.031608
+cgh_partition,power_mw,86.8128
+cgh_partition,setup_slack_ns,0.036152
 cgh_partition,synth_cells,55833
 cgh_partition,timed_endpoints,31426
-cgh_partition,wire_length_um,262365
+cgh_partition,wire_length_um,261781
 cgh_top,bench_bist_cycles,5167
 cgh_top,bench_busy_end_ns,83556
 cgh_top,bench_busy_start_ns,26835
 cgh_top,bench_iteration_cycles,8606
 cgh_top,bench_subframe_overhead_cycles,227
-cgh_top,cell_area_um2,3531.74
-cgh_top,core_area_um2,291869
-cgh_top,die_area_um2,303507
+cgh_top,cell_area_um2,3676.8
+cgh_top,core_area_um2,292730
+cgh_top,die_area_um2,304380
 cgh_top,excepted_endpoints,8
 cgh_top,exceptions,6
-cgh_top,hold_slack_ns,0.001568
+cgh_top,hold_slack_ns,-0.018358
 cgh_top,iterations_per_subframe,28.4852
 cgh_top,max_delays_ns,10.943
 cgh_top,period_ns,0.943
-cgh_top,power_mw,711.613
-cgh_top,setup_slack_ns,-0.029793
-cgh_top,synth_cells,16416
-cgh_top,timed_endpoints,20180
-cgh_top,wire_length_um,459595
+cgh_top,power_mw,714.478
+cgh_top,setup_slack_ns,-0.053082
+cgh_top,synth_cells,16384
+cgh_top,timed_endpoints,20192
+cgh_top,wire_length_um,474191

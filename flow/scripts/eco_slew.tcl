@@ -45,14 +45,20 @@ if {$::env(ECO_STEP) eq "find"} {
   set channel [open $::env(REPORTS_DIR)/eco_slew.rpt]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      # A port's net is found by the port's name, since the timer takes
+      # no port in get_nets -of_objects (STA-0100, top-route-9)
       set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} {
-        set pin [get_ports -quiet $pin_name]
-      }
-      if {$pin eq ""} {
+      if {$pin ne ""} {
+        set net [get_nets -of_objects $pin]
+      } elseif {[get_ports -quiet $pin_name] ne ""} {
+        set net [get_nets -quiet $pin_name]
+      } else {
         error "eco_slew: no pin or port $pin_name"
       }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {$net eq ""} {
+        error "eco_slew: no net at $pin_name"
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin_name
       }
     }
