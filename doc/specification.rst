@@ -660,9 +660,14 @@ Because the paths are timed, a multi-bit level may be sampled directly in the ot
 never crosses. A one-cycle core pulse can fall between two ``axi_clk`` edges, and an ``axi_clk`` strobe
 lasts two core cycles. Every crossing is therefore a level:
 
-- Settings (``CTRL``, ``BIST_CTRL`` fields) are register levels that the core samples directly.
+- Settings (``CTRL``, ``BIST_CTRL`` fields) are register levels that the core samples directly,
+  except the run bit of ``CTRL``, which the sequencer registers in ``core_clk`` first, for the same
+  reason as the BIST request below.
 - The BIST start is a four-phase request and acknowledge, the request in the ``axi_clk`` domain and
-  the acknowledge in the ``core_clk`` domain.
+  the acknowledge in the ``core_clk`` domain. The BIST controller registers the request in
+  ``core_clk`` before it uses it, because the sequencer's start and drop logic behind it did not fit
+  in one core period from an ``axi_clk`` register (run top-3). Each edge of the handshake takes one
+  core cycle more.
 - Each event kind (sub-frame done, tile sent, target error, BIST done) has its own four-phase
   handshake. The core sets ``pending`` on the event. The register file sets the status bit and
   ``ack`` when it sees ``pending`` without ``ack``. The core clears ``pending`` when it sees ``ack``,

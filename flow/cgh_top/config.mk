@@ -80,6 +80,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/channel_blockages.tcl
 export CHANNEL_POCKET_DEPTH = 20
 export CHANNEL_POCKET_SIDE = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
+# The scan hop registers between slot 3 and slot 4 stand midway along the
+# spine (spine_registers.tcl)
+export SPINE_REGISTERS = scan_spine*
 # The stream ports' registers stand beside their pins on the south edge.
 # The AXI4-Lite ports have 850 ps each way and stay where placement puts them.
 export PORT_REGISTER_SKIP = core_clk axi_clk core_rst_n axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out*
@@ -94,7 +97,10 @@ export SYNC_FIRST_STAGES = *u_core_sync/meta* *u_axi_sync/meta*
 # The core_clk register tree is delayed to the partitions' insertion, so the
 # axi_clk tree gets a matching chain at its pin (flow/scripts/post_cts.tcl).
 export CLOCK_BALANCE = axi_clk core_clk
-# Leaves of the registers south of the spine later than 20 ps after the
-# mean move up the tree
+# Leaves of the registers south of the spine that arrive after the mean
+# move up the tree where that brings the registers nearer the mean
 # (post_cts.tcl)
-export PORT_LEAF_HOIST = core_clk 20
+export PORT_LEAF_HOIST = core_clk 0
+# Registers of axi_clk farther than 30 um from their clock buffer get a leaf
+# buffer of their own (post_cts.tcl)
+export LEAF_SPLIT = axi_clk 30

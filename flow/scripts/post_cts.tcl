@@ -184,6 +184,98 @@ foreach branch $branches {
 }
 puts "post_cts: $moved registers moved off branch nets"
 
+# Split the wide leaf nets of a clock
+# The tree builder drew the 111 axi_clk registers along 249 um of spine as an
+# H-tree of three levels with no sink clusters, so each last-level buffer
+# drove 8 to 24 registers, and the clock net repair put buffers between,
+# up to 90 um from their registers: 81 clock pins read up to 90 ps of slew
+# at TT against 60 (sign-off run top-3 on top-route-9). LEAF_SPLIT names the
+# clock and the farthest, in um, that a register may stand from the buffer
+# that drives it. A net with a register farther has its registers, in order
+# of x, put in runs no wider than that, and each run gets a leaf buffer of
+# its own at its centre, fed from the net. The clock's delay to its registers grows by one buffer, which
+# the balance below takes into account.
+if {[info exists ::env(LEAF_SPLIT)] && $::env(LEAF_SPLIT) ne ""} {
+  lassign $::env(LEAF_SPLIT) split_clock split_span
+  set span [ord::microns_to_dbu $split_span]
+  set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set large [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      continue
+    }
+    if {[[tree_root $net] getName] ne $split_clock} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers [list $x $y $iterm]
+      }
+    }
+    if {[llength $registers] < 2} {
+      continue
+    }
+    set registers [lsort -integer -index 0 $registers]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far 0
+    foreach register $registers {
+      set far [expr {max($far, abs([lindex $register 0] - $driver_x) + abs([lindex $register 1] - $driver_y))}]
+    }
+    if {$far <= $span} {
+      continue
+    }
+    lappend split_nets [list $net $registers $far]
+  }
+  set added 0
+  foreach entry $split_nets {
+    lassign $entry net registers far
+    set runs {}
+    set run {}
+    foreach register $registers {
+      if {[llength $run] > 0 && [lindex $register 0] - [lindex $run 0 0] > $span} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $register
+    }
+    lappend runs $run
+    foreach run $runs {
+      set sum_x 0
+      set sum_y 0
+      foreach register $run {
+        incr sum_x [lindex $register 0]
+        incr sum_y [lindex $register 1]
+      }
+      set master [expr {[llength $run] > 8 ? $large : $small}]
+      set buffer [odb::dbInst_create $block $master "clkbuf_leaf_split_$added"]
+      set leaf [odb::dbNet_create $block "clknet_leaf_split_$added"]
+      $leaf setSigType CLOCK
+      foreach register $run {
+        set iterm [lindex $register 2]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts "post_cts: [$net getName] of $split_clock, registers up to\
+      [format %.1f [ord::dbu_to_microns $far]] um from its driver, split into [llength $runs] leaves"
+  }
+  global_connect
+  detailed_placement
+  puts "post_cts: [llength $split_nets] leaf nets of $split_clock split, $added leaf buffers added"
+}
+
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
 source $::env(CGH_SDC)
@@ -242,17 +334,52 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
 # spine are therefore judged. Each such leaf, with the single-load and
 # repair buffers above it, moves from its branch buffer's output to that
 # buffer's input, which takes the branch buffer's delay off its registers,
-# as long as that does not take them further early than they were late. PORT_LEAF_HOIST
-# names the clock and the lateness in ps that is left alone.
+# where that brings the registers south of the spine, taken together,
+# nearer the mean (below). PORT_LEAF_HOIST names the clock and the lateness
+# in ps under which a leaf is left alone.
 # Arrivals are measured as sign-off's port skew measures them: the middle
-# of the early and late arrival at slow, against the mean over the clock's
+# of the early and late arrival, against the mean over the clock's
 # registers. The late arrival alone read these leaves 50 ps later.
+# Each corner's arrivals count against that corner's mean, and a register
+# takes the corner where it stands latest: wires keep their delay while the
+# cells speed up, so the long runs to the south pins read later at fast, and
+# sign-off found them 54 ps after the mean at FF where they passed at SS
+# (run top-3).
 proc clock_pin_arrivals {clock} {
-  set arrivals [dict create]
+  set by_corner [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+    dict for {corner time} $corners {
+      dict set by_corner $corner [get_full_name $pin] [expr {1e12 * $time}]
+    }
+  }
+  set arrivals [dict create]
+  dict for {corner pins} $by_corner {
+    set mean [mean_of [dict values $pins]]
+    dict for {pin time} $pins {
+      set late [expr {$time - $mean}]
+      if {![dict exists $arrivals $pin] || $late > [dict get $arrivals $pin]} {
+        dict set arrivals $pin $late
+      }
+    }
   }
   return $arrivals
+}
+# Each register's distance from the mean at every corner
+proc clock_pin_times {clock} {
+  set by_corner [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict for {corner time} $corners {
+      dict set by_corner $corner [get_full_name $pin] [expr {1e12 * $time}]
+    }
+  }
+  set times [dict create]
+  dict for {corner pins} $by_corner {
+    set mean [mean_of [dict values $pins]]
+    dict for {pin time} $pins {
+      dict lappend times $pin [expr {$time - $mean}]
+    }
+  }
+  return $times
 }
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -269,10 +396,9 @@ if {[info exists ::env(PORT_LEAF_HOIST)] && $::env(PORT_LEAF_HOIST) ne ""} {
   if {$south_top < 0} {
     error "post_cts: no partition in the south row"
   }
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set arrivals [clock_pin_arrivals $hoist_clock]
-    set mean [mean_of [dict values $arrivals]]
-    set port_leaves [dict create]
+  # The registers south of the spine, by leaf
+  proc south_leaves {block south_top} {
+    set found [dict create]
     foreach inst [$block getInsts] {
       if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [lindex [$inst getLocation] 1] >= $south_top} {
         continue
@@ -281,16 +407,100 @@ if {[info exists ::env(PORT_LEAF_HOIST)] && $::env(PORT_LEAF_HOIST) ne ""} {
       if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
         continue
       }
-      dict lappend port_leaves [[$driver getInst] getName] "[$inst getName]/CLK"
+      dict lappend found [[$driver getInst] getName] [string map [list "\\" ""] "[$inst getName]/CLK"]
     }
-    # Find each late leaf's branch buffer and the node below it
+    return $found
+  }
+  # The worst distance from the mean, at any corner, over those registers,
+  # and the sum of each register's distance beyond 10 ps
+  proc south_spread {clock pins} {
+    set times [clock_pin_times $clock]
+    set worst 0.0
+    set excess 0.0
+    foreach pin $pins {
+      if {[dict exists $times $pin]} {
+        set own 0.0
+        foreach late [dict get $times $pin] {
+          set own [expr {max($own, abs($late))}]
+        }
+        set worst [expr {max($worst, $own)}]
+        set excess [expr {$excess + max(0.0, $own - 10.0)}]
+      }
+    }
+    return [list $worst $excess]
+  }
+  # Each move is tried on its own and kept only where it brings the sum
+  # down by 1% or more and leaves the worst no more than a picosecond
+  # worse. Moving a leaf adds its wire and pin to the net above, which slows
+  # every other load of that net: in a first version that kept every move
+  # whose branch delay was less than the leaf's lateness, the 20 leaves of
+  # the pocket climbed six levels in six passes and stood 56 ps late at the
+  # end, against 23 to 34 ps before. Judged by the worst alone, no single
+  # leaf could move, since 20 leaves stood within a few ps of it.
+  set south_pins {}
+  dict for {leaf pins} [south_leaves $block $south_top] {
+    lappend south_pins {*}$pins
+  }
+  lassign [south_spread $hoist_clock $south_pins] spread total
+  puts [format "post_cts: %d registers south of the spine, at most %.1f ps from the mean, %.0f ps beyond 10 ps in all" \
+    [llength $south_pins] $spread $total]
+  # Size up the buffers that drive the south leaves
+  # In top-route-10 after the tree, each of two level-5 buffers in the
+  # pocket drove 12 leaves at 33 fF with 59 ps of slew at slow, and the
+  # leaves behind them took 88 ps. Each size is kept only where it brings
+  # the registers nearer the mean, as for the moves below.
+  set sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set parents {}
+  dict for {leaf_name pins} [south_leaves $block $south_top] {
+    set driver [[[[$block findInst $leaf_name] findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_tree_cell [$driver getInst]] && [[$driver getInst] getName] ni $parents} {
+      lappend parents [[$driver getInst] getName]
+    }
+  }
+  foreach parent_name $parents {
+    set parent [$block findInst $parent_name]
+    set index [lsearch -exact $sizes [[$parent getMaster] getName]]
+    if {$index < 0} {
+      continue
+    }
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
+      set old [$parent getMaster]
+      $parent swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      lassign [south_spread $hoist_clock $south_pins] trial trial_total
+      if {$trial_total <= 0.99 * $total && $trial <= $spread + 1.0} {
+        puts [format "post_cts: %s sized to %s; south of the spine at most %.1f ps from the mean, %.0f ps beyond 10 ps in all" \
+          $parent_name $size $trial $trial_total]
+        set spread $trial
+        set total $trial_total
+      } else {
+        $parent swapMaster $old
+        estimate_parasitics -placement
+        break
+      }
+    }
+  }
+
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set arrivals [clock_pin_arrivals $hoist_clock]
+    # Find each late leaf's branch buffers and the nodes below them
     # Repair's wire buffers (wire*) on the way down count as wire, so a
-    # leaf never moves above the repeater that drives its long wire.
+    # node never moves above the repeater that drives its long wire.
     set moves [dict create]
-    dict for {leaf_name pins} $port_leaves {
+    dict for {leaf_name pins} [south_leaves $block $south_top] {
+      set own {}
+      foreach pin $pins {
+        if {[dict exists $arrivals $pin]} {
+          lappend own [dict get $arrivals $pin]
+        }
+      }
+      if {[llength $own] == 0 || [mean_of $own] <= $hoist_limit} {
+        continue
+      }
+      # The leaf and the two nodes above it may each move up a level
       set child [$block findInst $leaf_name]
-      set branch ""
-      while 1 {
+      set levels 0
+      while {$levels < 3} {
         set input_net [[$child findITerm A] getNet]
         set driver [$input_net getFirstOutput]
         if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
@@ -303,50 +513,49 @@ if {[info exists ::env(PORT_LEAF_HOIST)] && $::env(PORT_LEAF_HOIST) ne ""} {
           }
         }
         if {$loads > 1 && ![string match wire* [[$driver getInst] getName]]} {
-          set branch [$driver getInst]
-          break
+          set excess [mean_of $own]
+          set key [$child getName]
+          if {![dict exists $moves $key] || [lindex [dict get $moves $key] 0] < $excess} {
+            dict set moves $key [list $excess $key [[$driver getInst] getName] [llength $pins]]
+          }
+          incr levels
         }
         set child [$driver getInst]
       }
-      if {$branch ne ""} {
-        dict lappend moves "[$child getName] [$branch getName]" {*}$pins
-      }
     }
     set hoisted 0
-    dict for {key pins} $moves {
-      lassign $key child_name branch_name
-      set own {}
-      foreach pin $pins {
-        set pin [string map [list "\\" ""] $pin]
-        if {[dict exists $arrivals $pin]} {
-          lappend own [dict get $arrivals $pin]
-        }
-      }
-      if {[llength $own] == 0} {
-        continue
-      }
-      set excess [expr {[mean_of $own] - $mean}]
-      if {$excess <= $hoist_limit} {
-        continue
-      }
-      set delay [expr {[get_property [get_pins $branch_name/Y] arrival_max_rise] - [get_property [get_pins $branch_name/A] arrival_max_rise]}]
-      if {$delay > $excess + $hoist_limit} {
-        continue
-      }
+    foreach move [lsort -real -decreasing -index 0 [dict values $moves]] {
+      lassign $move excess child_name branch_name count
       set child [$block findInst $child_name]
+      set old [[$child findITerm A] getNet]
+      if {[[$old getFirstOutput] getInst] ne [$block findInst $branch_name]} {
+        continue
+      }
       set feed [[[$block findInst $branch_name] findITerm A] getNet]
       [$child findITerm A] disconnect
       [$child findITerm A] connect $feed
-      incr hoisted
-      puts [format "post_cts: %s (%d registers, %.1f ps late) from %s to %s, %.1f ps earlier" \
-        $child_name [llength $pins] $excess $branch_name [$feed getName] $delay]
+      estimate_parasitics -placement
+      lassign [south_spread $hoist_clock $south_pins] trial trial_total
+      if {$trial_total <= 0.99 * $total && $trial <= $spread + 1.0} {
+        incr hoisted
+        puts [format "post_cts: %s (%d registers, %.1f ps late) from %s to %s; south of the spine at most %.1f ps from the mean, %.0f ps beyond 10 ps in all" \
+          $child_name $count $excess $branch_name [$feed getName] $trial $trial_total]
+        set spread $trial
+        set total $trial_total
+      } else {
+        [$child findITerm A] disconnect
+        [$child findITerm A] connect $old
+        estimate_parasitics -placement
+      }
     }
-    puts "post_cts: pass $pass hoisted $hoisted leaves of $hoist_clock registers south of the spine"
+    puts [format "post_cts: pass %d hoisted %d leaves of %s registers south of the spine, at most %.1f ps from the mean, %.0f ps beyond 10 ps in all" \
+      $pass $hoisted $hoist_clock $spread $total]
     if {$hoisted == 0} {
       break
     }
-    estimate_parasitics -placement
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Report the built tree's timing before repair

@@ -55,6 +55,7 @@ module cgh_mbist_ctrl
   } state_t;
 
   logic       gated_clk;
+  logic       request_core;
   logic       start_now;
   state_t     state;
   logic       background;
@@ -73,11 +74,18 @@ module cgh_mbist_ctrl
   logic [2:0] next_element;
 
   // start and finish, on the free-running clock
-  assign start_now = request && !acknowledge && !busy && start_allowed && core_ready;
-  assign pending = request && !acknowledge && !busy;
+  // The request from the axi_clk register file is taken into a core_clk
+  // register first. Used directly it fed the sequencer's start and drop
+  // logic within one core period from an axi_clk register, whose clock
+  // arrives later than the sequencer's, and missed setup at SS by 53 ps
+  // (sign-off run top-3). The acknowledge follows the registered request, so
+  // the handshake keeps its order with one core cycle more on each edge.
+  assign start_now = request_core && !acknowledge && !busy && start_allowed && core_ready;
+  assign pending = request_core && !acknowledge && !busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_core <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
       done <= 1'b0;
@@ -87,8 +95,9 @@ module cgh_mbist_ctrl
     end else begin
       // Busy falls and done rises at the edge where the end of the run
       // empties the target buffers, so no status read sees one without the other.
+      request_core <= request;
       busy <= start_now || (busy && !finished);
-      acknowledge <= request && (acknowledge || finished);
+      acknowledge <= request_core && (acknowledge || finished);
       if (start_now) begin
         done <= 1'b0;
       end else if (finished) begin

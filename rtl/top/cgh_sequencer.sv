@@ -69,6 +69,7 @@ module cgh_sequencer
   } state_t;
 
   state_t      state;
+  logic        run_core;
   logic [1:0]  buffer_state [2];
   logic        subframe_pointer;
   logic [7:0]  remaining;
@@ -192,8 +193,21 @@ module cgh_sequencer
     end
   end
 
+  // Register the run setting
+  // The run bit of the axi_clk register file fed the start and drop logic
+  // below within one core period, as the BIST request did, and read 305 ps
+  // short before repair once the request was registered (top-route-10 after
+  // the tree).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_core <= 1'b0;
+    end else begin
+      run_core <= run;
+    end
+  end
+
   // pass starts
-  assign start_first = state == STATE_IDLE && run && buffer_state[subframe_pointer] == BUFFER_TARGET && core_ready && !bist_busy && !bist_pending;
+  assign start_first = state == STATE_IDLE && run_core && buffer_state[subframe_pointer] == BUFFER_TARGET && core_ready && !bist_busy && !bist_pending;
   assign start_column_forward = state == STATE_ROW_FORWARD && report_valid && report_pass == PASS_P1;
   assign start_column_inverse = state == STATE_COLUMN_FORWARD && pass_timer == 12'(PASS_CYCLES);
   assign start_row_inverse = state == STATE_COLUMN_INVERSE && report_valid && report_pass == PASS_P3;
