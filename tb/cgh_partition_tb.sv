@@ -9,6 +9,7 @@ module cgh_partition_tb;
   localparam int READOUT_BEATS = 256;
   localparam int PASS_SAMPLES = 2048;
   localparam int CASE_PASSES = 5;
+  localparam int SLOTS = 8;
   localparam int RESET_CYCLES = 16;
   localparam int LOCAL_RESET_STAGES = 2;
   localparam int OUTPUT_RESET_CYCLES = 3;
@@ -20,6 +21,8 @@ module cgh_partition_tb;
   localparam int PASS_LIMIT_CYCLES = 3000;
   localparam int FLAG_CYCLES = 4;
   localparam int FLUSH_CYCLES = 256;
+  localparam int PARTIAL_BEATS = 40;
+  localparam int PARTIAL_WORDS = 100;
   localparam int BEAT_SPACING = 8;
   localparam int MAX_CREDITS = 4;
   localparam int MAX_ERRORS = 10;
@@ -221,6 +224,10 @@ module cgh_partition_tb;
   int case_peak [CASE_PASSES];
   int case_saturated [CASE_PASSES];
   int case_buffer;
+  logic [31:0] cold_outputs [SLOTS * PASS_SAMPLES];
+  int cold_shift [SLOTS];
+  int cold_peak [SLOTS];
+  int cold_saturated [SLOTS];
 
   task automatic read_case();
     int handle;
@@ -233,6 +240,9 @@ module cgh_partition_tb;
       bist_readout1[i] = MISSING64;
       target_words[i] = MISSING64;
       phase_words[i] = MISSING64;
+    end
+    for (int k = 0; k < SLOTS * PASS_SAMPLES; k++) begin
+      cold_outputs[k] = MISSING32;
     end
     for (int k = 0; k < PASS_SAMPLES; k++) begin
       row_arrivals[k] = MISSING32;
@@ -251,11 +261,13 @@ module cgh_partition_tb;
     $readmemh({CASE_FOLDER, "/out_p1.hex"}, p1_outputs);
     $readmemh({CASE_FOLDER, "/out_p3.hex"}, p3_outputs);
     $readmemh({CASE_FOLDER, "/out_p1_panel.hex"}, panel_outputs);
+    $readmemh({CASE_FOLDER, "/out_cold_p1.hex"}, cold_outputs);
     if (background_codes[WORDS - 1] == MISSING_CODE || bist_readout0[WORDS - 1] == MISSING64 ||
         bist_readout1[WORDS - 1] == MISSING64 || target_words[WORDS - 1] == MISSING64 ||
         phase_words[WORDS - 1] == MISSING64 || row_arrivals[PASS_SAMPLES - 1] == MISSING32 ||
         column_arrivals[PASS_SAMPLES - 1] == MISSING32 || p1_outputs[PASS_SAMPLES - 1] == MISSING32 ||
-        p3_outputs[PASS_SAMPLES - 1] == MISSING32 || panel_outputs[PASS_SAMPLES - 1] == MISSING32) begin
+        p3_outputs[PASS_SAMPLES - 1] == MISSING32 || panel_outputs[PASS_SAMPLES - 1] == MISSING32 ||
+        cold_outputs[SLOTS * PASS_SAMPLES - 1] == MISSING32) begin
       fail($sformatf("a file in %s is missing or short", CASE_FOLDER));
     end
 
@@ -284,6 +296,33 @@ module cgh_partition_tb;
     $fclose(handle);
     if (count != CASE_PASSES) begin
       fail($sformatf("passes.txt lists %0d passes, not %0d", count, CASE_PASSES));
+    end
+
+    // read the cold P1 of each slot
+    count = 0;
+    handle = $fopen({CASE_FOLDER, "/cold_p1.txt"}, "r");
+    if (handle == 0) begin
+      fail("case file cold_p1.txt is missing");
+      return;
+    end
+    while (!$feof(handle) && count < SLOTS) begin
+      int listed_slot;
+      line = "";
+      if ($fgets(line, handle) == 0) begin
+        break;
+      end
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%d %d %d %d", listed_slot, cold_shift[count], cold_peak[count], cold_saturated[count]);
+      if (fields != 4 || listed_slot != count) begin
+        fail($sformatf("cold_p1.txt: cannot read the line '%s'", line));
+      end
+      count++;
+    end
+    $fclose(handle);
+    if (count != SLOTS) begin
+      fail($sformatf("cold_p1.txt lists %0d slots, not %0d", count, SLOTS));
     end
   endtask
 
@@ -507,6 +546,8 @@ module cgh_partition_tb;
     seq_tbuf = 1'(next_random());
     if (last) begin
       note($sformatf("P%0d started, shift %0d, last of the sub-frame", kind + 1, shift));
+    end else if (cold) begin
+      note($sformatf("P%0d started, shift %0d, cold", kind + 1, shift));
     end else begin
       note($sformatf("P%0d started, shift %0d", kind + 1, shift));
     end
@@ -569,7 +610,8 @@ module cgh_partition_tb;
   endtask
 
   // read a target buffer out against credits, never more than four open
-  task automatic read_out(input bit buffer, input logic [63:0] beats [READOUT_BEATS], input string what);
+  task automatic read_out(input bit buffer, input logic [63:0] beats [READOUT_BEATS], input string what,
+                          input int count = READOUT_BEATS);
     int credits;
     longint limit;
     for (int i = 0; i < READOUT_BEATS; i++) begin
@@ -580,8 +622,8 @@ module cgh_partition_tb;
     phase_buf = buffer;
     credits = 0;
     limit = cycle + 20 * READOUT_BEATS * BEAT_SPACING;
-    while (beat_count < READOUT_BEATS && cycle < limit) begin
-      if (credits < READOUT_BEATS && credits - beat_count < MAX_CREDITS && next_random() % 3 != 0) begin
+    while (beat_count < count && cycle < limit) begin
+      if (credits < count && credits - beat_count < MAX_CREDITS && next_random() % 3 != 0) begin
         phase_ready = 1'b1;
         credits++;
       end else begin
@@ -591,7 +633,7 @@ module cgh_partition_tb;
     end
     phase_ready = 1'b0;
     wait_cycles(4 * BEAT_SPACING);
-    if (beat_count != READOUT_BEATS) begin
+    if (beat_count != count) begin
       fail($sformatf("%s: %0d phase beats for %0d credits", what, beat_count, credits));
     end else begin
       note($sformatf("%s: %0d beats checked", what, beat_count));
@@ -826,6 +868,21 @@ module cgh_partition_tb;
       fail($sformatf("bist_fail is %08b after a reset", bist_fail));
     end
     note("reset clears the flags");
+    run_cold_p1();
+  endtask
+
+  // cold P1 against the model's field of this slot, with random arrivals
+  task automatic run_cold_p1();
+    longint start_cycle;
+    for (int k = 0; k < PASS_SAMPLES; k++) begin
+      expected_outputs[k] = cold_outputs[slot * PASS_SAMPLES + k];
+      arrival_words[k] = next_random();
+    end
+    start_pass(PASS_P1, cold_shift[slot], 1, 0, 1'(next_random()), start_cycle);
+    expect_exchange(start_cycle);
+    expect_report(PASS_P1, cold_peak[slot], cold_saturated[slot]);
+    wait_reports("cold P1");
+    check_outputs_done("cold P1");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -834,6 +891,7 @@ module cgh_partition_tb;
   task automatic run_datapath();
     longint start_cycle;
     longint p2_cycle;
+    bit next_buffer;
 
     reset_partition();
     idle_inputs();
@@ -915,6 +973,12 @@ module cgh_partition_tb;
     start_pass(2'(case_kind[4]), case_shift[4], 0, 0, 1'(case_buffer), start_cycle);
     expect_exchange(start_cycle);
     expect_report(2'(case_kind[4]), case_peak[4], case_saturated[4]);
+
+    // Leave the readout and load counters part way before the reset. The reset returns both to
+    // 0, which the full load and readout after it show.
+    next_buffer = !case_buffer;
+    read_out(1'(case_buffer), phase_words, "phases before the reset", PARTIAL_BEATS);
+    load_buffer(next_buffer, target_words, PARTIAL_WORDS);
     while (cycle < start_cycle + FIRST_ARRIVAL_CYCLE + PASS_SAMPLES / 2) begin
       @(negedge core_clk);
     end
@@ -928,6 +992,39 @@ module cgh_partition_tb;
     expect_report(2'(case_kind[4]), case_peak[4], case_saturated[4]);
     wait_reports("P1 after the reset");
     check_outputs_done("P1 after the reset");
+    wait_cycles(REPORT_CYCLES);
+
+    // load the target into the other buffer
+    load_buffer(next_buffer, target_words);
+    note($sformatf("target loaded into buffer %0d after the reset", next_buffer));
+
+    // Reset in the middle of a P2's amplitude reads, then run it again in the first cycle out of
+    // reset. P2 reads buffer B, which the P1 above wrote, and the same target from the other
+    // buffer, so P3 gives the model's outputs again.
+    start_pass(2'(case_kind[1]), case_shift[1], 0, 0, next_buffer, p2_cycle);
+    expect_report(2'(case_kind[1]), case_peak[1], case_saturated[1]);
+    while (cycle < p2_cycle + FIRST_OUTPUT_CYCLE + PASS_SAMPLES / 2) begin
+      @(negedge core_clk);
+    end
+    note("reset in the middle of P2");
+    reset_partition();
+    start_pass(2'(case_kind[1]), case_shift[1], 0, 0, next_buffer, p2_cycle);
+    expect_report(2'(case_kind[1]), case_peak[1], case_saturated[1]);
+    while (cycle < p2_cycle + PASS_SAMPLES) begin
+      @(negedge core_clk);
+    end
+    for (int k = 0; k < PASS_SAMPLES; k++) begin
+      expected_outputs[k] = p3_outputs[k];
+      arrival_words[k] = column_arrivals[k];
+    end
+    start_pass(2'(case_kind[2]), case_shift[2], 0, 0, next_buffer, start_cycle);
+    expect_exchange(start_cycle);
+    expect_report(2'(case_kind[2]), case_peak[2], case_saturated[2]);
+    wait_reports($sformatf("P2 and P3 on target buffer %0d", next_buffer));
+    check_outputs_done($sformatf("P3 on target buffer %0d", next_buffer));
+
+    // read the phases again from beat 0
+    read_out(1'(case_buffer), phase_words, "phases after the resets");
   endtask
 
   // ---------------------------------------------------------------------------------------------
