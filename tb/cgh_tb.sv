@@ -1460,6 +1460,11 @@ module cgh_tb;
     if (cycles > BIST_LIMIT_CYCLES) begin
       fail($sformatf("BIST took %0d core cycles, more than %0d", cycles, BIST_LIMIT_CYCLES));
     end
+
+    // March C- on both backgrounds takes one cycle an operation
+    if (cycles < BIST_OPERATIONS) begin
+      fail($sformatf("BIST took %0d core cycles, fewer than its %0d operations", cycles, BIST_OPERATIONS));
+    end
   endtask
 
   task automatic run_mbist();
@@ -1475,16 +1480,27 @@ module cgh_tb;
   // an injected fault fails exactly its macro, and the next run clears it
   task automatic run_mbist_fault();
     longint cycles;
-    int chosen [2];
+    int chosen [$];
     logic [63:0] flags;
     logic [31:0] data;
-    watchdog_cycles = 30000;
-    chosen[0] = random_range(0, 63);
-    chosen[1] = 8 * random_range(0, 7) + 6 + random_range(0, 1);
+    watchdog_cycles = 80000;
+    chosen.push_back(random_range(0, 63));
+    chosen.push_back(8 * random_range(0, 7) + 6 + random_range(0, 1));
     if (chosen[1] == chosen[0]) begin
       chosen[1] = (chosen[1] + 9) % 64;
     end
-    for (int k = 0; k < 2; k++) begin
+
+    // Walk one fault through every slot and every macro position, so that each slot's flag path
+    // and each kind of macro fails once. A flag that never sets would pass a clean run.
+    for (int slot = 0; slot < 8; slot++) begin
+      int index;
+      index = 8 * slot + (slot + 1) % 8;
+      if (index != chosen[0] && index != chosen[1]) begin
+        chosen.push_back(index);
+      end
+    end
+
+    for (int k = 0; k < chosen.size(); k++) begin
       note($sformatf("fault in partition %0d macro %0d", chosen[k] / 8, chosen[k] % 8));
       bist_run(32'h2 | (chosen[k] << 4), cycles);
       read_register(REG_BIST_FAIL_LO, data);
@@ -1589,7 +1605,7 @@ module cgh_tb;
     longint busy_cycle;
     longint last_busy_cycle;
     int jobs_before;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 140000;
     load_case("single", 0);
     write_register(REG_CTRL, ctrl_value(1, 0, case_iterations[0]));
     send_target(0);
@@ -1651,6 +1667,46 @@ module cgh_tb;
     write_register(REG_CTRL, ctrl_value(1, 0, case_iterations[0]));
     expect_tile(0);
     wait_beats(1, 512, 40000);
+
+    // ask again with RUN set, while the second sub-frame runs and tile 1 leaves
+    note("BIST asked for during a sub-frame and a readout");
+    expect_register(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY);
+    expect_tile(0);
+    send_target(0);
+    jobs_before = job_start_cycles.size();
+    write_register(REG_BIST_CTRL, 32'h1);
+
+    // Tiles 1 and 2 leave first. The third target loads meanwhile and starts no sub-frame,
+    // so the run discards it.
+    busy_cycle = -1;
+    forever begin
+      read_register(REG_STATUS, status);
+      if ((status & STATUS_BIST_BUSY) && busy_cycle < 0) begin
+        busy_cycle = core_cycle;
+        note("BIST runs");
+        if (tiles_received != 3 || sink_beat != 0) begin
+          fail($sformatf("BIST began with %0d tiles and %0d beats received, expected 3 tiles", tiles_received, sink_beat));
+        end
+      end
+      if (busy_cycle >= 0 && (status & (STATUS_BIST_BUSY | STATUS_BIST_DONE)) == STATUS_BIST_DONE) begin
+        break;
+      end
+      if (core_cycle > watchdog_cycles) begin
+        return;
+      end
+    end
+    if (job_start_cycles.size() <= jobs_before || job_start_cycles[jobs_before] > busy_cycle) begin
+      fail("the third target was not taken while BIST waited");
+    end
+    check_value("STATUS at the end of the second BIST run", status, STATUS_CORE_READY | STATUS_BIST_DONE);
+    expect_register(REG_SUBFRAME_COUNT, 3);
+    expect_register(REG_TARGET_ERRORS, 0);
+    expect_register(REG_BIST_FAIL_LO, 0);
+    expect_register(REG_BIST_FAIL_HI, 0);
+    repeat (2000) @(posedge core_clk);
+    if (tiles_received != 3 || sink_beat != 0) begin
+      fail("phase beats left after the second BIST run");
+    end
   endtask
 
   // the next target offered while the phase stream is stalled
