@@ -146,11 +146,14 @@ top-route: top-cts
 top-finish: top-route
 	$(call orfs_stage,cgh_top,finish)
 
-# Slew ECO on the filled database, then the final report and GDS again
+# Slew, then hold and slew ECOs on the filled database, then the final report
+# and GDS again
 top-eco: top-route
 	$(call orfs_stage,cgh_top,finish)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_find CORNERS="slow fast" ECO_STEP=find)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_apply CORNERS="slow fast" ECO_STEP=apply)
 	$(call orfs,cgh_top,do-6_report)
 	rm -f $(call results,cgh_top)/6_final.gds
 	$(call orfs,cgh_top,finish)

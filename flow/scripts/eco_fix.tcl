@@ -1,0 +1,175 @@
+# Hold and slew ECO on the filled database
+
+# After the slew swaps, sign-off can still find a few pins over the slew
+# limit on long nets with small drivers, and a few hold misses of a few ps
+# that the flow's estimate did not see. ECO_STEP find lists both from
+# extracted parasitics at the slow and fast corners. ECO_STEP apply, in a
+# session of its own, gives each such net a buffer halfway along it and each
+# such pin delay buffers in front of it, places them in the space of the
+# fill, and routes the changed nets.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(RESULTS_DIR)/6_1_fill
+set list_file $::env(RESULTS_DIR)/6_0_eco_fix.txt
+if {![file exists ${stage}_slew.odb]} {
+  file copy $stage.odb ${stage}_slew.odb
+}
+read_db ${stage}_slew.odb
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set slew_limit 320.0
+set hold_margin 5.0
+
+# Read the sign-off constraints of the functional mode
+proc read_constraints {} {
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  source $::env(CGH_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# List the nets near the slew limit and the pins short of hold
+if {$::env(ECO_STEP) eq "find"} {
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_fix.spef
+  read_spef $::env(RESULTS_DIR)/6_0_eco_fix.spef
+  set channel [open $list_file w]
+
+  # Drivers of pins within 3% of the slew limit
+  set_max_transition [expr {0.97 * $slew_limit}] [current_design]
+  set drivers {}
+  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_fix_slew.rpt
+  set report [open $::env(REPORTS_DIR)/eco_fix_slew.rpt]
+  set slew_lines [split [read $report] "\n"]
+  close $report
+  foreach line $slew_lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts "eco_fix: $pin_name is no cell pin, left alone"
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco_fix: no single driver for $pin_name"
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {$name ni $drivers} {
+      lappend drivers $name
+      puts $channel "slew $name $pin_name"
+    }
+  }
+
+  # Pins short of the hold margin at either corner
+  set pins 0
+  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end \
+    -slack_max $hold_margin > $::env(REPORTS_DIR)/eco_fix_hold.rpt
+  set report [open $::env(REPORTS_DIR)/eco_fix_hold.rpt]
+  set wanted {}
+  while {[gets $report line] >= 0} {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin_name slack]} {
+      if {$slack < $hold_margin && [get_pins -quiet $pin_name] ne ""} {
+        if {![dict exists $wanted $pin_name] || $slack < [dict get $wanted $pin_name]} {
+          dict set wanted $pin_name $slack
+        }
+      }
+    }
+  }
+  close $report
+  # Delay only where setup at slow keeps twice the buffers' delay
+  dict for {pin_name slack} $wanted {
+    set count [expr {max(1, int(ceil(($hold_margin - $slack) / 8.0)))}]
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {$setup < 2 * 25.0 * $count} {
+      puts "eco_fix: $pin_name short of hold by [format %.1f $slack] ps, but $setup ps of setup, left alone"
+      continue
+    }
+    puts $channel "hold $pin_name $slack $count"
+    incr pins
+  }
+  close $channel
+  puts "eco_fix: [llength $drivers] drivers near the slew limit, $pins pins short of $hold_margin ps of hold"
+  exit 0
+}
+
+# Route guides for the nets as they stand
+read_constraints
+remove_fillers
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+# Hold the routed cells where they stand
+# Legalising with them free moved cells up to 24 um, and the router then
+# stopped on a moved flop's pin without an access point (DRT-1231).
+set routed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend routed_cells $inst
+  }
+}
+
+# Split each listed net halfway between its driver and its loads
+set channel [open $list_file]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+set split 0
+set delayed 0
+foreach line $lines {
+  lassign $line kind name extra count
+  if {$kind eq "slew"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_fix: no instance $name"
+    }
+    set net [[$inst getFirstOutput] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    set x [expr {($driver_x + $sum_x / $count) / 2.0 / $unit}]
+    set y [expr {($driver_y + $sum_y / $count) / 2.0 / $unit}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name eco_split_$split
+    puts [format "eco_fix: %s split by eco_split_%d at (%.1f, %.1f) um for %s" [$net getName] $split $x $y $extra]
+    incr split
+  } elseif {$kind eq "hold"} {
+    # One delay buffer for each 8 ps short of 5 ps of slack
+    set pin [get_pins $name]
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$cell getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name eco_hold_$delayed
+      incr delayed
+    }
+    puts [format "eco_fix: %d delay buffers before %s, %.1f ps of hold" $count $name $extra]
+  } else {
+    error "eco_fix: unparsed line: $line"
+  }
+}
+puts "eco_fix: $split nets split, $delayed delay buffers"
+
+# Place the new cells and route what changed
+detailed_placement
+check_placement -verbose
+foreach inst $routed_cells {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $stage.odb

@@ -1,0 +1,99 @@
+Closing the top's misses
+========================
+
+Sign-off run top-3 on top-route-9 left four classes of miss at the top: setup into the sequencer,
+hold and port skew at the phase port registers in the pin pocket, clock pin slew at the register
+file, and slew at slot 4's scan inputs. Each was read in the routed database of top-route-9 before
+anything changed.
+
+Causes
+------
+
+Setup into the sequencer
+  The 33 failing endpoints all started at ``u_regs/bist_request``, an ``axi_clk`` register, and
+  went through the BIST controller's ``pending`` term into the sequencer's start and drop logic,
+  22 levels deep. The sequencer's leaf arrived 159 ps before the register file's at SS, so the
+  crossing had about 720 ps for a path of 770::
+
+      u_regs/bist_request$_SDFF_PP0_/CLK   0.867 (axi_clk)
+      u_seq/drop_row[4]$_DFFE_PP_/D        1.636
+      u_seq/drop_row[4]$_DFFE_PP_/CLK      1.651 - 0.943 = 0.708 (core_clk)
+      slack                               -0.053
+
+  The BIST controller now takes the request into a ``core_clk`` register before it uses it.
+  The next run read 305 ps short before repair on the same logic from the ``run`` bit of
+  ``CTRL``, so the sequencer registers that bit too. Each costs one core cycle of latency at a
+  start, which the bench, coverage and mutants accept (bench 16 of 16 items, mutants 86.7% and
+  75%).
+
+Port skew and hold in the pocket
+  The pocket's registers hang on 20 leaves at the bottom of the 160 um centre channel, fed by two
+  level-5 buffers. On the routed database they arrived 40 ps after the mean at SS, 52 ps at FF,
+  and the placement estimate on the same database agreed (44 and 55 ps). The post-tree step had
+  judged them within 20 ps, but only at the slow corner, and its last pass moved two leaves onto
+  the net that also fed the rest of the pocket without measuring again. ``phase_ready`` then
+  missed hold by 18.4 ps at FF.
+
+Clock pin slew at the register file
+  The tree builder drew the 111 ``axi_clk`` registers, spread along 249 um of spine, as a
+  three-level H-tree without sink clusters, and the clock net repair put buffers up to 94 um from
+  the registers that they drive (``wire8266`` at x 212 um for registers at x 292 to 304 um).
+
+Slew at slot 4's scan inputs
+  The eight ``scan_spine`` registers, meant to halve the 600 um hop from slot 3 to slot 4, stood
+  at x 577 to 613 um beside slot 3, since either end of two two-pin nets gives the placer the
+  same length. The hop to slot 4 was then the worst setup path of the flow's repair at global
+  route (-57.8 ps at ``u_part4/scan_in[0]``), and the repair took out 109 buffers, among them
+  the slew repair's buffers on these nets::
+
+      150* |  48 |  44 | 1 | 0 | 0 | -0.0% | -57.843 | ... | u_part4/scan_in[0]
+      [INFO RSZ-0059] Removed 109 buffers.
+
+Changes
+-------
+
+- RTL: the request and run registers above.
+- ``spine_registers.tcl`` holds each ``scan_spine`` register FIRM in the spine, midway between
+  the partition pins on either side (x 348 to 352 um).
+- ``post_cts.tcl`` splits every ``axi_clk`` net whose registers stand more than 30 um from its
+  buffer, in runs of registers no wider than that, each with a leaf buffer of its own
+  (``LEAF_SPLIT``; 8 nets and 11 buffers in top-route-11).
+- ``post_cts.tcl`` judges the pocket at both corners, and tries each change on its own, keeping
+  it only where the sum of the pocket registers' distances beyond 10 ps from the mean falls by
+  1% or more and the worst grows by no more than 1 ps. It sizes the buffers that drive the
+  pocket's leaves, and moves a leaf or either of the two nodes above it up one level.
+
+Run top-route-10
+----------------
+
+Three starts from the same placement, each stopped early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - post-tree step
+     - pocket after the step (estimate, both corners)
+     - why stopped
+   * - 1
+     - every leaf whose branch delay was less than its lateness moved, six passes
+     - 56 ps late, the 20 leaves on a level-1 net, from 23 to 34 ps before
+     - each move loaded the net above, so the pocket grew later with each pass
+   * - 2
+     - one move at a time, kept only if the worst register improved
+     - 34.2 ps, no move kept, since 20 leaves stood within a few ps of the worst
+     - setup read -305 ps before repair from ``u_regs/run`` into the sequencer; stopped in
+       global route
+   * - 3
+     - one move or size at a time, judged by the sum beyond 10 ps
+     - not reached (the same step on start 2's tree, run alone, gave 22.3 ps)
+     - stopped in the tree for the ``run`` register, which needs a new synthesis
+
+Run top-route-11
+----------------
+
+The top ran from synthesis with both registers and the changes above. The post-tree step sized
+the pocket's two level-5 buffers to BUFx10 and moved three nodes up a level, which took the
+pocket from 65.4 ps to 21.9 ps from the mean at the estimate (3,678 to 870 ps beyond 10 ps in
+all). The tree's repair ended at +0.766 ns before hold repair, with 4,062 hold buffers. Global
+route had no overflow (usage 8.2%), and its repair ended at +0.068 ns.
