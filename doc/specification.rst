@@ -751,6 +751,11 @@ acknowledged. The interface specification states what the ports do during and af
 Floorplan
 =========
 
+The RTL is frozen at commit 8161072, and this outline is the one recorded at the freeze: the
+partition's die is 188.352 x 159.30 um (30,004 um2) and the top's die 808.704 x 376.38 um
+(304,380 um2). After the freeze an RTL change needs a reason from a report, a review finding or a
+failing test.
+
 Partition
 ---------
 

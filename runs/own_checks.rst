@@ -82,3 +82,46 @@ Final databases of top-route-9 and partition-route-15
 
 The flat timing no longer misses on the partitions' exchange outputs (-25.2 ps on top-route-4), which
 the partition's 40 ps output hold budget was meant to fix. Its misses are the top's own.
+
+Final databases of top-route-11 and partition-route-15
+------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+     - time
+   * - four-state reset simulation
+     - ``make check-fourstate``
+     - pass: 4,001 core cycles after the resets, no unknown control output
+     - 4 s
+   * - scan shift, top with the partition netlists
+     - ``make check-scan``
+     - pass: 8 chains of 8,026 or 8,027 flops through all eight partitions
+     - 170 s
+   * - MBIST on both final netlists
+     - ``make check-mbist``
+     - pass: all 64 macros, partitions in parallel, injected faults found
+     - 240 s
+   * - flat timing across the hierarchy
+     - ``make check-flat``
+     - fail, 4 misses, all hold: -8.8 ps at SS in both modes, -19.1 ps in func and -14.3 ps in
+       shift at FF (``target_data[29]`` to ``u_target_in/spare_data[29]``, then the scan input of
+       ``u_regs/s_axi_rdata[31]``); setup +3.1 ps; 994 drivers without parasitics
+     - about 16 min
+   * - top IR with the partitions fed at the top's M7 crossings
+     - ``make check-ir-top``
+     - pass: VDD 2.93 mV (0.42%), VSS 3.53 mV (0.50%) against 1.8%, 714.5 mW with 86.81 mW a partition
+     - about 6 min
+   * - floorplan and scan targets of the top's placement
+     - ``python3 scripts/check_floorplan.py cgh_top``
+     - pass: 7 checks, layers M2 to M7, channels 10.368 um, 8 chains of 561 to 563 stages
+     - 20 s
+
+On top-route-9 the 980 drivers without parasitics were read: the clock trees' 893 dummy loads, which
+drive nothing, 64 tie cells in the partitions, 22 AXI4-Lite inputs that the design does not use,
+and one tree buffer whose loads had all moved up the tree. The 14 more on top-route-11 were not
+read. The flat run finds ``u_target_in/spare_data[29]`` 6.7 ps worse than sign-off's worst,
+since its input delay counts from the mean clock arrival over every level's registers.

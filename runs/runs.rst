@@ -316,3 +316,47 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 25,988
      - 3,677
      - `top_channel <top_channel.rst>`_
+   * - top-route-10
+     - cgh_top
+     - three starts from top-route-11's placement, stopped after the tree or in global route (post-tree step trials)
+     - -0.305 (after the tree, before repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - `top_close <top_close.rst>`_
+   * - top-route-11
+     - cgh_top
+     - GDS after the slew ECO (BIST request and run registered, spine registers midway, axi_clk leaves split, pocket judged at both corners)
+     - +0.002 (flow)
+     - 0
+     - repaired (flow margin 15)
+     - 0
+     - 0 (router)
+     - 26,168
+     - 3,691
+     - `top_close <top_close.rst>`_
+   * - sign-off 19
+     - cgh_partition
+     - whole sign-off run on partition-route-15 with the new benches: SIGNOFF PASS
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - not read
+     - 8,898
+     - `top_close <top_close.rst>`_
+   * - sign-off top-4
+     - cgh_top
+     - whole sign-off run on top-route-11: setup, clocks, DRC, LVS, equivalence, RTL, gate-level, bench, coverage and mutants pass; hold, slew and IR open; record stale
+     - +0.003
+     - 0
+     - -0.012 (FF)
+     - 0
+     - passed
+     - 26,168
+     - 3,691
+     - `top_close <top_close.rst>`_

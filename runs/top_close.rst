@@ -97,3 +97,58 @@ the pocket's two level-5 buffers to BUFx10 and moved three nodes up a level, whi
 pocket from 65.4 ps to 21.9 ps from the mean at the estimate (3,678 to 870 ps beyond 10 ps in
 all). The tree's repair ended at +0.766 ns before hold repair, with 4,062 hold buffers. Global
 route had no overflow (usage 8.2%), and its repair ended at +0.068 ns.
+Detailed route ended with no violation, and the slew ECO swapped 356 leaf buffers and 11 drivers
+to SLVT. The flow's final report read setup +2.2 ps with nine pins still over the slew limit. The
+top has 26,168 cells routed, taps and fill aside, 2.5% of them SLVT.
+
+Sign-off run top-4
+~~~~~~~~~~~~~~~~~~
+
+The whole run read top-route-11::
+
+    PASS  slack        setup/func/SS 0.003128 ns, g_slot_up[4].u_stat_data/q[0] to u_seq/first_sat[23]
+    OPEN  slack        fail hold/func/FF: -0.01243 ns, g_down_column[0].u_data/q[25]$_DFF_P_/QN to
+                       u_regs/s_axi_rdata[31]$_SDFFCE_PN0P_/SI; 13 of 9985 endpoints miss
+    PASS  clocks       port_skew/func/SS/core_clk 0.031244 ns (at most 0.04715); 0 of 202 port registers over
+                       slew/func/TT 24.434 ps (at most 60); 0 of 4435 pins over
+    OPEN  electrical   fail slew/func/SS: 9 pins over; worst u_target_in/_0684_/A 0.366 ns (at most 0.32)
+    OPEN  ir           fail drop/VDD: 2.0693 % (at most 1.8), 14.5 mV at u_part2 (503.712, 290.788)
+    PASS  mutants      all 90 % (at least 85), 27 of 30 caught; control 85 % (at least 70), 17 of 20
+    PASS  drc          3 of 3 items passed, 3927 s
+    FAIL  record       setup_slack_ns: 0.003128, recorded as -0.053082 (within 0.0189)
+    SIGNOFF FAIL cgh_top (not signed off): 25 passed; failed: clocks, record; open: ir, slack, electrical
+
+Against top-3, the setup miss into the sequencer, the port skew at TT and FF, the clock pin slew
+and the slew at slot 4's scan inputs are gone. ``clocks`` failed only on its stale pending row,
+which is removed. ``record`` compares the figures with ``runs/signoff.csv``, which holds top-3's;
+the next whole run is made with ``--record``.
+
+What is left:
+
+- Hold misses by up to 12.4 ps at FF at 13 endpoints, the worst on the scan hop where each chain
+  crosses from ``core_clk`` to ``axi_clk`` into the register file. The flow's hold repair had met
+  its 15 ps margin on the global-route estimate.
+- Nine pins over the slew limit, all on nets of about 165 um along the centre channel that a BUFx2
+  or BUFx3 drives, which the SLVT swap could not bring under the limit.
+- The IR check's model of the partitions' current (a tool row, unchanged).
+
+The six mutants that survive are those that the bench cannot see at the ports: a lost reset that
+the slots' own reset covers, two FFT saturation branches that 16-bit inputs never reach (coverage
+lists them as never taken), a memory enable that is high for reads whose data is never compared,
+an output-stage flag that differs only in a cycle where it is not used, and a target-input flag
+whose one exception the BIST busy state already covers.
+
+Hold and slew ECO, in trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco_fix.tcl`` lists, from extracted parasitics at both corners, the drivers of pins within 3% of
+the slew limit and the pins short of 5 ps of hold, and then puts a BUFx6f halfway along each such
+net and one BUFx2 for each 8 ps short in front of each such pin, where setup keeps twice the
+buffers' delay. On top-route-11 it listed 7 drivers and 58 pins (75 delay buffers). Every run of its
+detailed route stopped about ten minutes in on the same pin, whose cell had not moved::
+
+    [ERROR DRT-1231] Pin u_phase_out/fifo_data\[149\]$_DFFE_PP_/SE does not have access point
+
+It stopped so with legalisation free to move routed cells (up to 24 um), with routed cells held
+and with two sites of padding around the new cells. It is therefore the separate target
+``top-eco-fix``, not part of ``make top``, and top-route-11 and top-4 stand without it.

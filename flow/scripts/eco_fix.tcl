@@ -163,12 +163,28 @@ foreach line $lines {
 puts "eco_fix: $split nets split, $delayed delay buffers"
 
 # Place the new cells and route what changed
+# A new cell that abutted a routed flop left its scan enable pin without an
+# access point (DRT-1231), so each keeps two sites clear on either side.
+set_placement_padding -instances [get_cells {eco_split_* eco_hold_*}] -left 2 -right 2
 detailed_placement
 check_placement -verbose
 foreach inst $routed_cells {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
+
+# Route again the nets of pins that the router found without access
+# Routing around the ECO stopped on the scan enable pin of
+# u_phase_out/fifo_data[149] (DRT-1231), whose cell had not moved.
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach pin_name $::env(ECO_REROUTE_PINS) {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco_fix: wires of [$net getName] taken off for $pin_name"
+    }
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
