@@ -39,7 +39,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 .PHONY: all test cases signoff early ci-flow check-floorplan clean pictures \
   partition top \
   partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-eco partition-abstract partition-views \
-  top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco top-eco-fix sources
+  top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco sources
 
 all: partition top
 
@@ -146,22 +146,16 @@ top-route: top-cts
 top-finish: top-route
 	$(call orfs_stage,cgh_top,finish)
 
-# Slew ECO on the filled database, then the final report and GDS again
+# Slew, then hold and slew ECOs on the filled database, then the final report
+# and GDS again
 top-eco: top-route
 	$(call orfs_stage,cgh_top,finish)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
-	$(call orfs,cgh_top,do-6_report)
-	rm -f $(call results,cgh_top)/6_final.gds
-	$(call orfs,cgh_top,finish)
-
-# Hold and slew ECO on the top's final database, in trial
-# It is not yet part of top: its routing has not yet ended clean (DRT-1231).
-top-eco-fix:
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_find CORNERS="slow fast" ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_apply CORNERS="slow fast" ECO_STEP=apply)
 	$(call orfs,cgh_top,do-6_report)
-	rm -f $(call results,cgh_top)/6_final.gds
+	rm -f $(call results,cgh_top)/6_final.gds $(call results,cgh_top)/6_1_merged.gds
 	$(call orfs,cgh_top,finish)
 
 

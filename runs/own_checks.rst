@@ -125,3 +125,9 @@ drive nothing, 64 tie cells in the partitions, 22 AXI4-Lite inputs that the desi
 and one tree buffer whose loads had all moved up the tree. The 14 more on top-route-11 were not
 read. The flat run finds ``u_target_in/spare_data[29]`` 6.7 ps worse than sign-off's worst,
 since its input delay counts from the mean clock arrival over every level's registers.
+
+After the hold and slew ECO, ``make check-scan`` passed again on the ECO's database (8 chains, 132
+s), and the flat timing ran on it: setup +3.0 ps in func at SS; hold +8.8 ps at SS
+and +3.0 ps in shift at FF, and one miss of 3.3 ps in func at FF at ``u_part0/slot_q[0]``, a
+register of the partition's own that sign-off, which times the partitions by their views, does not
+see (``tests/flat/run.sh`` on the partition's run 19 and the top's run top-5, about 16 min).

@@ -360,3 +360,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 26,168
      - 3,691
      - `top_close <top_close.rst>`_
+   * - top-route-11 ECO
+     - cgh_top
+     - GDS after the hold and slew ECO on top-route-11 (75 delay buffers, 7 nets split)
+     - +0.002 (flow)
+     - 0
+     - repaired
+     - 0
+     - 0 (router)
+     - 26,250
+     - 3,697
+     - `top_close <top_close.rst>`_
+   * - sign-off top-5 (part)
+     - cgh_top
+     - slack, electrical, clocks, routing, LVS and equivalence on top-route-11 ECO: all pass (slack and electrical fail only on their stale pending rows)
+     - +0.003
+     - 0
+     - +0.006 (FF)
+     - 0
+     - not run
+     - 26,250
+     - 3,697
+     - `top_close <top_close.rst>`_

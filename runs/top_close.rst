@@ -138,17 +138,43 @@ lists them as never taken), a memory enable that is high for reads whose data is
 an output-stage flag that differs only in a cycle where it is not used, and a target-input flag
 whose one exception the BIST busy state already covers.
 
-Hold and slew ECO, in trial
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hold and slew ECO
+~~~~~~~~~~~~~~~~~
 
 ``eco_fix.tcl`` lists, from extracted parasitics at both corners, the drivers of pins within 3% of
-the slew limit and the pins short of 5 ps of hold, and then puts a BUFx6f halfway along each such
+the slew limit and the pins short of 5 ps of hold. It then puts a BUFx6f halfway along each such
 net and one BUFx2 for each 8 ps short in front of each such pin, where setup keeps twice the
-buffers' delay. On top-route-11 it listed 7 drivers and 58 pins (75 delay buffers). Every run of its
-detailed route stopped about ten minutes in on the same pin, whose cell had not moved::
+buffers' delay, holds the routed cells in place while the new ones are legalised into the space
+of the fill, and routes the changed nets. On top-route-11 it listed 7 drivers and 58 pins (75
+delay buffers). The first three routes stopped about ten minutes in on the same pin, whose cell
+had not moved::
 
     [ERROR DRT-1231] Pin u_phase_out/fifo_data\[149\]$_DFFE_PP_/SE does not have access point
 
-It stopped so with legalisation free to move routed cells (up to 24 um), with routed cells held
-and with two sites of padding around the new cells. It is therefore the separate target
-``top-eco-fix``, not part of ``make top``, and top-route-11 and top-4 stand without it.
+They stopped so with legalisation free to move routed cells (up to 24 um), with routed cells held,
+and with two sites of padding around the new cells. With that pin's net unrouted first
+(``ECO_REROUTE_PINS``), the route ended with no violation after four passes (24 minutes), and the
+flow's final report read setup +1.7 ps, no pin over the slew limit and no fanout or capacitance
+miss. ``make top`` now runs this ECO after the slew ECO.
+
+Sign-off run top-5 (part)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks that the ECO touches ran on the ECO's database (``--only
+slack,electrical,clocks,routing,lvs,equiv``)::
+
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   fail pending/*: nothing fails under the pending row cgh_top:electrical: remove the row
+    FAIL  slack        fail pending/*: nothing fails under the pending row cgh_top:slack: remove the row
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+
+The figures: setup +3.0 ps at SS; hold +23.8 ps at SS, +12.3 ps at TT and +5.7 ps at FF; the worst
+slew 0.315 ns at the ``s_axi_rdata[16]`` output against 0.32; port skew 31.1 ps at SS; clock pin
+slew 24.4 ps at TT.
+
+Slack and electrical failed only on their pending rows, so every setup, hold and slew item passed
+in both modes at SS, TT and FF; the rows are removed. DRC, IR, power, the bench, gate-level
+simulation, coverage and mutants did not run on this database; a whole run on it is the next step.
+The scan shift check passed on it (``make check-scan``, 8 chains).

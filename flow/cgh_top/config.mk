@@ -104,3 +104,9 @@ export PORT_LEAF_HOIST = core_clk 0
 # Registers of axi_clk farther than 30 um from their clock buffer get a leaf
 # buffer of their own (post_cts.tcl)
 export LEAF_SPLIT = axi_clk 30
+
+# ECO
+# The hold and slew ECO's detailed route stopped on this flop's scan enable
+# pin without an access point (DRT-1231) until the net's wires were taken
+# off and routed again (eco_fix.tcl).
+export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE
