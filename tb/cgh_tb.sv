@@ -1477,6 +1477,49 @@ module cgh_tb;
     expect_register(REG_BIST_FAIL_HI, 0);
   endtask
 
+  // memory test as a tester runs it, with test_mode held at 1 from a core reset on
+  task automatic run_mbist_test_mode();
+    longint cycles;
+    int chosen;
+    logic [63:0] flags;
+    logic [31:0] data;
+    watchdog_cycles = core_cycle + 20000;
+
+    // raise test_mode with the clock low and reset the core under it
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    note("test_mode held at 1");
+    core_reset_pulse();
+    wait_core_ready();
+
+    // run it clean, same length and result as in the functional mode
+    bist_run(0, cycles);
+    note($sformatf("BIST with test_mode 1 took %0d core cycles", cycles));
+    expect_register(REG_STATUS, STATUS_CORE_READY | STATUS_BIST_DONE, '1);
+    expect_register(REG_BIST_FAIL_LO, 0);
+    expect_register(REG_BIST_FAIL_HI, 0);
+
+    // Inject into an FFT delay macro. The two-port macros compare on the partition's datapath
+    // clock, which test_mode holds open.
+    chosen = 8 * random_range(0, 7) + 6 + random_range(0, 1);
+    note($sformatf("fault in partition %0d macro %0d with test_mode 1", chosen / 8, chosen % 8));
+    bist_run(32'h2 | (chosen << 4), cycles);
+    read_register(REG_BIST_FAIL_LO, data);
+    flags[31:0] = data;
+    read_register(REG_BIST_FAIL_HI, data);
+    flags[63:32] = data;
+    if (flags !== 64'(1) << chosen) begin
+      fail($sformatf("BIST fail flags %016h with test_mode 1, expected only bit %0d", flags, chosen));
+    end
+    expect_register(REG_STATUS, STATUS_CORE_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL, '1);
+
+    // return to the functional mode
+    write_register(REG_BIST_CTRL, 0);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    note("test_mode back at 0");
+  endtask
+
   // an injected fault fails exactly its macro, and the next run clears it
   task automatic run_mbist_fault();
     longint cycles;
@@ -1850,6 +1893,7 @@ module cgh_tb;
       run_registers();
     end else if (test_name == "mbist") begin
       run_mbist();
+      run_mbist_test_mode();
     end else if (test_name == "mbist_fault") begin
       run_mbist_fault();
     end else if (test_name == "black_then_warm") begin
