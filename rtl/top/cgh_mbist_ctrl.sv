@@ -150,7 +150,9 @@ module cgh_mbist_ctrl
 
       case (state)
         STATE_IDLE: begin
-          if (busy) begin
+          // Wait out the cycle in which the finished run still holds busy,
+          // since with the gate held open by test_mode it would start another.
+          if (busy && !finished) begin
             state <= STATE_CLEAR;
           end
         end
