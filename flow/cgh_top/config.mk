@@ -110,3 +110,6 @@ export LEAF_SPLIT = axi_clk 30
 # pin without an access point (DRT-1231) until the net's wires were taken
 # off and routed again (eco_fix.tcl).
 export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE
+# Hold margin at the partitions' pins fed from the top's input ports
+# (eco_fix.tcl, where the reason is)
+export ECO_BLOCK_PORT_HOLD_MARGIN = 35

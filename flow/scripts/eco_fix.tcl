@@ -80,9 +80,39 @@ if {$::env(ECO_STEP) eq "find"} {
     }
   }
   close $report
+  set margins {}
+  dict for {pin_name slack} $wanted {
+    dict set margins $pin_name $hold_margin
+  }
+
+  # Partition pins fed from the top's input ports keep a wider margin
+  # A port's budget counts from the register nearest the mean clock
+  # arrival. The top view sees the partitions as single cells, while in the
+  # flat design the mean takes in their registers and lies later. On
+  # top-route-11 this view gave scan_in[7], [5] and [4] to u_part0 +7.0,
+  # +13.9 and +14.1 ps at the fast corner, and flat timing -3.3, +2.5 and
+  # +0.8 ps. The gap of up to 13.3 ps moves with every partition build, so
+  # these pins keep 35 ps.
+  set block_margin $::env(ECO_BLOCK_PORT_HOLD_MARGIN)
+  set block_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == cgh_partition"] \
+    -filter "direction == input"]
+  if {![llength $block_pins]} {
+    error "eco_fix: no input pins of cgh_partition instances"
+  }
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to $block_pins -path_delay min \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $block_margin] {
+    set pin_name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $wanted $pin_name] || $slack < [dict get $wanted $pin_name]} {
+      dict set wanted $pin_name $slack
+    }
+    dict set margins $pin_name $block_margin
+    puts "eco_fix: $pin_name, a partition pin fed from a port, has [format %.1f $slack] ps of hold"
+  }
+
   # Delay only where setup at slow keeps twice the buffers' delay
   dict for {pin_name slack} $wanted {
-    set count [expr {max(1, int(ceil(($hold_margin - $slack) / 8.0)))}]
+    set count [expr {max(1, int(ceil(([dict get $margins $pin_name] - $slack) / 8.0)))}]
     set setup [get_property [get_pins $pin_name] slack_max]
     if {$setup < 2 * 25.0 * $count} {
       puts "eco_fix: $pin_name short of hold by [format %.1f $slack] ps, but $setup ps of setup, left alone"
@@ -150,6 +180,13 @@ foreach line $lines {
     set pin [get_pins $name]
     set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$cell getLocation] x y
+    # A partition's origin is far from its pins, so buffers go to the pin
+    if {[[$cell getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "eco_fix: no shape for $name"
+      }
+    }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name eco_hold_$delayed
