@@ -196,3 +196,27 @@ found two points where the documents and the RTL disagreed. Both were settled in
      - the documents give the measured 183 cycles, 2,255 a transposing pass and 8,606 an
        iteration
      - partition bench run ``test=datapath``, top bench run ``workload``
+
+Found by the top bench after RTL freeze
+=======================================
+
+The top bench's ``mbist`` run was extended to run the BIST as a tester would, with ``test_mode``
+held at 1. It failed on the frozen RTL, and the fix below is the one RTL change after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Unrequested BIST run with ``test_mode`` at 1
+     - the March controller left idle for its clear state on ``busy``, which falls one cycle after
+       the run ends. Behind its closed clock gate it parked there, but with ``test_mode`` holding
+       the gate open it started a second run, which cleared the fail flags, so an injected fault
+       read as a pass and a BIST_DONE event followed with no request
+     - serious
+     - the controller leaves idle only on ``busy`` without ``finished``
+     - top bench run ``mbist`` (both modes, injected fault with ``test_mode`` at 1)

@@ -123,7 +123,8 @@ follows:
 The run waits for a running sub-frame and its readout, and no sub-frame starts from your write
 until the run ends. To check the BIST itself, run it once more
 with ``INJECT`` set and ``INJECT_MACRO`` naming one macro, and only that macro's bit must be set.
-After a run the panel field is not valid, so the next sub-frame starts cold.
+After a run the panel field is not valid, so the next sub-frame starts cold. A tester can hold
+``test_mode`` at 1 through the run, and the result is the same.
 
 Scan
 ====

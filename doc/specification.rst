@@ -1000,7 +1000,9 @@ addresses = 5,120 cycles plus the start, spine and compare latency, about 5,200 
 
 Each macro has a sticky fail flag, cleared at the start of a run and by a core reset. The registers
 start a run and read the 64 flags. For a test of the test, the inject setting flips write-data bit 0
-of one chosen macro during BIST writes, and that macro's flag alone must then be set. MBIST is
+of one chosen macro during BIST writes, and that macro's flag alone must then be set. A run gives
+the same result and length with ``test_mode`` at 1, where the clock gates stay open, and the
+controller then stays idle after the run as it does behind its closed gate. MBIST is
 simulated on the final netlists of both levels and must pass on all 64 macros. Its interaction with
 the streams and the sub-frames is in the interface specification.
 
