@@ -146,7 +146,7 @@ top-route: top-cts
 top-finish: top-route
 	$(call orfs_stage,cgh_top,finish)
 
-# Slew, then hold and slew ECOs on the filled database, then the final report
+# Slew, then hold and slew, then setup ECOs on the filled database, then the final report
 # and GDS again
 top-eco: top-route
 	$(call orfs_stage,cgh_top,finish)
@@ -154,6 +154,8 @@ top-eco: top-route
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_find CORNERS="slow fast" ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_apply CORNERS="slow fast" ECO_STEP=apply)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_find CORNERS="slow fast" ECO_STEP=find)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_apply CORNERS="slow fast" ECO_STEP=apply)
 	$(call orfs,cgh_top,do-6_report)
 	rm -f $(call results,cgh_top)/6_final.gds $(call results,cgh_top)/6_1_merged.gds
 	$(call orfs,cgh_top,finish)

@@ -113,3 +113,6 @@ export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE
 # Hold margin at the partitions' pins fed from the top's input ports
 # (eco_fix.tcl, where the reason is)
 export ECO_BLOCK_PORT_HOLD_MARGIN = 35
+# Setup margin that the SLVT swaps of the last ECO keep at the slow corner
+# (eco_setup.tcl)
+export ECO_SETUP_MARGIN = 5

@@ -48,12 +48,18 @@ if {$::env(ECO_STEP) eq "find"} {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
+    # An output port's net is split as a cell pin's is
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      puts "eco_fix: $pin_name is no cell pin, left alone"
-      continue
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set port [$block findBTerm $pin_name]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "eco_fix: $pin_name is no pin or port"
+      }
+      set net [get_nets [[$port getNet] getName]]
     }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       error "eco_fix: no single driver for $pin_name"
     }
@@ -168,6 +174,12 @@ foreach line $lines {
         incr sum_y $y
         incr count
       }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
     }
     set x [expr {($driver_x + $sum_x / $count) / 2.0 / $unit}]
     set y [expr {($driver_y + $sum_y / $count) / 2.0 / $unit}]
