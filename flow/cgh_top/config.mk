@@ -116,3 +116,6 @@ export ECO_BLOCK_PORT_HOLD_MARGIN = 35
 # Setup margin that the SLVT swaps of the last ECO keep at the slow corner
 # (eco_setup.tcl)
 export ECO_SETUP_MARGIN = 5
+# Hold margin at registers fed from the partitions' outputs or from input
+# ports (eco_fix.tcl, where the reason is)
+export ECO_BOUNDARY_HOLD_MARGIN = 15

@@ -116,11 +116,38 @@ if {$::env(ECO_STEP) eq "find"} {
     puts "eco_fix: $pin_name, a partition pin fed from a port, has [format %.1f $slack] ps of hold"
   }
 
-  # Delay only where setup at slow keeps twice the buffers' delay
+  # Registers fed from the partitions' outputs or from input ports keep a wider margin
+  # The partitions' timing views and the ports' reference differ from the
+  # flat design at the fast corner. Flat timing of top-route-12 found
+  # u_part7/bist_fail[1], u_part4/xchg_out_data[0] and phase_ready to their
+  # registers 6.4 to 10.7 ps below sign-off's top view.
+  set boundary_margin $::env(ECO_BOUNDARY_HOLD_MARGIN)
+  set block_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == cgh_partition"] \
+    -filter "direction == output"]
+  set boundary 0
+  foreach path_end [find_timing_paths -from [concat $block_outputs [all_inputs -no_clocks]] -path_delay min \
+      -group_path_count 2000 -endpoint_path_count 1 -slack_max $boundary_margin] {
+    set pin_name [get_full_name [get_property $path_end endpoint]]
+    if {[get_pins -quiet $pin_name] eq ""} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {![dict exists $wanted $pin_name] || $slack < [dict get $wanted $pin_name]} {
+      dict set wanted $pin_name $slack
+    }
+    if {![dict exists $margins $pin_name] || [dict get $margins $pin_name] < $boundary_margin} {
+      dict set margins $pin_name $boundary_margin
+    }
+    incr boundary
+  }
+  puts "eco_fix: $boundary registers fed from partition outputs or ports have less than $boundary_margin ps of hold"
+
+  # Delay only where setup at slow keeps 10 ps beyond the buffers' delay
+  # A BUFx2 delays about 25 ps at the slow corner.
   dict for {pin_name slack} $wanted {
     set count [expr {max(1, int(ceil(([dict get $margins $pin_name] - $slack) / 8.0)))}]
     set setup [get_property [get_pins $pin_name] slack_max]
-    if {$setup < 2 * 25.0 * $count} {
+    if {$setup < 25.0 * $count + 10.0} {
       puts "eco_fix: $pin_name short of hold by [format %.1f $slack] ps, but $setup ps of setup, left alone"
       continue
     }
