@@ -142,14 +142,19 @@ if {$::env(ECO_STEP) eq "find"} {
   }
   puts "eco_fix: $boundary registers fed from partition outputs or ports have less than $boundary_margin ps of hold"
 
-  # Delay only where setup at slow keeps 10 ps beyond the buffers' delay
+  # Delay only as far as setup at slow keeps 10 ps beyond the buffers' delay
   # A BUFx2 delays about 25 ps at the slow corner.
   dict for {pin_name slack} $wanted {
     set count [expr {max(1, int(ceil(([dict get $margins $pin_name] - $slack) / 8.0)))}]
     set setup [get_property [get_pins $pin_name] slack_max]
-    if {$setup < 25.0 * $count + 10.0} {
+    set room [expr {int(floor(($setup - 10.0) / 25.0))}]
+    if {$room < 1} {
       puts "eco_fix: $pin_name short of hold by [format %.1f $slack] ps, but $setup ps of setup, left alone"
       continue
+    }
+    if {$room < $count} {
+      puts "eco_fix: $pin_name gets $room of $count delay buffers, with $setup ps of setup"
+      set count $room
     }
     puts $channel "hold $pin_name $slack $count"
     incr pins
