@@ -131,3 +131,49 @@ s), and the flat timing ran on it: setup +3.0 ps in func at SS; hold +8.8 ps at 
 and +3.0 ps in shift at FF, and one miss of 3.3 ps in func at FF at ``u_part0/slot_q[0]``, a
 register of the partition's own that sign-off, which times the partitions by their views, does not
 see (``tests/flat/run.sh`` on the partition's run 19 and the top's run top-5, about 16 min).
+
+Final databases of top-route-12 and partition-route-15
+------------------------------------------------------
+
+These ran on the top after all three ECOs, with sign-off runs 20 and top-9 for the netlists, SPEF and
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+     - time
+   * - four-state reset simulation
+     - ``make check-fourstate``
+     - pass: 4,001 core cycles after the resets, no unknown control output
+     - 5 s
+   * - scan shift, top with the partition netlists
+     - ``make check-scan``
+     - pass: 8 chains of 8,025 to 8,027 flops through all eight partitions
+     - 125 s
+   * - MBIST on both final netlists
+     - ``make check-mbist``
+     - pass: all 64 macros, partitions in parallel, injected faults found, and the ``mbist`` run's
+       second half with ``test_mode`` at 1 (5,169 cycles, the injected macro alone flagged)
+     - 213 s
+   * - flat timing across the hierarchy
+     - ``make check-flat``
+     - fail, 2 misses at FF: -2.1 ps in func at ``phase_ready`` to
+       ``u_phase_out/u_port/phase_data[34]``, and -0.7 ps in func and shift at
+       ``u_part4/xchg_out_data[0]`` to ``u_xchg/g_source[4].u_data/stage[32]``; setup +6.0 ps;
+       hold +8.5 ps at SS; 993 drivers without parasitics
+     - about 16 min
+   * - top IR with the partitions fed at the top's M7 crossings
+     - ``make check-ir-top``
+     - pass: VDD 3.15 mV (0.45%), VSS 3.73 mV (0.53%) against 1.8%, 714.9 mW with 86.81 mW a partition
+     - about 6 min
+   * - floorplan and scan targets of both levels
+     - ``make check-floorplan``
+     - pass: 13 checks at the partition and 7 at the top, 8 chains of 561 to 563 stages at the top
+     - 30 s
+
+Sign-off times both missing paths with at least 9.0 ps of hold. ``phase_data[34]`` got one of the
+three delay buffers that its margin asked for, because it has 36.7 ps of setup at SS, and the ECO's
+own view put the exchange path above its 15 ps margin.

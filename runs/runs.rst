@@ -382,3 +382,58 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 26,250
      - 3,697
      - `top_close <top_close.rst>`_
+   * - sign-off 20
+     - cgh_partition
+     - whole sign-off run on partition-route-15 with the test-mode BIST run and the fixed March controller: SIGNOFF PASS
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - not read
+     - 8,898
+     - `bench_mbist_test_mode <bench_mbist_test_mode.rst>`_
+   * - top-route-12
+     - cgh_top
+     - GDS from synthesis with the fixed March controller, after the hold and slew ECO with 35 ps at the partitions' port-fed pins
+     - -0.008 (flow)
+     - -0.026
+     - repaired
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+     - `top_close <top_close.rst>`_
+   * - sign-off top-7 (stopped)
+     - cgh_top
+     - whole run on top-route-12, stopped in DRC: setup -8.3 ps at ``u_seq/sat_total`` and slew 0.326 ns at ``s_axi_rdata[0]``; the rest it reached pass but IR (tool row)
+     - -0.008
+     - -0.026
+     - +0.000 (FF)
+     - 0
+     - not finished
+     - not counted
+     - not counted
+     - `top_close <top_close.rst>`_
+   * - sign-off top-8
+     - cgh_top
+     - whole run on top-route-12 with the setup ECO and the port split: all pass but IR (tool row) and the record's stale pending row; hold +0.15 ps at FF, flat hold -6.3 ps
+     - +0.006
+     - 0
+     - +0.000 (FF)
+     - 0
+     - passed
+     - not counted
+     - 3,640
+     - `top_close <top_close.rst>`_
+   * - top-route-12 ECO
+     - cgh_top
+     - GDS after all three ECOs (139 delay buffers, 4 nets split, 73 cells to SLVT)
+     - +0.006 (flow)
+     - 0
+     - repaired
+     - 0
+     - 0 (router)
+     - 25,513
+     - 3,646
+     - `top_close <top_close.rst>`_

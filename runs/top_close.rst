@@ -178,3 +178,54 @@ Slack and electrical failed only on their pending rows, so every setup, hold and
 in both modes at SS, TT and FF; the rows are removed. DRC, IR, power, the bench, gate-level
 simulation, coverage and mutants did not run on this database; a whole run on it is the next step.
 The scan shift check passed on it (``make check-scan``, 8 chains).
+
+Top-route-12 after the BIST fix
+-------------------------------
+
+The March controller's fix (``bench_mbist_test_mode.rst``) changed the top's RTL, so the top was
+built again from synthesis with ``make top`` (top-route-12). The partition is unchanged, and its
+sign-off run 20 repeats run 19 with the new bench and controller: SIGNOFF PASS, with the same
+figures. The route ended with no violation after seven passes, and global route read -4.0 ps against
+-3.7 ps on top-route-11.
+
+Sign-off run top-7, on the database after the hold and slew ECO, passed every check it reached but
+two. It was stopped in DRC to free the cores for the next ECO::
+
+    FAIL  slack        fail setup/func/SS: -0.008276 ns (at least 0), u_seq/sat_total[1]$_SDFF_PP0_/QN to u_seq/sat_total[10]$_SDFF_PP0_/D; 4 of 9987 endpoints miss, by 0.02559 ns in all
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst s_axi_rdata[0] 0.3259 ns (at most 0.32)
+    OPEN  ir           fail drop/VDD: 2.0687 % (at most 1.8), 14.5 mV at u_part2 (503.712, 290.788)
+
+The setup path is the sequencer's saturating total, 16 cells of RVT logic launched from a leaf
+108 ps later than the capturing one. The slew pin is an output port, which the hold and slew ECO
+had skipped because it only split nets to cell pins. Flat timing on the same run found three hold
+misses at FF, each 6 to 11 ps below sign-off's top view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - sign-off, FF
+     - flat, FF
+   * - ``u_part7/bist_fail[1]`` to ``g_slot_up[7].u_bist_fail/stage[17]``
+     - +0.4 ps
+     - -6.0 ps
+   * - ``phase_ready`` to ``u_phase_out/u_port/phase_data[34]``
+     - +5.5 ps
+     - -5.2 ps
+   * - ``u_part4/xchg_out_data[0]`` to ``u_xchg/g_source[4].u_data/stage[32]``
+     - +9.4 ps
+     - -0.4 ps
+
+Three changes followed, all in the ECO stage of ``make top``:
+
+- ``eco_setup.tcl`` moves the data-path cells of paths short of 5 ps at SS to their SLVT twins, which
+  need no new routing, and leaves registers, clock buffers and delay buffers alone.
+- ``eco_fix.tcl`` splits output-port nets near the slew limit as it splits nets to cell pins.
+- ``eco_fix.tcl`` gives registers fed from the partitions' outputs or from input ports 15 ps of hold
+  (``ECO_BOUNDARY_HOLD_MARGIN``), and puts in as many delay buffers as setup has room for where the
+  margin asks for more. ``phase_data[34]``, with 36.7 ps of setup, had been left without any.
+
+With the first two alone (sign-off run top-8) slack and electrical passed, with hold +0.15 ps at FF,
+and flat timing still missed by 6.3 ps on the first path above. With all three the ECO put in 139
+delay buffers, split four nets and swapped 73 cells, and the setup step's own timing went from
+-8.6 to +6.0 ps. Sign-off run top-9 on that database is the top's record.
