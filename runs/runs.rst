@@ -437,3 +437,14 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 25,513
      - 3,646
      - `top_close <top_close.rst>`_
+   * - sign-off top-9
+     - cgh_top
+     - whole run with --record on top-route-12 ECO: every check passes but IR (tool row); the record check failed only on the stale row cgh_top:record, removed afterwards
+     - +0.006
+     - 0
+     - +0.006 (FF)
+     - 0
+     - passed
+     - 25,513
+     - 3,646
+     - `top_close <top_close.rst>`_

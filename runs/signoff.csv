@@ -1,5 +1,5 @@
 name,figure,value
-cgh_partition,bench_bist_cycles,5167
+cgh_partition,bench_bist_cycles,5169
 cgh_partition,bench_busy_end_ns,83556
 cgh_partition,bench_busy_start_ns,26835
 cgh_partition,bench_iteration_cycles,8606
@@ -11,27 +11,27 @@ cgh_partition,excepted_endpoints,0
 cgh_partition,exceptions,4
 cgh_partition,hold_slack_ns,0.010566
 cgh_partition,period_ns,0.943
-cgh_partition,power_mw,86.8128
+cgh_partition,power_mw,86.812
 cgh_partition,setup_slack_ns,0.036152
 cgh_partition,synth_cells,55833
 cgh_partition,timed_endpoints,31426
 cgh_partition,wire_length_um,261781
-cgh_top,bench_bist_cycles,5167
+cgh_top,bench_bist_cycles,5169
 cgh_top,bench_busy_end_ns,83556
 cgh_top,bench_busy_start_ns,26835
 cgh_top,bench_iteration_cycles,8606
 cgh_top,bench_subframe_overhead_cycles,227
-cgh_top,cell_area_um2,3676.8
+cgh_top,cell_area_um2,3646.4
 cgh_top,core_area_um2,292730
 cgh_top,die_area_um2,304380
 cgh_top,excepted_endpoints,8
 cgh_top,exceptions,6
-cgh_top,hold_slack_ns,-0.018358
+cgh_top,hold_slack_ns,0.005856
 cgh_top,iterations_per_subframe,28.4852
 cgh_top,max_delays_ns,10.943
 cgh_top,period_ns,0.943
-cgh_top,power_mw,714.478
-cgh_top,setup_slack_ns,-0.053082
-cgh_top,synth_cells,16384
-cgh_top,timed_endpoints,20192
-cgh_top,wire_length_um,474191
+cgh_top,power_mw,714.866
+cgh_top,setup_slack_ns,0.006035
+cgh_top,synth_cells,16412
+cgh_top,timed_endpoints,20200
+cgh_top,wire_length_um,469556

@@ -229,3 +229,53 @@ With the first two alone (sign-off run top-8) slack and electrical passed, with 
 and flat timing still missed by 6.3 ps on the first path above. With all three the ECO put in 139
 delay buffers, split four nets and swapped 73 cells, and the setup step's own timing went from
 -8.6 to +6.0 ps. Sign-off run top-9 on that database is the top's record.
+
+Sign-off run top-9
+~~~~~~~~~~~~~~~~~~
+
+The whole run on the database after all three ECOs, made with ``--record``::
+
+    PASS  electrical   13 of 13 items passed, 73 s
+    PASS  slack        30 of 30 items passed, 75 s
+    PASS  clocks       16 of 16 items passed, 185 s
+    OPEN  ir           1 of 2 items passed, 875 s
+            fail drop/VDD: 2.0687 % (at most 1.8), 14.5 mV at u_part2 (503.712, 290.788) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3212 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row cgh_top:record: remove the row
+    SIGNOFF FAIL cgh_top (not signed off): 27 passed; failed: record; open: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-4 (top-route-11, before its ECO)
+     - top-9 (top-route-12 after its ECOs)
+   * - setup at SS
+     - +3.1 ps
+     - +6.0 ps
+   * - hold at SS, TT, FF
+     - -12.4 ps at FF
+     - +22.7, +17.0, +5.9 ps
+   * - pins over the slew limit
+     - 9
+     - 0
+   * - core_clk port skew at SS
+     - 31.2 ps
+     - 15.0 ps
+   * - clock pin slew at TT
+     - 24.4 ps
+     - 25.2 ps
+   * - VDD drop by sign-off
+     - 2.0693%
+     - 2.0687%
+   * - coverage, lines and branches
+     - 99.4%, 97.8%
+     - 99.4%, 97.9%
+   * - mutants, all and control
+     - 90%, 85%
+     - 90%, 85%
+
+The record row had been kept to force this run to write runs/signoff.csv, and the run wrote its
+figures there. The check then failed on the row itself, which is removed. The IR row is the tool
+row of signoff/pending.

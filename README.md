@@ -22,7 +22,7 @@ estimates, since their timing views are typical only.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: setup +36.2 ps, hold +10.6 ps (signed off); top: setup +6.0 ps, hold +22.7 ps at SS, +17.0 ps at TT and +5.9 ps at FF, both modes | sign-off runs 20 and top-9 |
-| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by a chain of buffers to the core register tree's mean arrival (810.6 ps against 779.2 ps at SS) | top-4 |
+| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by a chain of buffers to the core register tree's mean arrival (798.6 ps against 760.9 ps at SS) | top-9 |
 | scan shift clock | 10 ns | both levels pass setup and hold in shift | sign-off runs 20 and top-9 |
 | flat timing, both levels | setup and hold met | setup +6.0 ps; hold +8.5 ps at SS; at FF two misses, -2.1 ps in func at `phase_ready` to `u_phase_out/u_port/phase_data[34]` and -0.7 ps at `u_part4/xchg_out_data[0]` to `u_xchg/g_source[4].u_data/stage[32]` | tests/flat on top-route-12 after its ECOs, with partition-route-15 |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
@@ -30,17 +30,17 @@ estimates, since their timing views are typical only.
 | partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | partition-route-15 |
 | top outline | from the partition | 808.704 x 376.380 um (304,380 um2) | top-route-12 |
 | channels between partitions | at most 12 um | 10.368 um | top-route-12 |
-| clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 24.4 ps | sign-off runs 19 and top-5 |
-| port register skew | at most 47.2 ps | partition 15.1 ps; top 31.1 ps at SS, 22.7 ps at TT, 17.6 ps at FF | sign-off runs 19 and top-5 |
+| clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 25.2 ps | sign-off runs 20 and top-9 |
+| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 15.0 ps at SS, 15.4 ps at TT and 22.5 ps at FF, axi_clk 50.9 ps at SS | sign-off runs 20 and top-9 |
 | SLVT cells | at most 25% | partition 1.5%; top 3.1% | partition-route-15, top-route-12 after its ECOs |
 | static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition VDD 0.456% and VSS 0.374% at the run's power; top VDD 2.07% and VSS 1.68% by sign-off, whose model feeds each partition on one column (a tool limitation), 0.45% and 0.53% at the run's power by tests/ir_top; flat run not made: the levels' sum at 1.25 times is 3.16% (VDD, over) and 2.57% with sign-off's figures (scripts/ir_map.py), 1.13% on both rails with tests/ir_top's | sign-off runs 20 and top-9 |
 | cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 25,513 routed after the ECOs (16,412 at synthesis), taps and fill aside | partition-route-15, top-route-12 |
 | memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-12 after its ECOs, with partition-route-15 |
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,027 flops through all partitions; all pass | tests/scan on the same databases |
 | no control output unknown after reset | four-state simulation | passes | own checks |
-| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top 99.4% and 97.8% | sign-off runs 19 and top-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 85% | sign-off runs 19 and top-4 |
-| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not signed off (see Status) | sign-off runs 19 and top-4 |
+| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top 99.4% and 97.9% | sign-off runs 20 and top-9 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 85% | sign-off runs 20 and top-9 |
+| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not signed off: every check passes but IR (tool row), and the record check failed only on a stale pending row that this commit removes | sign-off runs 20 and top-9 |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
 so no value of CORDIC_ITERATIONS reaches the plan, and the parameter is set to 10, the value
