@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen with the RTL: 188.352 x 159.300 um, near 1.2 to 1 at 53% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 30005

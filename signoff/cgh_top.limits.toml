@@ -59,3 +59,8 @@ max = 8800
 figure = "iterations_per_subframe"
 value = "(1060000000.0 / 4320 - bench_subframe_overhead_cycles) / bench_iteration_cycles"
 min = 25
+
+# Outline frozen with the RTL: 808.704 x 376.380 um, eight partition slots, spine and channels
+[[goal]]
+figure = "die_area_um2"
+max = 304381
