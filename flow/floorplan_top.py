@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 
 def env_float(name):
@@ -72,6 +73,19 @@ def plan_top(db, block, out, write):
         start = (first_strap + index * m7_pitch / 2) % m7_pitch
         m7_local[net] = [round(start + count * m7_pitch, 3)
                          for count in range(int((width - start) // m7_pitch) + 1)]
+
+    # The partition's supply pins are cut halfway between these crossings
+    # (flow/scripts/pin_cut.py, from the partition's sign-off feed points),
+    # so the straps must land on the same places, one on every piece.
+    partition_toml = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                  "signoff", "cgh_partition.toml")
+    with open(partition_toml, "rb") as handle:
+        feeds = tomllib.load(handle).get("power", {}).get("sources", {})
+    for net in ["VDD", "VSS"]:
+        cut_at = sorted({round(point[1], 3) for point in feeds.get(net, []) if point[0] == "M6"})
+        if cut_at != m7_local[net]:
+            sys.exit(f"floorplan_top: the M7 {net} straps over a slot ({m7_local[net][:3]} ...) are not the "
+                     f"crossings that the partition's pins are cut at ({cut_at[:3]} ...) in {partition_toml}")
 
     # Bumps on a 50 um pitch over the whole die, columns alternating VDD
     # and VSS from the west, centred on the die
