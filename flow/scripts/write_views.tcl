@@ -34,6 +34,35 @@ set view_dir $::env(VIEW_DIR)
 set lib $view_dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 
+# Give the fast view the early path's output delays
+# A view holds one delay an arc, taken from the late path, and the top
+# derates it for hold as one of its own cells. Inside the partition the
+# early path to an output is shorter (xchg_out_data[0] at FF: 246.0 ps
+# against 254.9 ps, both without derates), so the top passed hold at 9 ps
+# where flat timing missed by 0.7 ps. The fast view serves hold, so its
+# output delays are lowered by the difference between the late and the
+# early path without derates, and the top's derate then gives what flat
+# timing gives.
+if {$corner eq "fast"} {
+  unset_timing_derate
+  set file [open $lib.early w]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set arrival {}
+      foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -${edge}_to $port]
+        if {![llength $ends]} break
+        lappend arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+      }
+      if {[llength $arrival] == 2} {
+        puts $file "[get_full_name $port] $edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]"
+      }
+    }
+  }
+  close $file
+  exec python3 $::env(PROJECT_DIR)/flow/scripts/view_early_outputs.py $lib $lib.early >@ stdout
+}
+
 # Give every input the cells' slew limit
 # The view's input checks are scalar, so the top would not see a slow edge
 # at a pin, and the input's register beside the pin holds it to the
