@@ -207,14 +207,18 @@ early:
 
 # ---------------------------------------------------------------- sign-off
 
+# Both levels from an empty build, their sign-off runs and the own checks
+# Every check runs even after one has failed, and the target then fails.
 signoff:
-	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top
+	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top $(BUILD)/signoff
 	$(MAKE) partition
-	signoff run signoff/cgh_partition.toml
 	$(MAKE) top
-	signoff run signoff/cgh_top.toml
-	$(PYTHON) scripts/check_floorplan.py cgh_partition
-	$(PYTHON) scripts/check_floorplan.py cgh_top
+	status=0; \
+	signoff run signoff/cgh_partition.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/cgh_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top

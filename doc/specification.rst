@@ -924,6 +924,18 @@ pitch it is 0.49% on VSS and 0.56% on VDD with the partition's M6 straps every 4
 run 16 read 0.601% on VDD against 0.6% there. With M6 every 2.16 um a trial gave 0.44% on VDD and 0.36%
 on VSS, and the partition has that pitch (runs in runs/partition_route.rst).
 
+The partition's supply pins are its M6 straps, cut into one rectangle for each crossing of a top
+M7 strap of the same rail. Each cut lies halfway between two crossings, so every piece holds exactly
+one crossing, and the metal itself is continuous. The cut is needed because a hardened block's
+current enters the top's grid at its pin shapes. With a whole strap as one pin, each partition's
+current would enter the top at the middle of every strap, on one column, where the silicon takes it
+in at every crossing along the strap (2.78% against 0.49% on VDD on the same routed top, run
+top-route-4). The cut is made on the partition's database after its last ECO (stage
+``flow/scripts/pin_cut.py``), so the database, the abstract and the GDS carry the same pieces. The
+top's M7 straps must land on every piece: the top's floorplan generator stops when its strap
+centres over a slot differ from the crossings that the pins are cut at, which are the partition's
+sign-off feed points.
+
 The IR limit is 3% of the supply on each rail at 1.25 times peak power, at each level and flat.
 Static drop is linear in the load current, so the limits at peak power are the same figures divided
 by 1.25. The drops of the two levels add, so the 3% is shared out between them.

@@ -7,7 +7,7 @@ CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
 
 .PHONY: checks check-fourstate check-scan check-mbist check-flat check-ir-top
 
-checks: check-fourstate check-scan check-mbist check-flat check-ir-top
+checks: check-fourstate check-scan check-mbist check-flat check-ir-top check-floorplan
 
 check-fourstate:
 	BUILD=$(BUILD) tests/fourstate/run.sh

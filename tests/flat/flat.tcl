@@ -21,14 +21,53 @@ if {$slots != 8} {
   error "flat: $slots partitions in the top, not 8"
 }
 
-# Constrain as the top after its tree
-set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-set ::clock_tree_built 1
-source $::env(FLAT_SDC)
+# Constrain as the top's sign-off did
+# The port budgets count from the register nearest the mean clock arrival.
+# Sourced here, the top's SDC would pick it among every partition's
+# registers too, so the constraints are the ones that the top's sign-off
+# wrote for this mode and corner, in its units.
+set_cmd_units -time ns -capacitance fF
+read_sdc $::env(FLAT_SDC)
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 
 # Report the worst paths and the slack
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).hold
-set unannotated [report_parasitic_annotation]
+
+# Account for every driver without parasitics
+# A driver whose net reaches no load needs none: a clock tree's dummy load,
+# an unused tie cell, or an input port that the logic leaves unused. Any
+# other driver without parasitics fails the check.
+report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation
+set file [open $::env(FLAT_REPORT).annotation]
+set lines [split [read $file] "\n"]
+close $file
+set drivers 0
+set loaded 0
+foreach line $lines {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  incr drivers
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "flat: unannotated driver $name is not in the netlist"
+    incr loaded
+    continue
+  }
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads > 0} {
+    puts "flat: unannotated driver $name drives $loads loads"
+    incr loaded
+  }
+}
+puts "flat: $drivers unannotated drivers, $loaded of them with loads"
 puts "flat: setup [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, hold tns [format %.1f [total_negative_slack -min]] ps"

@@ -53,19 +53,28 @@ for corner in slow fast; do
 
   for mode in func shift; do
     log=$folder/$mode.$corner.log
+    sdc=$top/timing/$mode/$process/effective.sdc
+    [ -f "$sdc" ] || fail "no constraints of $mode at $process in $top/timing"
     echo "flat: timing $mode at $corner"
     FLAT_LIBS="${libs[*]}" FLAT_PARTITION_V=$partition/layout/final.v FLAT_TOP_V=$top/layout/final.v \
       FLAT_PARTITION_SPEF=$partition_spef FLAT_TOP_SPEF=$top_spef FLAT_MODE=$mode \
-      FLAT_SDC=constraints/cgh_top.sdc FLAT_REPORT=$folder/$mode.$corner \
+      FLAT_SDC=$sdc FLAT_REPORT=$folder/$mode.$corner \
       timeout 1800 sta -no_splash -exit tests/flat/flat.tcl > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "sta stopped with status $status in $mode at $corner, see $log"
     grep -q '^Error' "$log" && fail "sta reported an error in $mode at $corner, see $log"
     line=$(grep '^flat: setup' "$log")
     [ -n "$line" ] || fail "no slack line in $log"
-    unannotated=$(grep -oE 'Found [0-9]+ unannotated drivers' "$log" | grep -oE '[0-9]+' | head -1)
-    [ -n "$unannotated" ] || fail "no annotation report in $log"
-    echo "$line, $unannotated unannotated drivers ($mode, $corner)"
+    annotation=$(grep -E '^flat: [0-9]+ unannotated drivers, [0-9]+ of them with loads$' "$log")
+    [ -n "$annotation" ] || fail "no annotation count in $log"
+    unannotated=$(echo "$annotation" | awk '{print $2}')
+    loaded=$(echo "$annotation" | awk '{print $5}')
+    echo "$line, $unannotated unannotated drivers, $loaded with loads ($mode, $corner)"
+    if [ "$loaded" -ne 0 ]; then
+      grep '^flat: unannotated driver' "$log" | head -5
+      echo "flat: $loaded drivers without parasitics reach a load in $mode at $corner"
+      misses=$((misses + 1))
+    fi
     setup=$(echo "$line" | sed -E 's/^flat: setup (-?[0-9.]+) ps.*/\1/')
     hold=$(echo "$line" | sed -E 's/.* hold (-?[0-9.]+) ps.*/\1/')
     if [[ ! $setup =~ ^-?[0-9.]+$ || ! $hold =~ ^-?[0-9.]+$ ]]; then
