@@ -5,11 +5,13 @@ source /opt/signoff/sdc.tcl
 # Select the mode
 # func and shift are the sign-off modes. The flow reads the file with no mode
 # set and gets the functional clocks with scan_en and test_mode left free.
+# The views for the chip take the flow's constraints without driving cells,
+# since write_timing_model would count the clock driver into every arc.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow views}} {
   error "cgh_top.sdc: unknown mode $mode"
 }
 
@@ -81,7 +83,7 @@ if {$mode eq "shift"} {
 # flop and clock gate in one cycle.
 # axi_clk has twice the period, so its registers take half the cycles. Both
 # counts are of the capturing clock.
-if {$mode eq "flow"} {
+if {$mode in {flow views}} {
   set_multicycle_path -setup -end 10 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   set_multicycle_path -setup -end 5 -from [get_ports {scan_en test_mode}] -to [get_clocks axi_clk]
@@ -91,8 +93,10 @@ if {$mode eq "flow"} {
 
 # ---------------------------------------------------------------- port drive
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 # Hold the outputs to the cells' slew limit

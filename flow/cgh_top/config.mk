@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_DIR)/results/asap7/cgh_partition/base/6_final.gds)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_typical.lib)
 
 # Floorplan
 # Four columns by two rows around a 40 um spine, the north row R0 and the
