@@ -56,6 +56,9 @@ export PDN_M7_TARGET = 4.4
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_OFFSET = 1.0
 export PDN_BUMP_PITCH = 50
+# The abstract for the chip gives the supplies their M9 straps as pins
+# (write_views.tcl)
+export VIEW_SUPPLY_LAYER = M9
 
 # Layers
 export MIN_ROUTING_LAYER = M2

@@ -51,6 +51,36 @@ puts -nonewline $file $text
 close $file
 puts "write_views: $lib from $stage, $inputs inputs limited to $limit"
 
+# Make the supplies' straps on the bump layer their pins
+# pdngen gives the top's supplies pins only where the straps meet the die
+# edge, and the chip's bumps land anywhere along the M9 straps. The change
+# stays in this session.
+if {$corner eq "slow" && [info exists ::env(VIEW_SUPPLY_LAYER)]} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::env(VIEW_SUPPLY_LAYER)]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr straps
+        }
+      }
+    }
+    if {$straps == 0} {
+      error "write_views: no $name strap on $::env(VIEW_SUPPLY_LAYER)"
+    }
+    puts "write_views: $name pins on $straps $::env(VIEW_SUPPLY_LAYER) straps"
+  }
+}
+
 # Write the abstract once, with the slow view
 # The south row of the top holds mirrored copies, and write_abstract_lef
 # states no symmetry, so the abstract gets X and Y.
