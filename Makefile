@@ -218,3 +218,6 @@ clean:
 
 # Own checks beside sign-off
 include mk/checks.mk
+
+# Views for the chip
+include mk/handoff.mk
