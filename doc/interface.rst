@@ -161,9 +161,10 @@ against both clocks running at 10 ns. A budget is the external delay of the port
 
 The clocks, resets, AXI4-Lite ports, ``irq`` and the scan ports are on the west edge. The streams
 are on the south edge, around the foot of the centre channel of the south row. From west to east they
-run ``target_valid``, ``target_last``, ``target_ready``, ``target_data[0]`` to ``target_data[63]``,
-then ``phase_data[0]`` to ``phase_data[63]``, ``phase_last``, ``phase_valid``, ``phase_ready``. Each
-pixel's bits therefore run from bit 0 upward, pixel 0 first.
+run ``target_valid``, ``target_last``, ``target_ready``, the 64 ``target_data`` pins, ``phase_valid``,
+``phase_last``, ``phase_ready`` and the 64 ``phase_data`` pins. Each data bus runs bit 0 of every
+pixel first, pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``,
+``target_data[8]``, ..., ``target_data[56]``, ``target_data[1]``, ...).
 
 Streams
 =======
