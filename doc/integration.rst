@@ -2,10 +2,82 @@
 Tilefish-CGH integration notes
 ==============================
 
-Tilefish-CGH is delivered as one hardened top level, ``cgh_top``, of 808.704 by 375.3 um with eight
-hardened partitions inside. You connect two clocks, two resets, an AXI4-Lite slave, an interrupt,
-two 64-bit pixel streams, the scan ports and the power bumps. The ports and registers are specified
-in the interface specification, and the sizes below are derived in the specification.
+Tilefish-CGH is delivered as one hardened block, ``cgh_top``, of 808.704 by 376.38 um. It holds
+eight copies of the hardened partition ``cgh_partition`` (188.352 by 159.30 um) in two rows around a
+horizontal spine, and 64 SRAM macros inside the partitions. You connect two clocks, two resets, an
+AXI4-Lite slave, an interrupt, two 64-bit pixel streams, the scan ports and the supply straps on
+M9. Every port and register is specified in the interface specification, and the sizes quoted here
+are derived in the specification.
+
+The partition is signed off: sign-off run 20 on partition-route-15 ends in SIGNOFF PASS. The top
+is not signed off. Sign-off run top-9 on top-route-12 after its ECOs passes every check but the IR
+drop, which is open (see Open items). The views below come from these two databases.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff/cgh_top`` and
+``build/handoff/cgh_partition``. It reads the final database of each level and the folder of its
+sign-off run, and it stops with an error when an input is missing, when a database is not the one
+whose checksum its sign-off run recorded, when the top's run was not made on the partition's run,
+or when a view is empty or lacks its design. Each folder holds a ``MANIFEST`` with the size,
+SHA-256 checksum and source of every file. On partition-route-15 and top-route-12 the target takes
+3 to 4 minutes (runs/handoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - view
+     - files (``LEVEL`` is ``cgh_top`` or ``cgh_partition``)
+     - source
+   * - GDS
+     - ``LEVEL.gds``
+     - the final GDS of the level, the top's with the partition's layout merged in its eight slots
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract written by ``flow/scripts/write_views.tcl`` from the final database, with the
+       signal and supply pins, and every used layer blocked over the whole outline, so nothing
+       can be routed over the block
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner an
+       OpenROAD session, from the routed database and its parasitics
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the netlist that sign-off judged, with scan, without and with supply connections
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - sign-off's extraction of the final database
+   * - SDC
+     - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the constraints as sign-off read them in each mode and corner
+   * - IR maps
+     - ``runs/ir_cgh_top_VDD.png`` and the three others
+     - static drop of each rail at 1.25 times the run's power, drawn by ``scripts/ir_map.py`` from
+       sign-off runs 20 and top-9, the top's with sign-off's open model of the partitions' feed
+
+The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-9 timed
+the top, byte for byte, and the top's own Liberty is made through them. Both levels' timing models
+are written from the constraints without driving cells on the inputs, because the model writer
+would count a driving cell into every arc (25 ps on ASAP7). Every input of a model carries a
+``max_transition`` of 320 ps, the cells' limit, since the model's input checks are scalar. The
+models are made at the functional periods, with ``scan_en`` and ``test_mode`` free and given ten
+core cycles, so you time shift mode with the netlist, the SPEF and the shift SDC.
+
+ASAP7 has one set of interconnect parameters, so the three SPEF files of a level hold one
+extraction (OpenRCX with the platform's rules and sign-off's via resistances) and have the same
+checksum. The SDC files are written out by sign-off's timing sessions. Their port budgets refer to
+one register clock pin that stands at the mean clock arrival of the corner, so the files of one
+mode differ between corners only in that pin.
+
+The top's Liberty has no arcs on the 22 AXI4-Lite address, data and strobe inputs that the design
+does not use, nor on ``s_axi_bresp`` and ``s_axi_rresp``, which are constant 0 (OKAY).
+
+For timing across both levels you read ``cgh_top.v`` and ``cgh_partition.v``, link ``cgh_top``,
+read ``cgh_top_CORNER.spef`` and ``cgh_partition_CORNER.spef`` once for each copy with ``-path
+u_part0`` to ``-path u_part7``, and read the top's SDC of the mode and corner. The project's own
+run of this kind (``make check-flat``) is listed under Open items.
 
 Clocks
 ======
@@ -22,23 +94,28 @@ Clocks
      - 1.06 GHz, 50% duty cycle
    * - ``axi_clk``
      - 1.886 ns
-     - ``core_clk`` divided by two, each rising edge within 20 ps of the coinciding ``core_clk`` rising edge
+     - ``core_clk`` divided by two, each rising edge within 20 ps of the coinciding ``core_clk``
+       rising edge at the pins, at every corner
 
-The block treats the two clocks as synchronous and times every path between them, so you must keep
-``axi_clk`` phase-locked to ``core_clk``. The divider is outside the block. Its skew between the two
-clock pins, either way, must stay within 20 ps at every corner. The block's constraints model this
-skew as source latency on ``axi_clk`` (-20 ps early, +20 ps late), and its own ``axi_clk`` tree is
-balanced to the ``core_clk`` tree. A larger skew is not covered by sign-off.
+The divider is yours, outside the block. The block treats the two clocks as synchronous and times
+every path between them, so ``axi_clk`` must stay in phase with ``core_clk``. The constraints
+declare ``axi_clk`` as generated from ``core_clk`` by division by two and add the divider's 20 ps
+to the setup and hold uncertainty of every path between the clocks (50 ps setup, 30 ps hold). A
+larger skew between the pins is not covered by sign-off. Inside the block, a chain of buffers
+delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (798.6 ps against 760.9 ps
+at SS, sign-off top-9), so the two pins need only be in phase with each other.
 
-In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because a top-level
-scan chain holds flops of both domains.
+In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because every chain
+holds flops of both domains.
 
 Resets
 ======
 
 ``core_rst_n`` resets the engine, the streams and the eight partitions. ``axi_rst_n`` resets the
 register file and the AXI4-Lite slave. Both are active low and asynchronous at the pins, and the
-block synchronises them. Both clocks must run while either reset is low.
+block synchronises each in its own domain. Both clocks must run while either reset is low. The
+constraints bound each reset pin to the first synchroniser stage by one core period (0.943 ns in
+function mode), with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -54,136 +131,246 @@ block synchronises them. Both clocks must run while either reset is low.
      - 8 axi cycles (15.1 ns)
      - AXI4-Lite ready outputs within 8 axi cycles
 
-The order of assertion and release is free. At power-up you may assert both together for at least
-16 core cycles and release them in either order. After the release you can poll
-``STATUS.CORE_READY`` to see that the engine is ready. A reset of one domain alone is allowed in
-operation. A core reset keeps the register settings, so a set ``CTRL.RUN`` restarts sub-frames once
-a target has been loaded. An AXI reset stops new sub-frames until the host writes ``CTRL`` again.
-The host's AXI4-Lite master should be reset together with ``axi_rst_n``, because a transfer open at
-the reset gets no response. The video pipeline and the panel driver should be reset together with
-``core_rst_n``. If they are not, the block discards the rest of a target that the reset cut (one
-target error), and the panel driver must drop a phase tile that ended without ``phase_last``.
+The order of assertion and release is free. At power-up you can assert both together for at least
+16 core cycles and release them in either order, then poll ``STATUS.CORE_READY``. A reset of one
+domain alone is allowed in operation. A core reset keeps the register settings, so a set
+``CTRL.RUN`` restarts sub-frames once a target has been loaded. An AXI reset stops new sub-frames
+until the host writes ``CTRL`` again. Reset the host's AXI4-Lite master together with
+``axi_rst_n``, because a transfer open at the reset gets no response. Reset the video pipeline and
+the panel driver together with ``core_rst_n``. If they are not, the block discards the rest of a
+target that the reset cut (one target error), and the panel driver must drop a phase tile that ended
+without ``phase_last``.
 
-Streams at the pins
-===================
+Ports
+=====
 
-Both streams are on ``core_clk`` and on the south edge, beside the foot of the centre channel of the
-south row. The block has registers right behind these pins.
+Budgets
+-------
+
+A budget is the external delay of a port, counted from the mean clock arrival at the block's
+registers, with a minimum of 0 ps. Sign-off drives every input through a ``BUFx2_ASAP7_75t_R`` and
+loads every output with 10 fF, and it holds the outputs to a slew of 320 ps. If your drivers or
+loads differ, time the ports with the Liberty of the hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 45 15 15 25
 
    * - pins
+     - clock
      - budget
      - note
-   * - ``target_valid``, ``target_data``, ``target_last``
-     - 425 ps input delay
-     - sampled at edges where ``target_ready`` is high
-   * - ``target_ready``
-     - 470 ps output delay
-     - from a register
-   * - ``phase_valid``, ``phase_data``, ``phase_last``
-     - 470 ps output delay
-     - from a register, held until taken
-   * - ``phase_ready``
-     - 425 ps input delay
-     - acts at the same edge
+   * - ``target_valid``, ``target_data``, ``target_last``, ``phase_ready``
+     - ``core_clk``
+     - 425 ps input
+     - ``phase_ready`` acts at the edge at which it is sampled
+   * - ``target_ready``, ``phase_valid``, ``phase_data``, ``phase_last``
+     - ``core_clk``
+     - 470 ps output
+     - from registers beside the pins
+   * - AXI4-Lite inputs
+     - ``axi_clk``
+     - 850 ps input
+     -
+   * - AXI4-Lite outputs, ``irq``
+     - ``axi_clk``
+     - 850 ps output
+     - ``irq`` is a level from a register
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - shift, 10 ns
+     - 2.5 ns input
+     - held at 0 in function mode
+   * - ``scan_out``
+     - shift, 10 ns
+     - 2.5 ns output
+     -
 
-The target stream may run at one beat a cycle. The phase stream gives one beat every eight cycles on
-average and may give beats back to back after a stall. A phase tile takes about 16,500 cycles and
-a target at least 2,048. The panel driver must take phases without waiting for the video pipeline,
-because the block accepts the target after next only after the phase tile has left. At 25
-iterations the two together may take up to about 186,250 cycles of stalls in each sub-frame without
-delaying the iterations (the interface specification derives this bound). A longer stall of the
-panel driver delays the end of the next sub-frame and its SUBFRAME_DONE.
+The port registers of ``core_clk`` are clocked within 15.0 ps of the mean arrival at SS, 15.4 ps
+at TT and 22.5 ps at FF, and those of ``axi_clk`` within 50.9 ps at SS, against limits of 47.2 ps
+and 94.3 ps (sign-off top-9).
 
-Interrupt
-=========
+Streams and interrupt
+---------------------
 
-``irq`` is an active-high level from a register on ``axi_clk``, with an output budget of 850 ps. It
-is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``. You clear it by
-writing 1 to the status bits. The events are sub-frame done, tile sent, target error and BIST done.
-Two events of one kind a few cycles apart may set their bit only once, so count sub-frames and
-discarded targets with ``SUBFRAME_COUNT`` and ``TARGET_ERRORS``.
+The target stream may run at one beat a cycle. The phase stream gives one beat every eight cycles
+on average and may give beats back to back after a stall. A phase tile takes about 16,500 cycles
+and a target at least 2,048. The panel driver must take phases without waiting for the video
+pipeline, because the block accepts the target after next only after the phase tile has left. At
+25 iterations the two streams together may stall for up to about 186,250 cycles in each sub-frame
+without delaying the iterations (the interface specification derives this bound).
 
-Memory BIST
-===========
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``,
+and you clear it by writing 1 to the status bits. Two events of one kind a few cycles apart may set
+their bit only once, so count sub-frames and discarded targets with ``SUBFRAME_COUNT`` and
+``TARGET_ERRORS``.
 
-The BIST tests all 64 SRAM macros in parallel in about 5,200 core cycles (4.9 us). You run it as
-follows:
+Pin order
+---------
 
-#. Stop the target stream or let it finish, because every target taken before the end of the run
-   is discarded, also one taken while the run waits.
-#. Write ``BIST_CTRL`` with ``START`` set (and ``INJECT`` clear).
-#. Wait for ``STATUS.BIST_DONE`` or the BIST_DONE interrupt.
-#. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. Any set bit names a failing macro, and
-   ``STATUS.BIST_FAIL`` is their OR.
+The clocks, resets, AXI4-Lite ports, ``irq`` and the scan ports are on the west edge, between
+y = 177.7 um and 202.3 um, alternately on M4 and M6. From south to north they run ``core_clk``,
+``axi_clk``, ``core_rst_n``, ``axi_rst_n``, then the AXI4-Lite ports in alphabetical order with each
+bus from bit 0, then ``irq``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]`` and
+``scan_out[0]`` to ``scan_out[7]``.
 
-The run waits for a running sub-frame and its readout, and no sub-frame starts from your write
-until the run ends. To check the BIST itself, run it once more
-with ``INJECT`` set and ``INJECT_MACRO`` naming one macro, and only that macro's bit must be set.
-After a run the panel field is not valid, so the next sub-frame starts cold. A tester can hold
-``test_mode`` at 1 through the run, and the result is the same.
-
-Scan
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - pin
-     - use
-   * - ``scan_en``
-     - 1 shifts the chains, 0 in function mode
-   * - ``test_mode``
-     - 1 in test, holds the clock gates open with ``scan_en``, 0 in function mode
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - eight chains
-
-Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of partitions 0 to 7 in slot order, with one
-top flop between slots 3 and 4, and then through the top's own segment, which ends beside the west
-pins. A chain held 8,017 flops at the
-top's placement (run top-place-2), about 80 us of shift at 100 MHz. The scan ports have budgets of 2.5 ns at the 10 ns shift period. The reset synchronisers
-are not on the chains.
+The streams are on the south edge, between x = 385.1 um and 423.4 um at the foot of the centre
+channel of the south row, alternately on M3 and M5. From west to east they run ``target_valid``,
+``target_last``, ``target_ready``, the 64 ``target_data`` pins, ``phase_valid``, ``phase_last``,
+``phase_ready`` and the 64 ``phase_data`` pins. Each data bus is ordered bit 0 of every pixel first,
+pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``, ``target_data[8]``, ...,
+``target_data[56]``, ``target_data[1]``, ...), so the eight pixels of a beat stay side by side at
+every bit. The positions are those of the hand-off abstract of top-route-12.
 
 Power
 =====
 
-The block's supplies are VDD and VSS on M9, under bumps on a 50 um pitch that cover the whole die in
-columns alternating between VDD and VSS, westmost column VDD. On this die that is 14 columns by 6
-rows, 42 bumps a rail, each fed through a pad taken as 20 um across. M8 and M9 carry power only.
-Signals use M1 to M7.
+Bumps and the M9 feed
+---------------------
 
-The static IR drop stays within 3% of the supply on each rail at 1.25 times the peak power of the
-sustained-iteration workload, at each level and flat. The level shares are 0.75% in the partitions
-and 2.25% in the top at 1.25 times peak (0.6% and 1.8% at peak). The hand-off includes IR maps of
-both rails at 1.25 times peak power. Rough estimates of the peak power are 190 mW of macros and
-150 mW of logic.
+The block's supplies are VDD and VSS at 0.7 V, and its pins are the M9 straps of both rails. M9
+carries vertical straps 2 um wide, a VDD and a VSS strap every 6.4 um (VDD from x = 7.048 um,
+VSS from x = 10.248 um), 125 of VDD and 124 of VSS over the full height of the block. M8 carries
+horizontal straps of the same size and pitch. M8 and M9 carry power only.
 
-Hand-off views
-==============
+The grid was designed and signed off for bumps on a 50 um pitch over the whole block, in columns
+alternating between VDD and VSS, the westmost column VDD. On this outline that is 16 columns by 7
+rows centred on the block (columns from x = 29.352 um, rows from y = 38.19 um), 56 bumps a rail.
+Each bump is taken to feed every M9 strap of its rail under its pad, taken as 20 um across. Your
+package must feed the M9 straps at these points or more densely. A sparser pattern, or a feed that
+reaches the straps at the die edge only, is not covered by any IR run.
 
-``make`` builds these views for ``cgh_top`` and for ``cgh_partition`` from a clean checkout.
+IR drop
+-------
+
+The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
+sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
+between them. The run's power is 86.81 mW a partition and 714.9 mW for the whole block (sign-off
+runs 20 and top-9, the workload at TT).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 16 16 54
 
-   * - view
-     - content
-   * - GDS
-     - final layout of each level, the top with the partition's layout merged
-   * - LEF
-     - abstract of each level with pins, obstructions and the M9 supply straps
-   * - Liberty
-     - timing model of each level at the SS and FF corners
-   * - netlist
-     - final Verilog netlist of each level, with scan
-   * - SPEF
-     - extracted parasitics of each level at each corner
-   * - SDC
-     - constraints of each level for the function and shift modes
-   * - IR maps
-     - static drop of VDD and VSS at 1.25 times peak power, at each level and flat
+   * - level
+     - at the run's power
+     - at 1.25 times
+     - measured at the run's power
+   * - partition
+     - 0.6%
+     - 0.75%
+     - VDD 0.456% and VSS 0.374% (sign-off run 20)
+   * - top
+     - 1.8%
+     - 2.25%
+     - VDD 2.07% and VSS 1.69% by sign-off top-9, whose model is open (see Open items). VDD
+       0.45% and VSS 0.53% by ``tests/ir_top`` on top-route-12
+   * - flat
+     - 2.4%
+     - 3.0%
+     - not run. The sum of the levels at 1.25 times is 1.13% on each rail with ``tests/ir_top``'s
+       top figures, and 3.16% (VDD) and 2.57% (VSS) with sign-off's
+
+Partition supply pins
+---------------------
+
+A partition's supply pins are its horizontal M6 straps of both rails, and the top's vertical M7
+straps, a VDD and a VSS strap every 4.416 um, land on them. The pins are being cut into one M6
+rectangle for each crossing with a top M7 strap of the same rail, cut halfway between crossings,
+so that each piece holds exactly one crossing. The top's M7 straps must land on every piece. The
+reason is that a hardened block's current enters the top's grid at its pin shapes. With whole
+straps as pins, each partition would be fed at the middle of every strap, one column at the
+centre of the block, while its own grid is fed at every crossing. Cut at the crossings (3,060
+rectangles), the top's drop on top-route-4 fell from 2.78% to 0.49% on VDD (runs/top_grid.rst).
+The M7 pitch divides the slot pitch of 198.72 um, so every slot, mirrored or not, sees its
+crossings at the same places. Note that the views of partition-route-15 in this hand-off still
+carry whole straps.
+
+Scan
+====
+
+Each level has eight chains of mux-D scan flops. Chain ``i`` runs from ``scan_in[i]`` through chain
+``i`` of partitions 0 to 7 in slot order (934 flops each), with one top flop in the spine between
+slots 3 and 4, and then through the top's own segment, which ends beside the west pins. The reset
+synchronisers are not on the chains. To shift, you hold ``scan_en`` and ``test_mode`` at 1 and
+drive both clock pins with the same 100 MHz clock.
+
+.. list-table:: Chains of top-route-12 (``make check-scan``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1
+     - 8,027
+     - not inverted
+   * - 2, 3, 4
+     - 8,026
+     - inverted
+   * - 5, 6, 7
+     - 8,025
+     - not inverted
+
+A load of the longest chain takes 8,027 cycles, 80.3 us at 100 MHz. In function mode ``scan_en``
+and ``test_mode`` must be 0, and ``scan_out`` then follows the last register of each chain.
+
+Memory BIST
+===========
+
+The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. A run takes
+5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-9) and on the final
+netlists of both levels (``make check-mbist`` on top-route-12 and partition-route-15). You run it as
+follows:
+
+#. Stop the target stream or let it finish, because every target taken before the end of the run
+   is discarded, also one taken while the run waits.
+#. Write ``BIST_CTRL`` (0x020) with ``START`` (bit 0) set and ``INJECT`` (bit 1) clear.
+#. Wait for ``STATUS.BIST_DONE`` (0x008, bit 8) or the BIST_DONE interrupt (``IRQ_STATUS`` bit 3).
+#. Read ``BIST_FAIL_LO`` (0x024) and ``BIST_FAIL_HI`` (0x028). ``STATUS.BIST_FAIL`` (bit 9) is the
+   OR of all 64 flags.
+
+The run waits for a running sub-frame and its readout, and no sub-frame starts from your write
+until the run ends. After a run the panel field is not valid, so the next sub-frame starts cold.
+You can hold ``test_mode`` at 1 through the run, and the result and length are the same.
+
+.. list-table:: Result bits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - bit
+   * - ``BIST_FAIL_LO``
+     - ``8*p + m`` for macro ``m`` of slot ``p``, slots 0 to 3
+   * - ``BIST_FAIL_HI``
+     - ``8*(p - 4) + m``, slots 4 to 7
+
+The macro index ``m`` is 0 and 1 for field buffer A (256x128), 2 and 3 for field buffer B
+(256x128), 4 and 5 for target buffers 0 and 1 (256x64), 6 for the FFT delay 64 (64x64) and 7 for
+the FFT delay 32 (32x46). To check the BIST itself, run it once more with ``INJECT`` set and
+``INJECT_MACRO`` (bits 9:4) naming one macro as ``8*p + m``, and only that macro's bit must be set.
+
+SRAM macros
+===========
+
+The 64 macros are the ASAP7 kit's placeholder memories (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_64x64`` and ``fakeregfile_32x46``). They have an abstract and a typical Liberty
+view only, and no layout, so they are empty cells in both GDS files. Sign-off derates them by 10%
+at every corner. Every timing figure on a path through a macro, among them the FFT's delay loops
+through the two-port macros, and every power and IR figure, which counts each macro at 4, 2.5 or
+1.5 mW, is therefore an estimate. Before tape-out you must put in macros with the same footprint
+and pins and their own corner views, and time and solve the grid again.
+
+Open items
+==========
+
+This list is taken from ``signoff/pending`` and the README at the time of this hand-off and must be
+updated from the final runs.
+
+- The top is not signed off. Sign-off's IR check feeds each partition at the centre of its whole M6
+  straps and reads 2.07% on VDD against 1.8% (top-9). ``tests/ir_top``, which feeds the partitions
+  at the M7 crossings, reads 0.45% and 0.53%. The cut partition pins above are meant to close this.
+- No flat IR run of both rails has been made.
+- Timing across both levels (``make check-flat`` on top-route-12) misses hold at FF by 2.1 ps from
+  ``phase_ready`` to ``u_phase_out/u_port/phase_data[34]`` and by 0.7 ps from
+  ``u_part4/xchg_out_data[0]`` to ``u_xchg/g_source[4].u_data/stage[32]``. Sign-off's top view times
+  both with at least 9.0 ps to spare.
