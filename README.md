@@ -67,6 +67,12 @@ integration notes for the chip team, and the design review of the plan.
 make test
 ```
 
+## Hand-off
+
+`make handoff` writes the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into
+build/handoff from the databases that sign-off judged, with a MANIFEST in each level's folder
+(runs/handoff.rst). The integration notes say what the chip team must provide and may assume.
+
 ## Status
 
 The RTL was frozen at commit 8161072 with the outline recorded above and in the specification: the
