@@ -225,3 +225,6 @@ clean:
 
 # Own checks beside sign-off
 include mk/checks.mk
+
+# Views for the chip
+include mk/handoff.mk
