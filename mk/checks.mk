@@ -5,9 +5,9 @@
 CHECK_PARTITION_ODB ?= $(BUILD)/cgh_partition/results/asap7/cgh_partition/base/6_final.odb
 CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
 
-.PHONY: checks check-fourstate check-scan check-mbist check-flat check-ir-top
+.PHONY: checks check-fourstate check-scan check-mbist check-flat check-ir-top check-ir-flat ir-maps
 
-checks: check-fourstate check-scan check-mbist check-flat check-ir-top
+checks: check-fourstate check-scan check-mbist check-flat check-ir-top check-ir-flat
 
 check-fourstate:
 	BUILD=$(BUILD) tests/fourstate/run.sh
@@ -22,6 +22,15 @@ check-mbist:
 check-flat:
 	BUILD=$(BUILD) tests/flat/run.sh $(BUILD)/signoff/cgh_partition $(BUILD)/signoff/cgh_top
 
-# Top IR drop with the partitions fed at the top's M7 crossings
+# Top IR drop with the partition's own currents at the top's M7 crossings
 check-ir-top:
 	BUILD=$(BUILD) tests/ir_top/run.sh $(BUILD)/signoff/cgh_top $(BUILD)/signoff/cgh_partition
+
+# Flat IR drop with the partitions' grids and cells merged into the top
+check-ir-flat:
+	BUILD=$(BUILD) tests/ir_flat/run.sh $(BUILD)/signoff/cgh_top $(BUILD)/signoff/cgh_partition
+
+# Maps of both rails at 1.25 times peak power from the three IR runs
+ir-maps:
+	$(PYTHON) scripts/ir_map.py --level cgh_partition $(BUILD)/signoff/cgh_partition/ir \
+	  --level cgh_top $(BUILD)/ir_top --level flat $(BUILD)/ir_flat
