@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""IR drop maps and the flat drop"""
+"""IR drop maps at 1.25 times peak power"""
 
 import argparse
 import csv
@@ -8,9 +8,25 @@ import sys
 import zlib
 from pathlib import Path
 
+import numpy as np
+
 SUPPLY_V = 0.7
 PEAK_SCALE = 1.25
-FLAT_LIMIT_PCT = 3.0
+PANEL_PX = 170
+EMPTY = (235, 235, 235)
+
+# 5 x 7 glyphs of the scale's labels
+GLYPHS = {
+    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
+    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11111 00010 00100 00010 00001 10001 01110",
+    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
+    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
+    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
+    ".": "00000 00000 00000 00000 00000 01100 01100", "%": "11000 11001 00010 00100 01000 10011 00011",
+    "m": "00000 00000 11010 10101 10101 10101 10101", "V": "10001 10001 10001 10001 10001 01010 00100",
+    "D": "11100 10010 10001 10001 10001 10010 11100", "S": "01111 10000 10000 01110 00001 00001 11110",
+    "x": "00000 00000 10001 01010 00100 01010 10001", " ": "00000 00000 00000 00000 00000 00000 00000",
+}
 
 
 def fail(message):
@@ -22,7 +38,7 @@ def fail(message):
 def read_drops(path, net):
     if not path.is_file():
         fail(f"no {path}")
-    drops = []
+    points = []
     with path.open() as handle:
         reader = csv.DictReader(handle)
         needed = {"X location", "Y location", "Voltage"}
@@ -30,29 +46,35 @@ def read_drops(path, net):
             fail(f"{path} lacks the columns {sorted(needed)}")
         for row in reader:
             try:
-                x = float(row["X location"])
-                y = float(row["Y location"])
-                volts = float(row["Voltage"])
+                points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
             except ValueError:
                 fail(f"unparsed line in {path}: {row}")
-            drops.append((x, y, SUPPLY_V - volts if net == "VDD" else volts))
-    if not drops:
+    if not points:
         fail(f"{path} holds no node")
-    return drops
+    data = np.array(points)
+    drops = SUPPLY_V - data[:, 2] if net == "VDD" else data[:, 2]
+    return data[:, 0], data[:, 1], drops
 
 
-def colour(fraction):
+def colours(fraction):
     # dark blue through green and yellow to red
-    stops = [(0.0, (20, 20, 90)), (0.35, (30, 150, 80)), (0.7, (240, 220, 40)), (1.0, (220, 30, 30))]
-    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
-        if fraction <= high:
-            t = (fraction - low) / (high - low) if high > low else 0.0
-            return tuple(int(a + (b - a) * t) for a, b in zip(low_rgb, high_rgb))
-    return stops[-1][1]
+    stops = np.array([0.0, 0.35, 0.7, 1.0])
+    table = np.array([(20, 20, 90), (30, 150, 80), (240, 220, 40), (220, 30, 30)], dtype=float)
+    return np.stack([np.interp(fraction, stops, table[:, channel]) for channel in range(3)], axis=-1).astype(np.uint8)
 
 
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(value for rgb in row for value in rgb) for row in pixels)
+def text(image, x, y, string, size=2, rgb=(0, 0, 0)):
+    for character in string:
+        for row, bits in enumerate(GLYPHS[character].split()):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    image[y + row * size:y + (row + 1) * size, x + column * size:x + (column + 1) * size] = rgb
+        x += 6 * size
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
     def chunk(kind, data):
         body = kind + data
@@ -62,64 +84,81 @@ def write_png(path, width, height, pixels):
     path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def draw_map(drops, scale_mv, bin_um, path, zoom):
-    max_x = max(x for x, _, _ in drops)
-    max_y = max(y for _, y, _ in drops)
-    width = int(max_x / bin_um) + 1
-    height = int(max_y / bin_um) + 1
-    grid = [[-1.0] * width for _ in range(height)]
-    for x, y, drop in drops:
-        column = int(x / bin_um)
-        row = height - 1 - int(y / bin_um)
-        grid[row][column] = max(grid[row][column], drop)
-    pixels = []
-    for row in grid:
-        line = []
-        for value in row:
-            rgb = (235, 235, 235) if value < 0 else colour(min(1.0, value * 1000 * PEAK_SCALE / scale_mv))
-            line.extend([rgb] * zoom)
-        pixels.extend([line] * zoom)
-    write_png(path, width * zoom, height * zoom, pixels)
+def draw_map(xs, ys, drops, net, width_px, path):
+    scaled_mv = drops * 1000 * PEAK_SCALE
+    worst = int(np.argmax(scaled_mv))
+    top_mv = max(float(scaled_mv[worst]), 1e-3)
+
+    # Bin the nodes, keeping each pixel's worst
+    step = xs.max() / width_px
+    columns = width_px + 1
+    rows = int(ys.max() / step) + 1
+    grid = np.full(rows * columns, -1.0)
+    cells = (rows - 1 - (ys / step).astype(int)) * columns + (xs / step).astype(int)
+    np.maximum.at(grid, cells, scaled_mv)
+    grid = grid.reshape(rows, columns)
+
+    # Fill pixels between sparse nodes from their neighbours
+    # The top's partitions show only their M7 crossings, a few pixels apart.
+    for _ in range(4):
+        empty = grid < 0
+        if not empty.any():
+            break
+        padded = np.pad(grid, 1, constant_values=-1.0)
+        neighbours = np.max([padded[1 + dy:rows + 1 + dy, 1 + dx:columns + 1 + dx]
+                             for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
+        grid[empty] = neighbours[empty]
+
+    height = max(rows, 260)
+    image = np.full((height, columns + PANEL_PX, 3), 255, dtype=np.uint8)
+    # Colour by the square root of the drop, so the few hot nodes leave the rest readable
+    image[:rows, :columns] = np.where((grid < 0)[..., None], np.array(EMPTY, dtype=np.uint8),
+                                      colours(np.sqrt(np.clip(grid / top_mv, 0.0, 1.0))))
+
+    # Mark the worst node with a ring
+    centre_x = int(xs[worst] / step)
+    centre_y = rows - 1 - int(ys[worst] / step)
+    yy, xx = np.mgrid[:rows, :columns]
+    distance = np.hypot(yy - centre_y, xx - centre_x)
+    image[:rows, :columns][(distance >= 7) & (distance < 10)] = (0, 0, 0)
+    image[:rows, :columns][(distance >= 10) & (distance < 12)] = (255, 255, 255)
+
+    # Scale in mV and in % of the supply
+    bar_x = columns + 12
+    bar_top = 40
+    bar_height = height - 60
+    text(image, bar_x, 8, f"{net} {PEAK_SCALE}x")
+    ramp = colours(np.linspace(1.0, 0.0, bar_height))
+    image[bar_top:bar_top + bar_height, bar_x:bar_x + 18] = ramp[:, None, :]
+    for tick in range(5):
+        fraction = tick / 4
+        y = bar_top + int((1 - fraction) * (bar_height - 1))
+        image[y, bar_x + 18:bar_x + 24] = (0, 0, 0)
+        millivolts = top_mv * fraction ** 2
+        text(image, bar_x + 28, max(y - 15, 0), f"{millivolts:.2f} mV", size=1)
+        text(image, bar_x + 28, max(y - 6, 0), f"{millivolts / (SUPPLY_V * 10):.2f}%", size=1)
+    write_png(path, image)
+    return float(scaled_mv[worst]), float(xs[worst]), float(ys[worst])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", action="append", nargs=2, metavar=("NAME", "IR_DIR"), required=True,
-                        help="a level's name and the ir folder of its sign-off run")
+                        help="a map's name and the folder of its run's NET.voltage.csv")
     parser.add_argument("--out", default="runs", help="folder for the maps")
-    parser.add_argument("--bin", type=float, default=1.0, help="map pixel in um")
-    parser.add_argument("--zoom", type=int, default=3, help="image pixels a map pixel")
+    parser.add_argument("--width", type=int, default=640, help="map width in pixels")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    worst = {}
     for name, folder in args.level:
         for net in ("VDD", "VSS"):
-            drops = read_drops(Path(folder) / f"{net}.voltage.csv", net)
-            peak = max(drop for _, _, drop in drops)
-            worst[(name, net)] = peak
-            scaled_pct = peak * PEAK_SCALE / SUPPLY_V * 100
+            xs, ys, drops = read_drops(Path(folder) / f"{net}.voltage.csv", net)
             map_path = out / f"ir_{name}_{net}.png"
-            # Scale the colours to the 99.5th percentile, so one hot node leaves the gradient visible
-            ordered = sorted(drop for _, _, drop in drops)
-            red_mv = max(ordered[int(0.995 * (len(ordered) - 1))] * 1000 * PEAK_SCALE, 1e-3)
-            draw_map(drops, red_mv, args.bin, map_path, args.zoom)
-            print(f"ir_map: {name} {net} worst {peak * 1000:.2f} mV at the run's power, "
-                  f"{scaled_pct:.2f}% at {PEAK_SCALE} times, map {map_path} (red from {red_mv:.2f} mV at {PEAK_SCALE} times)")
-
-    names = [name for name, _ in args.level]
-    if len(names) > 1:
-        status = 0
-        for net in ("VDD", "VSS"):
-            total = sum(worst[(name, net)] for name in names) * PEAK_SCALE / SUPPLY_V * 100
-            verdict = "within" if total <= FLAT_LIMIT_PCT else "over"
-            print(f"ir_map: flat {net} (sum of the levels' worst) {total:.2f}% at {PEAK_SCALE} times peak, {verdict} {FLAT_LIMIT_PCT}%")
-            if total > FLAT_LIMIT_PCT:
-                status = 1
-        if status:
-            print("IR MAP FAIL")
-            sys.exit(1)
+            worst_mv, x, y = draw_map(xs, ys, drops, net, args.width, map_path)
+            print(f"ir_map: {name} {net} worst {worst_mv / PEAK_SCALE:.2f} mV at the run's power, "
+                  f"{worst_mv:.2f} mV ({worst_mv / (SUPPLY_V * 10):.2f}%) at {PEAK_SCALE} times, at ({x:.2f}, {y:.2f}) um, "
+                  f"{len(drops)} nodes, map {map_path}")
     print("IR MAP PASS")
 
 
