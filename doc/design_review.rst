@@ -157,7 +157,8 @@ recompute.
      - serious
      - the top's IR run draws the partition's currents at each M7 to M6 crossing, and a flat IR run of
        both rails is required
-     - sign-off IR at both levels, flat IR script (``flat_ir``)
+     - sign-off IR at both levels, ``make check-ir-top`` (the partition's currents at the
+       crossings) and ``make check-ir-flat`` (runs/ir_runs.rst)
    * - False events after one domain's reset
      - with events sent as toggles, a reset of either domain alone after an odd number of events
        makes the receiver see a change and report an event that did not happen

@@ -448,3 +448,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 25,513
      - 3,646
      - `top_close <top_close.rst>`_
+   * - ir-top-1
+     - cgh_top
+     - tests/ir_top on top-route-12 ECO (sign-off top-9) with partition run 20's currents at every M7 crossing: VDD 1.44%, VSS 1.85% at the run's power, VSS over 1.8%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 25,513 and 8 partitions
+     - not counted
+     - `ir_runs <ir_runs.rst>`_
+   * - ir-flat-1
+     - cgh_top, flat
+     - tests/ir_flat on top-route-12 ECO with eight copies of partition-route-15: VDD 1.65%, VSS 1.86% at 1.25 times peak, within 3%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 543,201 drawing power
+     - not counted
+     - `ir_runs <ir_runs.rst>`_

@@ -33,7 +33,7 @@ estimates, since their timing views are typical only.
 | clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 25.2 ps | sign-off runs 20 and top-9 |
 | port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 15.0 ps at SS, 15.4 ps at TT and 22.5 ps at FF, axi_clk 50.9 ps at SS | sign-off runs 20 and top-9 |
 | SLVT cells | at most 25% | partition 1.5%; top 3.1% | partition-route-15, top-route-12 after its ECOs |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition VDD 0.456% and VSS 0.374% at the run's power; top VDD 2.07% and VSS 1.68% by sign-off, whose model feeds each partition on one column (a tool limitation), 0.45% and 0.53% at the run's power by tests/ir_top; flat run not made: the levels' sum at 1.25 times is 3.16% (VDD, over) and 2.57% with sign-off's figures (scripts/ir_map.py), 1.13% on both rails with tests/ir_top's | sign-off runs 20 and top-9 |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.65% and VSS 1.86%; partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top, with the partition's own currents at every M7 crossing, VDD 1.80% and VSS 2.31% (1.44% and 1.85% at the run's power, VSS over 1.8%); sign-off's own top figure, which feeds each partition on one column (a tool limitation), VDD 2.07% and VSS 1.68% at the run's power | sign-off runs 20 and top-9, tests/ir_flat and tests/ir_top on them (runs/ir_runs.rst) |
 | cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 25,513 routed after the ECOs (16,412 at synthesis), taps and fill aside | partition-route-15, top-route-12 |
 | memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-12 after its ECOs, with partition-route-15 |
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,027 flops through all partitions; all pass | tests/scan on the same databases |
@@ -87,9 +87,11 @@ its filled database, all part of `make top`, closed its timing and slew: delay b
 short of hold (15 ps at registers fed from ports or partition outputs, 35 ps at the partitions'
 pins fed from ports), a buffer halfway along nets near the slew limit, output ports included, and
 SLVT twins on paths short of 5 ps of setup. The whole sign-off run top-9 on that database passes
-every check but IR, which stays open on its tool row, so the top is not signed off. Open, each in
-signoff/pending: the IR check's model of the partitions' current (a tool row), the flat IR run, and
-two flat hold misses of 2.1 and 0.7 ps at FF that sign-off's top view times with 9 ps to spare.
+every check but IR, which stays open on its tool row, so the top is not signed off. The flat IR run
+of both rails passes (1.65% and 1.86% at 1.25 times peak against 3%). Open, each in
+signoff/pending: the IR check's model of the partitions' current (a tool row), the top's own IR
+share on VSS (1.85% against 1.8% at the run's power, over the partition's 32x46 register file),
+and two flat hold misses of 2.1 and 0.7 ps at FF that sign-off's top view times with 9 ps to spare.
 
 Known weaknesses:
 
@@ -100,8 +102,10 @@ Known weaknesses:
   keeps a clock gate open in the functional mode, and one adds reads that no output uses.
 - Six of the top's mutants and three of the partition's survive. Each changes only outputs that
   the interface leaves undefined or branches that 16-bit data never reach (runs/top_close.rst).
-- Sign-off's IR model puts each partition's current on one column of the top's grid, so the top's
-  own figure (2.07%) and the flat sum built on it (3.16% at 1.25 times) overstate the drop that
-  tests/ir_top finds with the partitions fed at the M7 crossings.
+- Sign-off's IR model puts each partition's current on one column of the top's grid, so its top
+  figure (2.07% on VDD) is not the drop that the top sees. tests/ir_top stands in, with every
+  M7 crossing loaded by the partition's own run. An earlier form of that check joined all of a
+  partition's crossings in one solver node and read 0.45% and 0.53%, which understated the top's
+  drop by more than three times (runs/ir_runs.rst).
 - The ECO's own timing view and sign-off's differ by up to 17 ps on paths from the ports and the
   partitions' outputs, so its margins are set from flat timing runs rather than derived.
