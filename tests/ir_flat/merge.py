@@ -1,5 +1,4 @@
-# Flat supply grid: the top with its partitions' grids and cells merged in
-# Run with openroad -python, which provides odb.
+# Flat supply grid of the top and its partitions
 
 import argparse
 import json
@@ -82,7 +81,6 @@ parser.add_argument("--partition-run", required=True, help="the partition's sign
 parser.add_argument("--macro-mw", required=True, help="TOML file whose [power] macro_mw gives each macro's IR power")
 parser.add_argument("--config", required=True, help="the top's sign-off configuration, for the bumps' feed points")
 parser.add_argument("--lef", action="append", default=[], help="a macro LEF the top's database lacks")
-parser.add_argument("--volts", type=float, default=0.7)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 out = Path(arguments.out)

@@ -46,7 +46,7 @@ for name in fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46; 
 done
 echo "ir_flat: merging $partition_run into $top_run"
 openroad -python -no_splash -exit tests/ir_flat/merge.py --top-run "$top_run" --partition-run "$partition_run" \
-  --macro-mw signoff/cgh_partition.limits.toml --config "$config" $macros --volts "$volts" --out "$folder" \
+  --macro-mw signoff/cgh_partition.limits.toml --config "$config" $macros --out "$folder" \
   > "$folder/merge.log" 2>&1
 status=$?
 grep '^ir_flat:' "$folder/merge.log"
