@@ -10,7 +10,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cgh_tb",
-    "files": ["tb/cgh_tb_clocks.sv", "tb/cgh_tb.sv"],
+    "files": ["tb/cgh_tb_faults.sv", "tb/cgh_tb_clocks.sv", "tb/cgh_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

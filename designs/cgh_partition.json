@@ -8,7 +8,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "cgh_tb",
-    "files": ["rtl/top/*.sv", "tb/cgh_tb_clocks.sv", "tb/cgh_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/cgh_tb_faults.sv", "tb/cgh_tb_clocks.sv", "tb/cgh_tb.sv"],
     "instance": "dut.u_part0",
     "inc": [],
     "data": ["tests/cases"],

@@ -14,8 +14,8 @@ mkdir -p "$folder"
 
 # collect the design's sources
 sources=(rtl/cgh_pkg.sv rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv)
-models=(rtl/macros/*.sv tb/models/*.sv)
-bench=(tb/cgh_tb_clocks.sv tb/cgh_tb.sv)
+models=(tb/macros/*.sv tb/models/*.sv)
+bench=(tb/cgh_tb_faults.sv tb/cgh_tb_clocks.sv tb/cgh_tb.sv)
 
 # build the bench
 echo "building the bench in $folder"

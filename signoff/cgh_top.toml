@@ -503,30 +503,30 @@ gds = "build/cgh_partition/results/asap7/cgh_partition/base/6_final.gds"
 lib = { slow = "build/cgh_partition/cgh_partition_slow.lib", typical = "build/cgh_partition/cgh_partition_typical.lib", fast = "build/cgh_partition/cgh_partition_fast.lib" }
 report = "build/signoff/cgh_partition/report.json"
 
-# SRAM macros inside the partitions
+# SRAM macros inside the partitions, with the bench's models, which can carry memory faults
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["rtl/macros/fakeram_256x128.sv"]
+model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["rtl/macros/fakeram_256x64.sv"]
+model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["rtl/macros/fakeregfile_64x64.sv"]
+model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["rtl/macros/fakeregfile_32x46.sv"]
+model = ["tb/macros/fakeregfile_32x46.sv"]
 
 # Resets
 # Each reset pin is asynchronous and passes its own two-flop synchroniser.

@@ -1562,6 +1562,65 @@ module cgh_tb;
     expect_register(REG_STATUS, STATUS_BIST_DONE, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL);
   endtask
 
+  // Plant faults in the macro models that the injection cannot stand for. A flipped write bit
+  // fails under any background and address order. A bridge between adjacent data bits fails
+  // only under the checkerboard background, a stuck cell at the first, the last or a one-hot
+  // address only if the March reaches that address, and a cell that both neighbours in its
+  // column invert on one transition only if the elements step through the addresses in the
+  // stated order (swapping each even address with the odd one above it hides it). Each fault
+  // is in every macro of each kind, so all 64 flags must rise.
+  task automatic run_macro_faults();
+    int depth_bits [cgh_tb_faults::KINDS] = '{8, 8, 6, 5};
+    int width [cgh_tb_faults::KINDS] = '{128, 64, 64, 46};
+    string names [5] = '{"bridge between adjacent bits", "stuck cell at address 0",
+                         "stuck cell at the last address", "stuck cell at a one-hot address",
+                         "cell coupled to both neighbours"};
+    longint cycles;
+    logic [63:0] flags;
+    logic [31:0] data;
+
+    for (int fault = 0; fault < 5; fault++) begin
+      cgh_tb_faults::clear();
+      for (int kind = 0; kind < cgh_tb_faults::KINDS; kind++) begin
+        case (fault)
+          0: begin
+            cgh_tb_faults::bridge_on[kind] = 1'b1;
+            cgh_tb_faults::bridge_bit[kind] = random_range(0, width[kind] - 2);
+          end
+          4: begin
+            cgh_tb_faults::couple_on[kind] = 1'b1;
+            cgh_tb_faults::couple_address[kind] = random_range(1, (1 << depth_bits[kind]) - 2);
+            cgh_tb_faults::couple_bit[kind] = random_range(0, width[kind] - 1);
+            cgh_tb_faults::couple_rising[kind] = 1'(next_random());
+          end
+          default: begin
+            cgh_tb_faults::stuck_on[kind] = 1'b1;
+            cgh_tb_faults::stuck_bit[kind] = random_range(0, width[kind] - 1);
+            cgh_tb_faults::stuck_value[kind] = 1'(next_random());
+            if (fault == 1) begin
+              cgh_tb_faults::stuck_address[kind] = 0;
+            end else if (fault == 2) begin
+              cgh_tb_faults::stuck_address[kind] = (1 << depth_bits[kind]) - 1;
+            end else begin
+              cgh_tb_faults::stuck_address[kind] = 1 << random_range(0, depth_bits[kind] - 1);
+            end
+          end
+        endcase
+      end
+      note($sformatf("%s in every macro", names[fault]));
+      bist_run(0, cycles);
+      read_register(REG_BIST_FAIL_LO, data);
+      flags[31:0] = data;
+      read_register(REG_BIST_FAIL_HI, data);
+      flags[63:32] = data;
+      if (flags !== '1) begin
+        fail($sformatf("%s: BIST fail flags %016h, expected all", names[fault], flags));
+      end
+      expect_register(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL);
+    end
+    cgh_tb_faults::clear();
+  endtask
+
   // a black target leaves no field, so the warm start that follows is cold
   task automatic run_black_then_warm();
     longint seen;
@@ -1645,6 +1704,7 @@ module cgh_tb;
   // BIST asked for while a target is loaded and a tile is read out
   task automatic run_mbist_traffic();
     logic [31:0] status;
+    longint cycles;
     longint busy_cycle;
     longint last_busy_cycle;
     int jobs_before;
@@ -1750,6 +1810,13 @@ module cgh_tb;
     if (tiles_received != 3 || sink_beat != 0) begin
       fail("phase beats left after the second BIST run");
     end
+
+    // faults in the macro models, then a clean run clears their flags
+    write_register(REG_IRQ_STATUS, 32'hF);
+    run_macro_faults();
+    bist_run(0, cycles);
+    expect_register(REG_BIST_FAIL_LO, 0);
+    expect_register(REG_BIST_FAIL_HI, 0);
   endtask
 
   // the next target offered while the phase stream is stalled
@@ -1853,6 +1920,7 @@ module cgh_tb;
       expect_field_valid[k] = 0;
     end
 
+    cgh_tb_faults::clear();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -54,7 +54,7 @@ echo "mbist: building the bench with Verilator on $threads threads"
 built=$(date +%s.%N)
 tests/scan/verilate.sh "$folder/obj" cgh_tb "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-INITIALDLY -Wno-ZERODLY --x-initial unique --x-assign unique tests/scan/netlist.vlt \
-  "$folder/cells.v" rtl/macros/*.sv rtl/cgh_pkg.sv "${top_sources[@]}" "${netlists[@]}" tb/cgh_tb_clocks.sv \
+  "$folder/cells.v" tb/macros/*.sv rtl/cgh_pkg.sv "${top_sources[@]}" "${netlists[@]}" tb/cgh_tb_faults.sv tb/cgh_tb_clocks.sv \
   tb/cgh_tb.sv > "$folder/build.log" 2>&1 || {
   grep -m 10 '%Error\|error:' "$folder/build.log"
   fail "the bench does not build (log in $folder/build.log)"

@@ -1,0 +1,29 @@
+// Model of fakeram_256x128 with the bench's faults
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  localparam int KIND = cgh_tb_faults::FIELD;
+
+  logic [127:0] mem [0:255];
+
+  // write, or read the old word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= cgh_tb_faults::written(KIND, wd_in);
+        if (cgh_tb_faults::aggressor(KIND, int'(addr_in), mem[addr_in], wd_in)) begin
+          mem[cgh_tb_faults::victim(KIND)] <= cgh_tb_faults::inverted(KIND, mem[cgh_tb_faults::victim(KIND)]);
+        end
+      end
+      rd_out <= cgh_tb_faults::read(KIND, int'(addr_in), mem[addr_in]);
+    end
+  end
+
+endmodule
