@@ -448,3 +448,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 25,513
      - 3,646
      - `top_close <top_close.rst>`_
+   * - bench-release partition
+     - cgh_partition
+     - design, mutants and coverage with the macro faults in the top's bench: the top's bench alone catches 86.7% of the draw and 90.0% in control (80.0% and 90.0% in sign-off 20), both benches 93.3% and 95%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `bench_release <bench_release.rst>`_
+   * - bench-release top
+     - cgh_top
+     - design, bench, mutants and coverage with the macro faults: all pass, mutants 90% and 85% as in top-9, branches 98.0%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `bench_release <bench_release.rst>`_

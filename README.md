@@ -39,7 +39,7 @@ estimates, since their timing views are typical only.
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,027 flops through all partitions; all pass | tests/scan on the same databases |
 | no control output unknown after reset | four-state simulation | passes | own checks |
 | RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%; top 99.4% and 97.9% | sign-off runs 20 and top-9 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 85% | sign-off runs 20 and top-9 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 85%; partition by the top bench alone, which is what counts at a release, 86.7% and 90.0% | sign-off runs 20 and top-9; bench-release partition |
 | sign-off, both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not signed off: every check passes but IR (tool row), and the record check failed only on a stale pending row that this commit removes | sign-off runs 20 and top-9 |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
@@ -93,11 +93,12 @@ two flat hold misses of 2.1 and 0.7 ps at FF that sign-off's top view times with
 
 Known weaknesses:
 
-- At a release the partition's mutants count by the top bench alone, which catches 80% of the
-  draw against 85%. The partition's own bench catches 93.3%, but sign-off counts it as an extra
-  bench. Of the four mutants that only the partition's bench catches, a reading of the RTL and
-  hand-applied copies of them found none visible at the top's ports: two change the BIST's address or checkerboard in writing and reading alike, one only
-  keeps a clock gate open in the functional mode, and one adds reads that no output uses.
+- At a release the partition's mutants count by the top bench alone. With memory faults planted
+  in the bench's macro models it catches 86.7% of the draw and 90.0% in control (run
+  bench-release partition, 80.0% and 90.0% before). Of the mutants that only the partition's own
+  bench catches, two in the whole draw and one in control show only at the partition's pins:
+  a clock gate's test enable, extra BIST reads, and a lost reset of a port register
+  (runs/bench_release.rst).
 - Six of the top's mutants and three of the partition's survive. Each changes only outputs that
   the interface leaves undefined or branches that 16-bit data never reach (runs/top_close.rst).
 - Sign-off's IR model puts each partition's current on one column of the top's grid, so the top's
