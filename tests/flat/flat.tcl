@@ -65,7 +65,7 @@ foreach line $lines {
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
   if {$loads > 0} {
-    puts "flat: unannotated driver $name drives $loads loads"
+    puts "flat: unannotated driver $name drives [expr {$loads == 1 ? "1 load" : "$loads loads"}]"
     incr loaded
   }
 }
