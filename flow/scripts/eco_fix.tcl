@@ -192,6 +192,10 @@ foreach line $lines {
   if {$kind eq "slew"} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+      # The database escapes the brackets of generate blocks in its names
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    if {$inst eq "NULL"} {
       error "eco_fix: no instance $name"
     }
     set net [[$inst getFirstOutput] getNet]

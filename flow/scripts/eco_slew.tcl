@@ -91,6 +91,10 @@ while {[gets $channel line] >= 0} {
   incr listed
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    # The database escapes the brackets of generate blocks in its names
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  }
+  if {$inst eq "NULL"} {
     error "eco_slew: no instance $name"
   }
   if {[to_slvt $inst]} {

@@ -1,0 +1,128 @@
+Cut supply pins, the fast partition view, flat timing and the top's grid
+========================================================================
+
+Partition-route-16
+------------------
+
+The partition's VDD and VSS pins were its 72 M6 straps a rail, each one pin shape across the whole
+block. Sign-off's IR check takes a hardened block's current into the top's grid at its pin shapes,
+so each partition's current entered the top at the middle of every strap (sign-off run top-9: 2.07%
+on VDD against 1.8%). ``flow/scripts/pin_cut.py`` now runs in ``make partition`` after the slew ECO
+and before the final report, GDS and views. It cuts each strap's pin halfway between neighbouring
+crossings of the top's M7 straps of its rail, so that every piece holds exactly one crossing, and
+leaves the metal as it is. The crossings are the partition's sign-off feed points, and the top's
+floorplan generator stops when its M7 strap centres over a slot differ from them.
+
+Partition-route-16 is partition-route-15's routed database with the slew ECO applied again and the
+pins cut (6 min 41 s)::
+
+    pin_cut: VDD 72 M6 straps into 3024 pieces at 42 crossings
+    pin_cut: VSS 72 M6 straps into 3096 pieces at 43 crossings
+    pin_cut: 6120 supply pin pieces written to .../6_1_fill.odb
+
+A second pass over the cut database gives the same pieces. With a feed point at x 190.5 um, off
+the straps, the stage stops::
+
+    pin_cut: the crossing at x 190.500 misses the VDD strap at y 157.264 (1.080 to 187.272)
+    PIN CUT FAIL
+
+Sign-off run 21 on partition-route-16 ends in SIGNOFF PASS with the figures of run 20 (setup
++36.2 ps, hold +10.6 ps), so runs/signoff.csv did not change.
+
+Flat timing against the top's view
+----------------------------------
+
+Flat timing of top-route-12 missed hold at FF where the top's sign-off passed with about 9 ps. The
+same two paths were timed in the top's own view (its database, the partition's fast view and the
+top's FF parasitics) and in flat timing, point by point. Two causes account for the difference.
+
+Reference register of the port budgets
+  The top's SDC sets its port budgets against the register nearest the mean clock arrival. Sourced
+  in flat timing, it chose that register among every partition's registers too, and took
+  ``u_part4/u_fft/u_line8/stage[190]`` (434.4 ps at FF), where the top's sign-off takes a top
+  register (``u_xchg/g_source[1].u_data/q[16]``, and 445.6 ps for the one that the top's own
+  session chose). Every input from a port therefore arrived 11.2 ps earlier in flat timing, which
+  is the whole of the ``phase_ready`` miss. Flat timing now reads the constraints that the top's
+  sign-off wrote for the mode and corner (``timing/MODE/CORNER/effective.sdc``), so both count
+  from the same register.
+
+Clock-to-output delay of the partition's view
+  A timing view holds one delay for each arc, taken from the late path, and the top derates it
+  for hold as one of its own cells. Inside the partition the early path is shorter. For
+  ``xchg_out_data[0]`` at FF without derates the late path takes 254.9 ps and the early one
+  246.0 ps, so the top's view put the pin at 510.0 ps where flat timing put it at 498.2 ps. The
+  fast view serves hold, and its output delays are now lowered by the difference between the
+  late and the early path of each output (6.7 to 8.8 ps over the 134 outputs,
+  ``flow/scripts/view_early_outputs.py``). The derates had no part in it: a view written with the
+  derates removed was identical.
+
+Drivers without parasitics
+  Flat timing counted 993 drivers without parasitics at every corner and mode. The check now reads
+  the list and looks at each driver's net. All 993 reach no load: 907 clock tree dummy loads (584 in
+  the partitions), 64 unused tie cells (8 a partition) and 22 AXI4-Lite inputs that the logic leaves
+  unused (``s_axi_wdata[16]`` to ``[31]``, ``s_axi_wstrb[2]`` and ``[3]``, and address bits 0 and 1).
+  Any driver that reaches a load fails the check. With the partition's FF parasitics cut short it
+  failed::
+
+      flat: setup 237.4 ps, tns 0.0 ps, hold -88.0 ps, hold tns -20947.5 ps, 287106 unannotated drivers, 285041 with loads (func, fast)
+      flat: unannotated driver u_part0/clkbuf_0_core_clk/Y drives 1 load
+      FLAT FAIL
+
+On top-route-12 with the new constraints, before the view changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, top-route-12
+     - func SS
+     - shift SS
+     - func FF
+     - shift FF
+   * - top's SDC sourced (runs/own_checks.rst)
+     - +6.0 / +8.5
+     - not recorded
+     - +247.6 / -2.1
+     - hold -0.7
+   * - sign-off's constraints
+     - +6.0 / +8.5
+     - +7050.2 / +19.0
+     - +237.4 / -0.7
+     - +7266.3 / -0.7
+
+Figures are setup and hold slack in ps. The -0.7 ps path is the exchange output above, which the
+lowered fast view puts before the top's hold repair.
+
+Top supply grid
+---------------
+
+With every M7 crossing loaded by the current that the partition's own run draws there
+(runs/ir_runs.rst), the top read 1.85% on VSS against 1.8% at the run's power. The worst crossings
+stand over the partitions' 32x46 register files, where the crossings within 10 um carry 9.3 mA,
+and at the die's west edge, 69 um from the nearest VSS bump column. The grid of top-route-12 was
+rebuilt in a copy of its routed database with one change at a time, and tests/ir_top solved each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - top-route-12: M8 and M9 2 um every 6.4 um, V6 3 x 2 cuts a crossing
+     - 1.44%
+     - 1.85%
+   * - M8 and M9 1 um apart (6.0 um pitch)
+     - 1.29%
+     - 1.80%
+   * - and M7 0.744 um wide (beyond the deck's 0.64 um)
+     - 1.24%
+     - 1.73%
+   * - M7 0.64 um wide and M8, M9 at 6.0 um
+     - 1.41%
+     - 1.95%
+   * - M8 and M9 at 6.0 um, V6 3 x 7 cuts a crossing (48 nm spacing)
+     - 1.22%
+     - 1.67%
+
+The M7 trials are left out: 0.744 um breaks the deck's width rule, and 0.64 um read worse, which
+was not explained. The last row is the top's grid from this commit on. The rebuilt grids' DRC was
+not run; the top built with it is judged by its own sign-off run.
