@@ -151,14 +151,18 @@ top-finish: top-route
 
 # Slew, then hold and slew, then setup ECOs on the filled database, then the final report
 # and GDS again
+# The setup ECO times the slow corner alone. The port budgets count from the
+# register nearest the mean clock arrival, and with both corners loaded that
+# register was another than sign-off's at SS: top-route-13's ECO saw +6.7 ps
+# where sign-off found -7.0 ps at target_data[2].
 top-eco: top-route
 	$(call orfs_stage,cgh_top,finish)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_find CORNERS="slow fast" ECO_STEP=find)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_apply CORNERS="slow fast" ECO_STEP=apply)
-	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_find CORNERS="slow fast" ECO_STEP=find)
-	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_apply CORNERS="slow fast" ECO_STEP=apply)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_find CORNERS=slow ECO_STEP=find)
+	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_apply CORNERS=slow ECO_STEP=apply)
 	$(call orfs,cgh_top,do-6_report)
 	rm -f $(call results,cgh_top)/6_final.gds $(call results,cgh_top)/6_1_merged.gds
 	$(call orfs,cgh_top,finish)

@@ -124,5 +124,9 @@ rebuilt in a copy of its routed database with one change at a time, and tests/ir
      - 1.67%
 
 The M7 trials are left out: 0.744 um breaks the deck's width rule, and 0.64 um read worse, which
-was not explained. The last row is the top's grid from this commit on. The rebuilt grids' DRC was
-not run; the top built with it is judged by its own sign-off run.
+was not explained. The last row was taken into the flow, and the top was built again with it, but
+that build's detailed routing was killed by the kernel (signal 9) after 58 minutes, out of memory
+beside three other runs, before it wrote its database. The grid went back to the old one, so the
+top that sign-off judges has it, and ``ir_top`` stays open at 1.85%. The denser grid is the first
+change to try: the rebuilt grids' DRC was not run, and V6 at 48 nm spacing must pass sign-off's
+DRC before it is kept.
