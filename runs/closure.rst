@@ -27,7 +27,25 @@ the straps, the stage stops::
     PIN CUT FAIL
 
 Sign-off run 21 on partition-route-16 ends in SIGNOFF PASS with the figures of run 20 (setup
-+36.2 ps, hold +10.6 ps), so runs/signoff.csv did not change.
++36.2 ps, hold +10.6 ps), so runs/signoff.csv did not change. Run 22 on the same database, after
+the memory faults went into the top's bench (runs/bench_release.rst), ends in SIGNOFF PASS too
+(49 min at 4 cores)::
+
+    PASS  mutants      2 of 2 items passed, 2960 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS cgh_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The coverage check of the same run reads 99.8% of lines and 99.3% of branches by the top's bench
+alone. The release run on the same database, ``signoff run signoff/cgh_partition.toml --release``
+(51 min at 4 cores), applies the release bars and compares the record::
+
+    PASS  mutants      2 of 2 items passed, 3057 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgh_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its survivors are 12, 24, 27 and 28 in the whole draw and 90 and 110 in control, which the record
+of the bench reads one by one.
 
 Flat timing against the top's view
 ----------------------------------

@@ -492,3 +492,69 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - not run
      - `bench_release <bench_release.rst>`_
+   * - partition-route-16
+     - cgh_partition
+     - partition-route-15's routed database, slew ECO again, supply pins cut at the top's M7 crossings (6,120 pieces), views with the fast view's outputs on the early path
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - 0 (router)
+     - 64,703
+     - 8,898
+     - `closure <closure.rst>`_
+   * - sign-off 21
+     - cgh_partition
+     - whole run with --record on partition-route-16: SIGNOFF PASS, figures as run 20
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `closure <closure.rst>`_
+   * - sign-off 22
+     - cgh_partition
+     - whole run with --record on partition-route-16 with the bench's memory faults: SIGNOFF PASS, mutants by the top's bench alone 86.7% and 90.0%
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `closure <closure.rst>`_
+   * - release partition-1
+     - cgh_partition
+     - signoff run --release on partition-route-16: SIGNOFF PASS, record compared (19 of 19)
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `closure <closure.rst>`_
+   * - grid trials
+     - cgh_top
+     - top-route-12 with only its grid rebuilt, solved by tests/ir_top: M8 and M9 at 6.0 um and V6 3 x 7 give VDD 1.22% and VSS 1.67% (1.44% and 1.85% before)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 25,513
+     - not counted
+     - `closure <closure.rst>`_
+   * - top-route-14
+     - cgh_top
+     - top-route-13's flow with the denser grid: detailed routing killed by the kernel (signal 9, out of memory) after 58 min, no database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `closure <closure.rst>`_

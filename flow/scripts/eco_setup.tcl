@@ -58,8 +58,8 @@ if {$::env(ECO_STEP) eq "find"} {
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
-        # Registers, clock buffers and the hold ECO's delay buffers stay
-        if {[$master isSequential] || [regexp {^(clkbuf|delaybuf|clkload|eco_hold)} [$inst getName]]} {
+        # Registers, clock buffers and the hold buffers of the flow and the ECO stay
+        if {[$master isSequential] || [regexp {(^|/)(clkbuf|delaybuf|clkload|eco_hold|hold)[^/]*$} [$inst getName]]} {
           continue
         }
         if {[to_slvt $inst]} {
