@@ -151,10 +151,7 @@ top-finish: top-route
 
 # Slew, then hold and slew, then setup ECOs on the filled database, then the final report
 # and GDS again
-# The setup ECO times the slow corner alone. The port budgets count from the
-# register nearest the mean clock arrival, and with both corners loaded that
-# register was another than sign-off's at SS: top-route-13's ECO saw +6.7 ps
-# where sign-off found -7.0 ps at target_data[2].
+# The setup ECO times the slow corner alone, the one that it closes.
 top-eco: top-route
 	$(call orfs_stage,cgh_top,finish)
 	$(call orfs,cgh_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
