@@ -9,9 +9,10 @@ AXI4-Lite slave, an interrupt, two 64-bit pixel streams, the scan ports and the 
 M9. Every port and register is specified in the interface specification, and the sizes quoted here
 are derived in the specification.
 
-The partition is signed off: sign-off run 20 on partition-route-15 ends in SIGNOFF PASS. The top
-is not signed off. Sign-off run top-9 on top-route-12 after its ECOs passes every check but the IR
-drop, which is open (see Open items). The views below come from these two databases.
+Both levels are signed off. Sign-off run 22 on partition-route-16 ends in SIGNOFF PASS, and so
+does the partition's release run. Sign-off run top-11 on top-route-13 after its ECOs ends in
+SIGNOFF PASS. The views below come from these two databases. What remains open is listed under
+Open items.
 
 Hand-off views
 ==============
@@ -21,8 +22,7 @@ Hand-off views
 sign-off run, and it stops with an error when an input is missing, when a database is not the one
 whose checksum its sign-off run recorded, when the top's run was not made on the partition's run,
 or when a view is empty or lacks its design. Each folder holds a ``MANIFEST`` with the size,
-SHA-256 checksum and source of every file. On partition-route-15 and top-route-12 the target takes
-3 to 4 minutes (runs/handoff.rst).
+SHA-256 checksum and source of every file. The target takes 3 to 4 minutes (runs/handoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +55,13 @@ SHA-256 checksum and source of every file. On partition-route-15 and top-route-1
    * - IR maps
      - ``runs/ir_cgh_top_VDD.png`` and the three others
      - static drop of each rail at 1.25 times the run's power, drawn by ``scripts/ir_map.py`` from
-       sign-off runs 20 and top-9, the top's with sign-off's open model of the partitions' feed
+       the partition's sign-off run, ``tests/ir_top`` (the top with every crossing loaded by the
+       partition's own current) and ``tests/ir_flat`` (runs/ir_runs.rst)
 
-The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-9 timed
-the top, byte for byte, and the top's own Liberty is made through them. Both levels' timing models
+The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-11 timed
+the top, byte for byte, and the top's own Liberty is made through them. The partition's fast view
+gives each output the delay of its early path, not its late path, since the fast view serves hold
+(runs/closure.rst), so setup figures through partition outputs at FF are a few ps optimistic. Both levels' timing models
 are written from the constraints without driving cells on the inputs, because the model writer
 would count a driving cell into every arc (25 ps on ASAP7). Every input of a model carries a
 ``max_transition`` of 320 ps, the cells' limit, since the model's input checks are scalar. The
@@ -77,7 +80,8 @@ does not use, nor on ``s_axi_bresp`` and ``s_axi_rresp``, which are constant 0 (
 For timing across both levels you read ``cgh_top.v`` and ``cgh_partition.v``, link ``cgh_top``,
 read ``cgh_top_CORNER.spef`` and ``cgh_partition_CORNER.spef`` once for each copy with ``-path
 u_part0`` to ``-path u_part7``, and read the top's SDC of the mode and corner. The project's own
-run of this kind (``make check-flat``) is listed under Open items.
+run of this kind (``make check-flat`` on top-route-13) passes in both modes at SS and FF, with
+setup +2.2 ps and hold +5.5 ps at FF.
 
 Clocks
 ======
@@ -102,8 +106,8 @@ every path between them, so ``axi_clk`` must stay in phase with ``core_clk``. Th
 declare ``axi_clk`` as generated from ``core_clk`` by division by two and add the divider's 20 ps
 to the setup and hold uncertainty of every path between the clocks (50 ps setup, 30 ps hold). A
 larger skew between the pins is not covered by sign-off. Inside the block, a chain of buffers
-delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (798.6 ps against 760.9 ps
-at SS, sign-off top-9), so the two pins need only be in phase with each other.
+delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (798.1 ps against 758.3 ps
+at SS, sign-off top-11), so the two pins need only be in phase with each other.
 
 In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because every chain
 holds flops of both domains.
@@ -185,9 +189,9 @@ loads differ, time the ports with the Liberty of the hand-off.
      - 2.5 ns output
      -
 
-The port registers of ``core_clk`` are clocked within 15.0 ps of the mean arrival at SS, 15.4 ps
-at TT and 22.5 ps at FF, and those of ``axi_clk`` within 50.9 ps at SS, against limits of 47.2 ps
-and 94.3 ps (sign-off top-9).
+The port registers of ``core_clk`` are clocked within 8.7 ps of the mean arrival at SS, 15.3 ps
+at TT and 22.5 ps at FF, and those of ``axi_clk`` within 42.9 ps at SS, against limits of 47.2 ps
+and 94.3 ps (sign-off top-11).
 
 Streams and interrupt
 ---------------------
@@ -219,7 +223,7 @@ channel of the south row, alternately on M3 and M5. From west to east they run `
 ``phase_ready`` and the 64 ``phase_data`` pins. Each data bus is ordered bit 0 of every pixel first,
 pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``, ``target_data[8]``, ...,
 ``target_data[56]``, ``target_data[1]``, ...), so the eight pixels of a beat stay side by side at
-every bit. The positions are those of the hand-off abstract of top-route-12.
+every bit. The positions are those of the hand-off abstract of top-route-13.
 
 Power
 =====
@@ -245,7 +249,7 @@ IR drop
 The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
 sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
 between them. The run's power is 86.81 mW a partition and 714.9 mW for the whole block (sign-off
-runs 20 and top-9, the workload at TT).
+runs 22 and top-11, the workload at TT).
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +262,13 @@ runs 20 and top-9, the workload at TT).
    * - partition
      - 0.6%
      - 0.75%
-     - VDD 0.456% and VSS 0.374% (sign-off run 20)
+     - VDD 0.456% and VSS 0.374% (sign-off run 22)
    * - top
      - 1.8%
      - 2.25%
-     - VDD 2.07% and VSS 1.69% by sign-off top-9, whose model is open (see Open items). VDD
-       0.45% and VSS 0.53% by ``tests/ir_top`` on top-route-12
+     - VDD 0.445% and VSS 0.55% by sign-off top-11. VDD 1.44% and VSS 1.85% by
+       ``tests/ir_top``, which loads every crossing with the partition's own current, so VSS is
+       over its share (see Open items)
    * - flat
      - 2.4%
      - 3.0%
@@ -274,16 +279,15 @@ Partition supply pins
 ---------------------
 
 A partition's supply pins are its horizontal M6 straps of both rails, and the top's vertical M7
-straps, a VDD and a VSS strap every 4.416 um, land on them. The pins are being cut into one M6
+straps, a VDD and a VSS strap every 4.416 um, land on them. Each pin strap is cut into one M6
 rectangle for each crossing with a top M7 strap of the same rail, cut halfway between crossings,
-so that each piece holds exactly one crossing. The top's M7 straps must land on every piece. The
-reason is that a hardened block's current enters the top's grid at its pin shapes. With whole
-straps as pins, each partition would be fed at the middle of every strap, one column at the
-centre of the block, while its own grid is fed at every crossing. Cut at the crossings (3,060
-rectangles), the top's drop on top-route-4 fell from 2.78% to 0.49% on VDD (runs/top_grid.rst).
-The M7 pitch divides the slot pitch of 198.72 um, so every slot, mirrored or not, sees its
-crossings at the same places. Note that the views of partition-route-15 in this hand-off still
-carry whole straps.
+so that each piece holds exactly one crossing (3,024 VDD and 3,096 VSS pieces). The metal is
+continuous. The top's M7 straps must land on every piece. The reason is that a hardened block's
+current enters the top's grid at its pin shapes. With whole straps as pins, each partition would
+be fed at the middle of every strap, one column at the centre of the block, while its own grid is
+fed at every crossing: sign-off read 2.07% on VDD with whole straps (top-9) and 0.445% with the
+cut pins (top-11). The M7 pitch divides the slot pitch of 198.72 um, so every slot, mirrored or
+not, sees its crossings at the same places.
 
 Scan
 ====
@@ -294,7 +298,7 @@ slots 3 and 4, and then through the top's own segment, which ends beside the wes
 synchronisers are not on the chains. To shift, you hold ``scan_en`` and ``test_mode`` at 1 and
 drive both clock pins with the same 100 MHz clock.
 
-.. list-table:: Chains of top-route-12 (``make check-scan``)
+.. list-table:: Chains of top-route-13 (``make check-scan``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -318,8 +322,8 @@ Memory BIST
 ===========
 
 The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. A run takes
-5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-9) and on the final
-netlists of both levels (``make check-mbist`` on top-route-12 and partition-route-15). You run it as
+5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-11) and on the final
+netlists of both levels (``make check-mbist`` on top-route-13 and partition-route-16). You run it as
 follows:
 
 #. Stop the target stream or let it finish, because every target taken before the end of the run
@@ -363,14 +367,13 @@ and pins and their own corner views, and time and solve the grid again.
 Open items
 ==========
 
-This list is taken from ``signoff/pending`` and the README at the time of this hand-off and must be
-updated from the final runs.
+This list is taken from ``signoff/pending`` and the README of this hand-off.
 
-- The top is not signed off. Sign-off's IR check feeds each partition at the centre of its whole M6
-  straps and reads 2.07% on VDD against 1.8% (top-9). ``tests/ir_top``, which feeds the partitions
-  at the M7 crossings, reads 0.45% and 0.53%. The cut partition pins above are meant to close this.
-- No flat IR run of both rails has been made.
-- Timing across both levels (``make check-flat`` on top-route-12) misses hold at FF by 2.1 ps from
-  ``phase_ready`` to ``u_phase_out/u_port/phase_data[34]`` and by 0.7 ps from
-  ``u_part4/xchg_out_data[0]`` to ``u_xchg/g_source[4].u_data/stage[32]``. Sign-off's top view times
-  both with at least 9.0 ps to spare.
+- The top's own IR share on VSS is 1.85% against 1.8% at the run's power by ``tests/ir_top``,
+  which loads every M7 crossing with the current that the partition's own run draws there. The
+  worst crossings stand over the partitions' 32x46 register files. Sign-off's own check reads
+  0.55%, and the flat run passes. A denser top grid (M8 and M9 at 6.0 um, 21 V6 cuts a crossing)
+  read 1.67% on the previous top, but it has not been built (runs/closure.rst).
+- The top's worst setup path has 2.2 ps, the one-period bound on ``core_rst_n`` into its
+  synchroniser.
+- No release run of the top and no run of ``make signoff`` from a clean checkout have been made.

@@ -148,3 +148,77 @@ beside three other runs, before it wrote its database. The grid went back to the
 top that sign-off judges has it, and ``ir_top`` stays open at 1.85%. The denser grid is the first
 change to try: the rebuilt grids' DRC was not run, and V6 at 48 nm spacing must pass sign-off's
 DRC before it is kept.
+
+Top-route-13
+------------
+
+The top was built again from synthesis on partition-route-16's views (``make top``, 1 h 25 min to
+the end of detailed routing, which ended with no violation). Its first ECO stopped in the slew
+step on a name inside a generate block (``u_xchg/g_destination[7].u_data/_147_``), which the
+database stores with escaped brackets. The slew and hold ECOs now look the name up in both forms.
+
+Sign-off run top-10 on the ECO's database failed setup and was stopped after that check::
+
+    FAIL  slack        29 of 30 items passed, 214 s
+            fail setup/func/SS: -0.006985 ns (at least 0), target_data[2] to u_target_in/load_data[2]$_DFFE_PP_/D; 20 of 9987 endpoints miss, by 0.06157 ns in all
+
+The setup ECO had closed its own view at +6.7 ps. The path runs from the port through seven of
+the flow's hold buffers and three gates. Timed by the ECO at the slow corner alone it read the
+same +6.7 ps, so the reference register of the port budget was not the cause, and the 13.7 ps
+lie between the ECO's extraction and sign-off's. The setup ECO now keeps 20 ps in its own view,
+and it leaves the flow's hold buffers as they are, as it already did the ECO's own, so that its
+swaps cannot take hold margin at FF.
+
+The ECO chain ran again from the routed database with the 20 ps margin (36 min): 136 delay
+buffers and 7 split nets as before, then 292 SLVT swaps in one round, after which the ECO's own
+view read +15.9 ps with one path left that has no cell it may swap. Sign-off run top-11 on that
+database ends in SIGNOFF PASS (60 min at 8 cores)::
+
+    PASS  slack        30 of 30 items passed, 87 s
+    PASS  ir           2 of 2 items passed, 861 s
+            note: nothing fails under the pending row cgh_top:ir in signoff 1.6d: remove the row if its fault is mended
+    PASS  drc          3 of 3 items passed, 3615 s
+    SIGNOFF PASS cgh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9 (top-route-12, whole pins)
+     - top-11 (top-route-13, cut pins)
+   * - setup, func SS
+     - +6.0 ps
+     - +2.2 ps
+   * - hold at SS, TT, FF
+     - +22.7, +17.0, +5.9 ps
+     - +15.8, +14.9, +5.5 ps
+   * - IR drop, VDD and VSS
+     - 2.07% and 1.68% (fail)
+     - 0.445% and 0.55%
+   * - port skew, core_clk at SS and axi_clk at SS
+     - 15.0 and 50.9 ps
+     - 8.7 and 42.9 ps
+   * - clock pin slew at TT
+     - 25.2 ps
+     - 24.5 ps
+   * - cells, SLVT
+     - 25,513, 3.1%
+     - 25,929, 3.8%
+
+The cut pins closed sign-off's IR check, and the pending row ``cgh_top:ir`` is gone. Flat timing
+on the same two databases passes in both modes and agrees with the top's sign-off where both find
+their worst path (make check-flat)::
+
+    flat: setup 2.2 ps, tns 0.0 ps, hold 8.7 ps, hold tns 0.0 ps, 993 unannotated drivers, 0 with loads (func, slow)
+    flat: setup 7025.2 ps, tns 0.0 ps, hold 15.8 ps, hold tns 0.0 ps, 993 unannotated drivers, 0 with loads (shift, slow)
+    flat: setup 221.8 ps, tns 0.0 ps, hold 5.5 ps, hold tns 0.0 ps, 993 unannotated drivers, 0 with loads (func, fast)
+    flat: setup 7255.7 ps, tns 0.0 ps, hold 5.5 ps, hold tns 0.0 ps, 993 unannotated drivers, 0 with loads (shift, fast)
+    FLAT PASS
+
+The pending row ``flat`` is gone. The setup figure of both, +2.2 ps, is the one-period bound on
+``core_rst_n`` into its synchroniser's first stage (``set_max_delay``), and it is thin.
+
+The own checks passed on the same databases: scan (8 chains of 8,025 to 8,027 flops through the
+partitions), MBIST (5,169 cycles, faults found, also with ``test_mode`` at 1), four-state and the
+floorplan check. ``tests/ir_top`` reads what it read on top-route-12, VDD 1.44% and VSS 1.85%,
+since the grid and the partition's currents did not change, and the row ``ir_top`` stays open.

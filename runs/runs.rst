@@ -558,3 +558,47 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `closure <closure.rst>`_
+   * - top-route-13
+     - cgh_top
+     - GDS on partition-route-16's views, after the slew, hold (136 delay buffers, 7 nets split) and setup ECOs (292 SLVT swaps at a 20 ps margin)
+     - +0.002
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0 (router)
+     - 25,929
+     - 3,679
+     - `closure <closure.rst>`_
+   * - sign-off top-10
+     - cgh_top
+     - whole run on top-route-13's first ECO (5 ps setup margin): setup -7.0 ps at target_data[2], stopped after that check
+     - -0.007
+     - -0.062
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - `closure <closure.rst>`_
+   * - sign-off top-11
+     - cgh_top
+     - whole run with --record on top-route-13 after its ECOs: SIGNOFF PASS
+     - +0.002
+     - 0
+     - +0.006 (FF)
+     - 0
+     - passed
+     - 25,929
+     - 3,679
+     - `closure <closure.rst>`_
+   * - flat-13
+     - both
+     - tests/flat on top-route-13 and partition-route-16 with sign-off's constraints: setup +2.2 ps, hold +8.7 ps at SS and +5.5 ps at FF, both modes, 993 drivers without parasitics and none with a load
+     - +0.002
+     - 0
+     - +0.006 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `closure <closure.rst>`_

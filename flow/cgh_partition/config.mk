@@ -32,6 +32,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
+# Views
+# The fast view's output delays follow the early path (write_views.tcl)
+export VIEW_EARLY_OUTPUTS = 1
+
 # Layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -42,8 +42,9 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 # where flat timing missed by 0.7 ps. The fast view serves hold, so its
 # output delays are lowered by the difference between the late and the
 # early path without derates, and the top's derate then gives what flat
-# timing gives.
-if {$corner eq "fast"} {
+# timing gives. The partition alone takes this: the top's outputs cross two
+# clocks, where the early and the late path start from different edges.
+if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   unset_timing_derate
   set file [open $lib.early w]
   foreach port [all_outputs] {
