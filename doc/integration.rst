@@ -272,8 +272,8 @@ runs 22 and top-11, the workload at TT).
    * - flat
      - 2.4%
      - 3.0%
-     - not run. The sum of the levels at 1.25 times is 1.13% on each rail with ``tests/ir_top``'s
-       top figures, and 3.16% (VDD) and 2.57% (VSS) with sign-off's
+     - VDD 1.32% and VSS 1.49% (1.65% and 1.86% at 1.25 times) by ``tests/ir_flat`` on
+       top-route-13 and eight copies of partition-route-16
 
 Partition supply pins
 ---------------------

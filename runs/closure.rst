@@ -222,3 +222,15 @@ The own checks passed on the same databases: scan (8 chains of 8,025 to 8,027 fl
 partitions), MBIST (5,169 cycles, faults found, also with ``test_mode`` at 1), four-state and the
 floorplan check. ``tests/ir_top`` reads what it read on top-route-12, VDD 1.44% and VSS 1.85%,
 since the grid and the partition's currents did not change, and the row ``ir_top`` stays open.
+
+The IR checks on the same databases read what they read on top-route-12, since the grids and the
+partition's currents did not change (``make check-ir-top`` and ``make check-ir-flat``)::
+
+    ir_top: VDD drops 10.10 mV, 1.44% at the run's power (limit 1.8%), 1.80% at 1.25 times
+    ir_top: VSS drops 12.90 mV, 1.85% at the run's power (limit 1.8%), 2.31% at 1.25 times
+    IR TOP FAIL
+    ir_flat: VDD drops 9.25 mV, 1.32% at the run's power, 1.65% at 1.25 times (limit 3.0%), solved in 622 s
+    ir_flat: VSS drops 10.40 mV, 1.49% at the run's power, 1.86% at 1.25 times (limit 3.0%), solved in 568 s
+    IR FLAT PASS
+
+The maps in runs/ were drawn again from these runs (``make ir-maps``).

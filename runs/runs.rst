@@ -602,3 +602,14 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `closure <closure.rst>`_
+   * - ir-top-2, ir-flat-2
+     - cgh_top, flat
+     - tests/ir_top and tests/ir_flat on top-route-13 and partition-route-16: top VDD 1.44%, VSS 1.85% (over 1.8%); flat 1.65% and 1.86% at 1.25 times, within 3%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 543,617 drawing power
+     - not counted
+     - `closure <closure.rst>`_

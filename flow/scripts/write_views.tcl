@@ -42,8 +42,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 # where flat timing missed by 0.7 ps. The fast view serves hold, so its
 # output delays are lowered by the difference between the late and the
 # early path without derates, and the top's derate then gives what flat
-# timing gives. The partition alone takes this: the top's outputs cross two
-# clocks, where the early and the late path start from different edges.
+# timing gives. The partition alone takes this: at the top the early path of
+# s_axi_awready was 198.7 ps shorter than the late one, which was not read.
 if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   unset_timing_derate
   set file [open $lib.early w]
@@ -62,6 +62,7 @@ if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   }
   close $file
   exec python3 $::env(PROJECT_DIR)/flow/scripts/view_early_outputs.py $lib $lib.early >@ stdout
+  file delete $lib.early
 }
 
 # Give every input the cells' slew limit

@@ -18,7 +18,7 @@ from the runs in runs/runs.rst: the partition from partition-route-16 (its suppl
 top's M7 crossings) with sign-off run 22 and its release run, the top from top-route-13 after its
 hold, slew and setup ECOs with sign-off run top-11, and flat timing, flat IR and the own checks on
 those two databases (runs/closure.rst). The flow and scripts that built them are those of commit
-ee6bbd4; later commits change only records and documents. Paths through the SRAM macros are
+ee6bbd4; later commits change only records, documents and the top's hand-off views. Paths through the SRAM macros are
 estimates, since their timing views are typical only.
 
 | target | specification | measured | run |
@@ -35,7 +35,7 @@ estimates, since their timing views are typical only.
 | clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 24.5 ps | sign-off runs 22 and top-11 |
 | port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 8.7 ps at SS, 15.3 ps at TT and 22.5 ps at FF, axi_clk 42.9 ps at SS | sign-off runs 22 and top-11 |
 | SLVT cells | at most 25% | partition 1.5%; top 3.8% | partition-route-16, top-route-13 after its ECOs |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat @FLAT_IR@; partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off, with the partition's pins cut at the crossings, VDD 0.445% and VSS 0.55% at the run's power; top with the partition's own currents at every M7 crossing, VDD 1.80% and VSS 2.31% (1.44% and 1.85% at the run's power, VSS over 1.8%) | sign-off runs 22 and top-11, tests/ir_flat and tests/ir_top on them |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.65% and VSS 1.86% (1.32% and 1.49% at the run's power); partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off, with the partition's pins cut at the crossings, VDD 0.445% and VSS 0.55% at the run's power; top with the partition's own currents at every M7 crossing, VDD 1.80% and VSS 2.31% (1.44% and 1.85% at the run's power, VSS over 1.8%) | sign-off runs 22 and top-11, tests/ir_flat and tests/ir_top on them |
 | cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 25,929 routed after the ECOs, taps and fill aside | partition-route-16, top-route-13 |
 | memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-13 with partition-route-16 |
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,027 flops through all partitions; all pass | tests/scan on the same databases |
@@ -125,5 +125,6 @@ Known weaknesses:
   top-route-13, so the ECO keeps a 20 ps margin that was set from that one comparison, not derived.
 - The fast partition view carries the early path's output delays (runs/closure.rst), so the top's
   setup figures at FF through partition outputs are a few ps optimistic. Flat timing checks them.
-- The IR maps show only instance-pin nodes of the solver's output: each macro is one node, and the
+- The IR maps (runs/ir_*.png, from sign-off run 22, tests/ir_top and tests/ir_flat on top-route-13)
+  show only instance-pin nodes of the solver's output: each macro is one node, and the
   top's partition areas show only their crossing loads (runs/ir_runs.rst).
