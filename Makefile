@@ -36,7 +36,7 @@ endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all test cases signoff early ci-flow check-floorplan clean pictures \
+.PHONY: all test cases signoff release early ci-flow check-floorplan clean pictures \
   partition top \
   partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-eco partition-abstract partition-views \
   top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco sources
@@ -210,16 +210,13 @@ early:
 
 # Both levels from an empty build, their sign-off runs and the own checks
 # Every check runs even after one has failed, and the target then fails.
+# make release adds the --release runs of both levels, the hand-off views and
+# the IR maps (scripts/signoff_all.sh).
 signoff:
-	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top $(BUILD)/signoff
-	$(MAKE) partition
-	$(MAKE) top
-	status=0; \
-	signoff run signoff/cgh_partition.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/cgh_top.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
-	exit $$status
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
+
+release:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh --release
 
 clean:
 	rm -rf $(BUILD)/cgh_partition $(BUILD)/cgh_top

@@ -23,23 +23,27 @@ add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing [expr {$::env(
 # The bumps feed about 700 mW, almost all of it drawn by the partitions, and
 # M8 and M9 have the sheet resistance of M7. Single 1.6 um straps every 50 um
 # dropped 11% on VDD and 19% on VSS at the partitions, so both layers carry
-# straps of the widest width that the deck allows on both rails every 6.4 um.
-# The bumps feed the M9 straps of their rail under each pad.
-add_pdn_stripe -grid {core} -layer {M8} -width {2.0} -spacing {1.2} -pitch {6.4} -offset {2.0} \
+# straps of the widest width that the deck allows on both rails, 1 um apart
+# (the deck's spacing of wide straps). The bumps feed the M9 straps of their
+# rail under each pad.
+add_pdn_stripe -grid {core} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0} \
   -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {1.2} -pitch {6.4} -offset {2.0} \
+add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0} \
   -starts_with POWER -extend_to_boundary
 
 # Via stacks
-# The deck wants wider V6 and V8 spacing than pdngen's default arrays.
+# The deck wants wider V6 and V8 spacing than pdngen's default arrays. V6
+# cuts stand 48 nm apart both ways (the deck asks 45 nm), so each partition
+# crossing has 21 cuts where it had 6, since the crossings over the
+# partitions' register files carry up to 1.25 mA each.
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
-add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid {core} -layers {M7 M8}
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.3 0.3}
 
 # Land the M7 straps on the partitions' M6 pins
 define_pdn_grid -name {partition} -voltage_domains {CORE} -macro -cells {cgh_partition} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.08 0.08}
