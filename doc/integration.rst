@@ -9,10 +9,12 @@ AXI4-Lite slave, an interrupt, two 64-bit pixel streams, the scan ports and the 
 M9. Every port and register is specified in the interface specification, and the sizes quoted here
 are derived in the specification.
 
-Both levels are signed off. Sign-off run 22 on partition-route-16 ends in SIGNOFF PASS, and so
-does the partition's release run. Sign-off run top-11 on top-route-13 after its ECOs ends in
-SIGNOFF PASS. The views below come from these two databases. What remains open is listed under
-Open items.
+This is release 1.0. Both levels are signed off in the release run (runs/release.rst), made by
+``make release`` from a clean checkout of commit 7777121 with an empty build folder: sign-off run
+23 on partition-route-17 and sign-off run top-12 on top-route-15 after its ECOs end in SIGNOFF
+PASS, and so do the ``--release`` runs of both levels. Partition-route-17 is partition-route-16
+built again, with the same netlist, LEF and Liberty. The views below come from these two
+databases. What remains open is listed under Open items.
 
 Hand-off views
 ==============
@@ -58,10 +60,14 @@ SHA-256 checksum and source of every file. The target takes 3 to 4 minutes (runs
        the partition's sign-off run, ``tests/ir_top`` (the top with every crossing loaded by the
        partition's own current) and ``tests/ir_flat`` (runs/ir_runs.rst)
 
-The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-11 timed
+The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-12 timed
 the top, byte for byte, and the top's own Liberty is made through them. The partition's fast view
 gives each output the delay of its early path, not its late path, since the fast view serves hold
-(runs/closure.rst), so setup figures through partition outputs at FF are a few ps optimistic. Both levels' timing models
+(runs/closure.rst), so setup figures through partition outputs at FF are a few ps optimistic.
+The top's own fast view keeps the late path's delay on every output. Its early paths are shorter,
+most of all on ``s_axi_awready``, whose early path starts at another register and is 198.7 ps
+shorter (runs/handoff.rst), so time hold on the top's outputs with the netlist and the SPEF, not
+with the top's fast view. Both levels' timing models
 are written from the constraints without driving cells on the inputs, because the model writer
 would count a driving cell into every arc (25 ps on ASAP7). Every input of a model carries a
 ``max_transition`` of 320 ps, the cells' limit, since the model's input checks are scalar. The
@@ -80,8 +86,8 @@ does not use, nor on ``s_axi_bresp`` and ``s_axi_rresp``, which are constant 0 (
 For timing across both levels you read ``cgh_top.v`` and ``cgh_partition.v``, link ``cgh_top``,
 read ``cgh_top_CORNER.spef`` and ``cgh_partition_CORNER.spef`` once for each copy with ``-path
 u_part0`` to ``-path u_part7``, and read the top's SDC of the mode and corner. The project's own
-run of this kind (``make check-flat`` on top-route-13) passes in both modes at SS and FF, with
-setup +2.2 ps and hold +5.5 ps at FF.
+run of this kind (``make check-flat`` on top-route-15) passes in both modes at SS and FF, with
+setup +5.8 ps and hold +6.7 ps at FF.
 
 Clocks
 ======
@@ -106,8 +112,8 @@ every path between them, so ``axi_clk`` must stay in phase with ``core_clk``. Th
 declare ``axi_clk`` as generated from ``core_clk`` by division by two and add the divider's 20 ps
 to the setup and hold uncertainty of every path between the clocks (50 ps setup, 30 ps hold). A
 larger skew between the pins is not covered by sign-off. Inside the block, a chain of buffers
-delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (798.1 ps against 758.3 ps
-at SS, sign-off top-11), so the two pins need only be in phase with each other.
+delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (799.6 ps against 755.9 ps
+at SS, sign-off top-12), so the two pins need only be in phase with each other.
 
 In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because every chain
 holds flops of both domains.
@@ -189,9 +195,9 @@ loads differ, time the ports with the Liberty of the hand-off.
      - 2.5 ns output
      -
 
-The port registers of ``core_clk`` are clocked within 8.7 ps of the mean arrival at SS, 15.3 ps
-at TT and 22.5 ps at FF, and those of ``axi_clk`` within 42.9 ps at SS, against limits of 47.2 ps
-and 94.3 ps (sign-off top-11).
+The port registers of ``core_clk`` are clocked within 11.0 ps of the mean arrival at SS, 24.3 ps
+at TT and 33.0 ps at FF, and those of ``axi_clk`` within 43.1 ps at SS, against limits of 47.2 ps
+and 94.3 ps (sign-off top-12).
 
 Streams and interrupt
 ---------------------
@@ -223,7 +229,7 @@ channel of the south row, alternately on M3 and M5. From west to east they run `
 ``phase_ready`` and the 64 ``phase_data`` pins. Each data bus is ordered bit 0 of every pixel first,
 pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``, ``target_data[8]``, ...,
 ``target_data[56]``, ``target_data[1]``, ...), so the eight pixels of a beat stay side by side at
-every bit. The positions are those of the hand-off abstract of top-route-13.
+every bit. The positions are those of the hand-off abstract of top-route-15, the same as top-route-13's.
 
 Power
 =====
@@ -232,8 +238,8 @@ Bumps and the M9 feed
 ---------------------
 
 The block's supplies are VDD and VSS at 0.7 V, and its pins are the M9 straps of both rails. M9
-carries vertical straps 2 um wide, a VDD and a VSS strap every 6.4 um (VDD from x = 7.048 um,
-VSS from x = 10.248 um), 125 of VDD and 124 of VSS over the full height of the block. M8 carries
+carries vertical straps 2 um wide, a VDD and a VSS strap every 6.0 um (VDD from x = 7.048 um,
+VSS from x = 10.048 um), 133 of VDD and 132 of VSS over the full height of the block. M8 carries
 horizontal straps of the same size and pitch. M8 and M9 carry power only.
 
 The grid was designed and signed off for bumps on a 50 um pitch over the whole block, in columns
@@ -248,8 +254,8 @@ IR drop
 
 The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
 sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
-between them. The run's power is 86.81 mW a partition and 714.9 mW for the whole block (sign-off
-runs 22 and top-11, the workload at TT).
+between them. The run's power is 86.81 mW a partition and 715.1 mW for the whole block (sign-off
+runs 23 and top-12, the workload at TT).
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +268,17 @@ runs 22 and top-11, the workload at TT).
    * - partition
      - 0.6%
      - 0.75%
-     - VDD 0.456% and VSS 0.374% (sign-off run 22)
+     - VDD 0.456% and VSS 0.374% (sign-off runs 22 and 23)
    * - top
      - 1.8%
      - 2.25%
-     - VDD 0.445% and VSS 0.55% by sign-off top-11. VDD 1.44% and VSS 1.85% by
-       ``tests/ir_top``, which loads every crossing with the partition's own current, so VSS is
-       over its share (see Open items)
+     - VDD 0.393% and VSS 0.491% by sign-off top-12. VDD 1.22% and VSS 1.67% by
+       ``tests/ir_top``, which loads every crossing with the partition's own current
    * - flat
      - 2.4%
      - 3.0%
-     - VDD 1.32% and VSS 1.49% (1.65% and 1.86% at 1.25 times) by ``tests/ir_flat`` on
-       top-route-13 and eight copies of partition-route-16
+     - VDD 1.21% and VSS 1.45% (1.51% and 1.81% at 1.25 times) by ``tests/ir_flat`` on
+       top-route-15 and eight copies of partition-route-17
 
 Partition supply pins
 ---------------------
@@ -282,11 +287,12 @@ A partition's supply pins are its horizontal M6 straps of both rails, and the to
 straps, a VDD and a VSS strap every 4.416 um, land on them. Each pin strap is cut into one M6
 rectangle for each crossing with a top M7 strap of the same rail, cut halfway between crossings,
 so that each piece holds exactly one crossing (3,024 VDD and 3,096 VSS pieces). The metal is
-continuous. The top's M7 straps must land on every piece. The reason is that a hardened block's
+continuous. The top's M7 straps must land on every piece, and each crossing carries 3 x 7 V6
+cuts, 48 nm apart both ways. The reason is that a hardened block's
 current enters the top's grid at its pin shapes. With whole straps as pins, each partition would
 be fed at the middle of every strap, one column at the centre of the block, while its own grid is
 fed at every crossing: sign-off read 2.07% on VDD with whole straps (top-9) and 0.445% with the
-cut pins (top-11). The M7 pitch divides the slot pitch of 198.72 um, so every slot, mirrored or
+cut pins (top-11, on the grid before the present one). The M7 pitch divides the slot pitch of 198.72 um, so every slot, mirrored or
 not, sees its crossings at the same places.
 
 Scan
@@ -298,7 +304,7 @@ slots 3 and 4, and then through the top's own segment, which ends beside the wes
 synchronisers are not on the chains. To shift, you hold ``scan_en`` and ``test_mode`` at 1 and
 drive both clock pins with the same 100 MHz clock.
 
-.. list-table:: Chains of top-route-13 (``make check-scan``)
+.. list-table:: Chains of top-route-15 (``make check-scan``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -322,8 +328,8 @@ Memory BIST
 ===========
 
 The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. A run takes
-5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-11) and on the final
-netlists of both levels (``make check-mbist`` on top-route-13 and partition-route-16). You run it as
+5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-12) and on the final
+netlists of both levels (``make check-mbist`` on top-route-15 and partition-route-17). You run it as
 follows:
 
 #. Stop the target stream or let it finish, because every target taken before the end of the run
@@ -367,13 +373,13 @@ and pins and their own corner views, and time and solve the grid again.
 Open items
 ==========
 
-This list is taken from ``signoff/pending`` and the README of this hand-off.
+This list is taken from the README of this hand-off. Nothing is pending at release 1.0: both
+levels end in SIGNOFF PASS in their sign-off and release runs, and every own check passes on the
+same databases. What the chip team should know:
 
-- The top's own IR share on VSS is 1.85% against 1.8% at the run's power by ``tests/ir_top``,
-  which loads every M7 crossing with the current that the partition's own run draws there. The
-  worst crossings stand over the partitions' 32x46 register files. Sign-off's own check reads
-  0.55%, and the flat run passes. A denser top grid (M8 and M9 at 6.0 um, 21 V6 cuts a crossing)
-  read 1.67% on the previous top, but it has not been built (runs/closure.rst).
-- The top's worst setup path has 2.2 ps, the one-period bound on ``core_rst_n`` into its
-  synchroniser.
-- No release run of the top and no run of ``make signoff`` from a clean checkout have been made.
+- The SRAM timing and power views are typical only, so every figure on a path through a macro and
+  every power and IR figure is an estimate (SRAM macros, above).
+- The top's worst setup path has 5.8 ps at SS, ``target_valid`` into ``u_target_in``, so the
+  ``target_valid`` budget is nearly used up.
+- The top's own fast view keeps the late path's delay on its outputs; time hold on them with the
+  netlist and the SPEF (Hand-off views, above).

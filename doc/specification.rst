@@ -914,8 +914,13 @@ On the 808.704 by 376.38 um die the bumps form 16 columns and 7 rows centred on 
        divides the slot pitch 45 times, so every slot gets the same feed points
    * - top
      - M8, M9
-     - horizontal M8 and vertical M9 straps of both rails, 2 um wide every 6.4 um, since M8 and M9
-       have the sheet resistance of M7
+     - horizontal M8 and vertical M9 straps of both rails, 2 um wide and 1 um apart (6.0 um pitch),
+       the deck's widest straps at its spacing of wide metal, since M8 and M9 have the sheet
+       resistance of M7
+   * - top
+     - V6
+     - 3 x 7 cuts at each crossing of an M7 strap with a partition's M6 pin, 48 nm apart both ways,
+       since a crossing over a partition's register file carries up to 1.25 mA
 
 The M7 pitch sets how far a partition's current runs along its M6 pins to a feed point. The two-port
 register files draw 1.5 mW each from a 6 um wide footprint. On a 13.248 um pitch the nearest VSS

@@ -147,7 +147,8 @@ that build's detailed routing was killed by the kernel (signal 9) after 58 minut
 beside three other runs, before it wrote its database. The grid went back to the old one, so the
 top that sign-off judges has it, and ``ir_top`` stays open at 1.85%. The denser grid is the first
 change to try: the rebuilt grids' DRC was not run, and V6 at 48 nm spacing must pass sign-off's
-DRC before it is kept.
+DRC before it is kept. The release run later built the top with the denser grid (top-route-15),
+and sign-off's DRC passed on it (runs/release.rst).
 
 Top-route-13
 ------------

@@ -88,5 +88,21 @@ its cut supply pins and top-route-13 after its ECOs (3 min 31 s)::
 
 The partition's fast view is the one with the early path's output delays. The first try stopped
 in the top's fast view, where ``s_axi_awready``'s early path was 198.7 ps shorter than its late one,
-beyond the 100 ps that the script accepts. The cause was not read, so only the partition's fast
-view is lowered now, and the top's fast view carries its late paths.
+beyond the 100 ps that the script accepts, so only the partition's fast view is lowered, and the
+top's fast view carries its late paths.
+
+The cause was read afterwards on top-route-13 with the views' constraints, without derates, at FF
+(``report_checks`` to ``s_axi_awready``, both edges, both path types). The two paths start at
+different registers of the AXI4-Lite slave, both on ``axi_clk``: the late path runs from
+``u_regs/slave_up`` through an inverter, two placement buffers and two wire buffers into the AND3
+that drives the port (768.08 ps at the pin), and the early path runs from ``u_regs/s_axi_bvalid``
+straight into the same AND3 (569.39 ps). The difference is 198.69 ps. It is a real spread between
+two start points, not a fault of the view writer, so a chip that times hold on ``s_axi_awready``
+with the top's fast view is optimistic by up to 198.7 ps there. The integration notes say so.
+
+Release 1.0
+-----------
+
+``make release`` ran ``make handoff`` on partition-route-17 and top-route-15, the databases of
+sign-off runs 23 and top-12, and it passed in 2 min (runs/release.rst). The views of release 1.0
+are those.

@@ -151,3 +151,43 @@ Not checked
 - The solve was not run on a database whose partition pins are already cut, since the loads take
   the partitions off the nets and the abstract is only read for the feed points' check.
 - Every slot draws the partition run's currents, at the activity of that one run.
+
+Release 1.0
+-----------
+
+The release run (runs/release.rst) built the top with the denser grid, M8 and M9 at 6.0 um and 3 x 7
+V6 cuts at each partition crossing, and ran both checks on top-route-15 and partition-route-17 as
+``make checks`` calls them::
+
+    ir_top: 3024 VDD feed points of the partition draw 86.82 mW (run 86.81 mW), at most 873.9 uA
+    ir_top: 3096 VSS feed points of the partition draw 86.81 mW (run 86.81 mW), at most 1250.0 uA
+    ir_top: 26034 top instances draw 20.6 mW, 8 partitions 694.5 mW at their crossings
+    ir_top: VDD drops 8.52 mV, 1.22% at the run's power (limit 1.8%), 1.52% at 1.25 times
+    ir_top: VSS drops 11.70 mV, 1.67% at the run's power (limit 1.8%), 2.09% at 1.25 times
+    IR TOP PASS
+    ir_flat: 543722 instances draw 715.1 mW
+    ir_flat: VDD drops 8.46 mV, 1.21% at the run's power, 1.51% at 1.25 times (limit 3.0%), solved in 415 s
+    ir_flat: VSS drops 10.10 mV, 1.45% at the run's power, 1.81% at 1.25 times (limit 3.0%), solved in 421 s
+    IR FLAT PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-13
+     - top-route-15 (release 1.0)
+   * - top VDD at the run's power (limit 1.8%)
+     - 1.44%
+     - 1.22%
+   * - top VSS at the run's power (limit 1.8%)
+     - 1.85%, over
+     - 1.67%
+   * - flat VDD at 1.25 times peak (limit 3%)
+     - 1.65%
+     - 1.51%
+   * - flat VSS at 1.25 times peak (limit 3%)
+     - 1.86%
+     - 1.81%
+
+The maps in runs/ (``make ir-maps``, part of ``make release``) are drawn from these runs and the
+partition's sign-off run 23.

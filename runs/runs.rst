@@ -613,3 +613,80 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 543,617 drawing power
      - not counted
      - `closure <closure.rst>`_
+   * - partition-route-17
+     - cgh_partition
+     - release 1.0: ``make partition`` from a clean checkout of 7777121 (59 min); netlist, LEF and Liberty identical to partition-route-16's
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - sign-off 23
+     - cgh_partition
+     - release 1.0: whole run with --record on partition-route-17: SIGNOFF PASS, runs/signoff.csv unchanged
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - release partition-2
+     - cgh_partition
+     - release 1.0: signoff run --release on partition-route-17: SIGNOFF PASS, record compared (19 of 19)
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - top-route-15
+     - cgh_top
+     - release 1.0: ``make top`` with the denser grid (M8 and M9 at 6.0 um, V6 3 x 7 a crossing), 106 min; 63 delay buffers, 6 nets split, 184 SLVT swaps
+     - +0.006
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0 (router)
+     - 26,034
+     - 3,687
+     - `release <release.rst>`_
+   * - sign-off top-12
+     - cgh_top
+     - release 1.0: whole run with --record on top-route-15 after its ECOs: SIGNOFF PASS
+     - +0.006
+     - 0
+     - +0.007 (FF)
+     - 0
+     - passed
+     - 26,034
+     - 3,687
+     - `release <release.rst>`_
+   * - release top-1
+     - cgh_top
+     - release 1.0: signoff run --release on top-route-15: SIGNOFF PASS, record compared (21 of 21)
+     - +0.006
+     - 0
+     - +0.007 (FF)
+     - 0
+     - passed
+     - 26,034
+     - 3,687
+     - `release <release.rst>`_
+   * - flat-15, ir-top-3, ir-flat-3
+     - both, cgh_top, flat
+     - release 1.0: tests/flat passes (setup +5.8 ps, hold +8.5 ps at SS, +6.7 ps at FF); tests/ir_top passes (VDD 1.22%, VSS 1.67%); tests/ir_flat passes (VDD 1.51%, VSS 1.81% at 1.25 times)
+     - +0.006
+     - 0
+     - +0.007 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `release <release.rst>`_

@@ -43,7 +43,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 # output delays are lowered by the difference between the late and the
 # early path without derates, and the top's derate then gives what flat
 # timing gives. The partition alone takes this: at the top the early path of
-# s_axi_awready was 198.7 ps shorter than the late one, which was not read.
+# s_axi_awready was 198.7 ps shorter than the late one, since the two start at
+# different registers (runs/handoff.rst).
 if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   unset_timing_derate
   set file [open $lib.early w]
