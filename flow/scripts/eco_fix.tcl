@@ -28,13 +28,70 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Annotate every corner before the constraints are read
+# The ports' budgets count from the register nearest the tree's mean
+# arrival, which the constraints pick when they are read. Read on a tree
+# without wires, they took a register 23 ps early at the fast corner, and
+# this ECO then saw hold at the target ports 12.6 ps below sign-off's and
+# setup 13.7 ps above it. A SPEF read without a corner left the fast corner
+# 0.6 ps off as well.
+proc read_eco_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Delay buffers that functional input ports reach through gates alone
+# They are the repair's hold buffers (hold*) and this ECO's own
+# (eco_hold_*). The walk stops at registers, macros and partitions. The
+# scan ports are left out, since this session times the functional mode
+# alone.
+proc port_delay_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [$port getSigType] eq "SIGNAL" && [$port getNet] ne "NULL"
+        && ![regexp {^(core_clk|axi_clk|core_rst_n|axi_rst_n|scan_.*|test_mode)$} [$port getName]]} {
+      lappend nets [$port getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $seen [$inst getName]] || [$master isBlock]
+          || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set leaf [lindex [split [$inst getName] /] end]
+      if {[regexp {^BUFx} [$master getName]] && [regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $leaf]} {
+        lappend found $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # List the nets near the slew limit and the pins short of hold
 if {$::env(ECO_STEP) eq "find"} {
-  read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco_fix.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco_fix.spef
+  read_eco_parasitics $::env(RESULTS_DIR)/6_0_eco_fix.spef
+  read_constraints
   set channel [open $list_file w]
 
   # Drivers of pins within 3% of the slew limit
@@ -105,6 +162,7 @@ if {$::env(ECO_STEP) eq "find"} {
   if {![llength $block_pins]} {
     error "eco_fix: no input pins of cgh_partition instances"
   }
+  set block_pin_names [lmap pin $block_pins {get_full_name $pin}]
   foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to $block_pins -path_delay min \
       -group_path_count 1000 -endpoint_path_count 1 -slack_max $block_margin] {
     set pin_name [get_full_name [get_property $path_end endpoint]]
@@ -141,6 +199,123 @@ if {$::env(ECO_STEP) eq "find"} {
     incr boundary
   }
   puts "eco_fix: $boundary registers fed from partition outputs or ports have less than $boundary_margin ps of hold"
+
+  # Take out delay buffers on port paths whose hold is to spare
+  # The tree's repair pads an input's shared segment for its tightest
+  # endpoint, in steps of a whole buffer, and the SLVT recovery after it
+  # slows the gates behind. On top-route-15 target_valid kept 29.8 to 44.8 ps
+  # of hold at its five registers at the fast corner, through seven BUFx2,
+  # and was the top's worst setup path. A buffer goes when every endpoint
+  # that it delays keeps its margin without it, and each endpoint's spare
+  # hold is then charged with the buffer's delay.
+  set budgets {}
+  set candidates {}
+  foreach inst [port_delay_buffers] {
+    set name [$inst getName]
+    set output [get_pins -quiet [string map {"\\" ""} $name]/Y]
+    if {$output eq ""} {
+      error "eco_fix: no output pin of $name"
+    }
+    set path_ends [find_timing_paths -path_delay min -through $output -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      continue
+    }
+    set ends {}
+    set worst 1e9
+    set delay 0.0
+    foreach path_end $path_ends {
+      set end_name [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      set margin [expr {$end_name in $block_pin_names ? $block_margin : $boundary_margin}]
+      if {![dict exists $budgets $end_name] || $slack - $margin < [dict get $budgets $end_name]} {
+        dict set budgets $end_name [expr {$slack - $margin}]
+      }
+      lappend ends $end_name
+      set worst [expr {min($worst, $slack)}]
+      # Take the buffer's delay from the tightest path through it
+      if {$slack == $worst} {
+        set arrivals {}
+        foreach point [get_property $path_end points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set input_name [string map {"\\" ""} $name]/A
+        set output_name [string map {"\\" ""} $name]/Y
+        if {![dict exists $arrivals $input_name] || ![dict exists $arrivals $output_name]} {
+          error "eco_fix: no arrival at $name on its tightest path"
+        }
+        set delay [expr {[dict get $arrivals $output_name] - [dict get $arrivals $input_name]}]
+      }
+    }
+    lappend candidates [list $name $worst $delay $ends [llength $ends]]
+  }
+
+  # Shared segments first, since their buffers delay every endpoint behind
+  set initial $budgets
+  set removed {}
+  set trimmed 0
+  set order [lsort -integer -decreasing -index 4 [lsort -real -decreasing -index 1 $candidates]]
+  foreach candidate $order {
+    lassign $candidate name worst delay ends
+    # Charge the delay with a tenth more and a ps, for the wire that joins the two nets
+    set cost [expr {1.1 * $delay + 1.0}]
+    set room 1e9
+    foreach end_name $ends {
+      set room [expr {min($room, [dict get $budgets $end_name])}]
+    }
+    if {$room < $cost} {
+      continue
+    }
+    foreach end_name $ends {
+      dict set budgets $end_name [expr {[dict get $budgets $end_name] - $cost}]
+    }
+    dict set removed $name 1
+    puts $channel "trim $name $worst [format %.1f $delay]"
+    puts [format "eco_fix: %s out, %.1f ps of hold through it, %.1f ps of delay, %d endpoints" $name $worst $delay [llength $ends]]
+    incr trimmed
+  }
+  puts "eco_fix: $trimmed of [llength $candidates] delay buffers on port paths taken out"
+
+  # Give the buffers that stay a faster flavour where the spare hold allows
+  # The swap is timed here with the wires as they are, and the endpoints'
+  # charges for the buffers taken out still count.
+  set swapped 0
+  foreach candidate $order {
+    lassign $candidate name worst delay ends
+    if {[dict exists $removed $name]} {
+      continue
+    }
+    set cell [get_cells [string map {"\\" ""} $name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+      continue
+    }
+    set kept $master
+    foreach flavour {L SL} {
+      replace_cell $cell ${stem}$flavour
+      set fits 1
+      foreach path_end [find_timing_paths -path_delay min -through [get_pins -of_objects $cell -filter "direction == output"] \
+          -group_path_count 500 -endpoint_path_count 1] {
+        set end_name [get_full_name [get_property $path_end endpoint]]
+        set margin [expr {$end_name in $block_pin_names ? $block_margin : $boundary_margin}]
+        set charged [expr {[dict get $initial $end_name] - [dict get $budgets $end_name]}]
+        if {[get_property $path_end slack] - $charged - 1.0 < $margin} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} {
+        break
+      }
+      set kept ${stem}$flavour
+    }
+    replace_cell $cell $kept
+    if {$kept ne $master} {
+      puts $channel "swap $name $kept"
+      puts "eco_fix: $name from $master to $kept"
+      incr swapped
+    }
+  }
+  puts "eco_fix: $swapped delay buffers on port paths made faster"
 
   # Delay only as far as setup at slow keeps 10 ps beyond the buffers' delay
   # A BUFx2 delays about 25 ps at the slow corner.
@@ -187,8 +362,45 @@ set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set split 0
 set delayed 0
+set trimmed 0
+set joined_nets {}
 foreach line $lines {
   lassign $line kind name extra count
+  if {$kind eq "trim"} {
+    # Join the buffer's two nets and route the joined net again
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_fix: no instance $name"
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads] || [llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+      error "eco_fix: $name drives a port or nothing"
+    }
+    remove_buffers [string map {"\\" ""} $name]
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco_fix: $name was not removed"
+    }
+    set net [[lindex $loads 0] getNet]
+    lappend joined_nets [$net getName]
+    puts "eco_fix: $name taken out, [$net getName] to be routed again"
+    incr trimmed
+    continue
+  }
+  if {$kind eq "swap"} {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $extra]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_fix: unparsed line: $line"
+    }
+    $inst swapMaster $master
+    puts "eco_fix: $name now $extra"
+    continue
+  }
   if {$kind eq "slew"} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -245,7 +457,7 @@ foreach line $lines {
     error "eco_fix: unparsed line: $line"
   }
 }
-puts "eco_fix: $split nets split, $delayed delay buffers"
+puts "eco_fix: $split nets split, $delayed delay buffers, $trimmed delay buffers taken out"
 
 # Place the new cells and route what changed
 # A new cell that abutted a routed flop left its scan enable pin without an
@@ -257,6 +469,16 @@ foreach inst $routed_cells {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
+
+# Route the joined nets afresh
+# Their old wires end at the removed buffers' pins. Taken off before the
+# global router's incremental step, they stopped it (GRT-0703).
+foreach net_name $joined_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Route again the nets of pins that the router found without access
 # Routing around the ECO stopped on the scan enable pin of

@@ -32,14 +32,19 @@ proc to_slvt {inst} {
 
 # Swap the data path cells of paths short of the margin, round by round
 if {$::env(ECO_STEP) eq "find"} {
+  # Read the parasitics ahead of the constraints
+  # The ports' budgets count from the register nearest the tree's mean
+  # arrival, picked when the constraints are read (eco_fix.tcl).
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_setup.spef
+  }
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   source $::env(CGH_SDC)
   set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
   report_worst_slack -max
   report_worst_slack -min
   set swapped {}
