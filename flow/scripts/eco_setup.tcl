@@ -32,14 +32,21 @@ proc to_slvt {inst} {
 
 # Swap the data path cells of paths short of the margin, round by round
 if {$::env(ECO_STEP) eq "find"} {
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
-  source $::env(CGH_SDC)
-  set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
   read_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
+
+  # Read the constraints after the parasitics
+  # The port budgets count from the register nearest the tree's mean
+  # arrival, which is chosen while the SDC is read. Read before the SPEF,
+  # the choice was made on arrivals without wires, and on the release
+  # database it fell on a register 14.6 ps earlier than sign-off's, so every
+  # core_clk input path looked that much better than in sign-off.
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  source $::env(CGH_SDC)
+  set_propagated_clock [all_clocks]
   report_worst_slack -max
   report_worst_slack -min
   set swapped {}
