@@ -119,10 +119,10 @@ export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE
 export ECO_BLOCK_PORT_HOLD_MARGIN = 35
 # Setup margin that the SLVT swaps of the last ECO keep at the slow corner
 # (eco_setup.tcl)
-# The ECO's own extraction and sign-off's differ: top-route-13's ECO kept
-# +6.7 ps where sign-off read -7.0 ps at target_data[2], so the margin
-# covers that difference.
-export ECO_SETUP_MARGIN = 20
+# With its constraints read after the SPEF, the ECO's slacks matched
+# sign-off's on all 10,100 setup endpoints of the release database
+# (runs/eco_extraction.rst), so 5 ps is a plain guard.
+export ECO_SETUP_MARGIN = 5
 # Hold margin at registers fed from the partitions' outputs or from input
 # ports (eco_fix.tcl, where the reason is)
 export ECO_BOUNDARY_HOLD_MARGIN = 15
