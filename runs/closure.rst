@@ -168,7 +168,9 @@ the flow's hold buffers and three gates. Timed by the ECO at the slow corner alo
 same +6.7 ps, so the reference register of the port budget was not the cause, and the 13.7 ps
 lie between the ECO's extraction and sign-off's. The setup ECO now keeps 20 ps in its own view,
 and it leaves the flow's hold buffers as they are, as it already did the ECO's own, so that its
-swaps cannot take hold margin at FF.
+swaps cannot take hold margin at FF. The release database later showed that the two extractions
+are identical and that the gap came from the order in which the ECO read its constraints and its
+parasitics (runs/eco_extraction.rst).
 
 The ECO chain ran again from the routed database with the 20 ps margin (36 min): 136 delay
 buffers and 7 split nets as before, then 292 SLVT swaps in one round, after which the ECO's own
