@@ -33,8 +33,11 @@ proc to_slvt {inst} {
 # Swap the data path cells of paths short of the margin, round by round
 if {$::env(ECO_STEP) eq "find"} {
   # Read the parasitics ahead of the constraints
-  # The ports' budgets count from the register nearest the tree's mean
-  # arrival, picked when the constraints are read (eco_fix.tcl).
+  # The port budgets count from the register nearest the tree's mean
+  # arrival, which is chosen while the SDC is read. Read before the SPEF,
+  # the choice was made on arrivals without wires, and on the release
+  # database it fell on a register 14.6 ps earlier than sign-off's, so every
+  # core_clk input path looked that much better than in sign-off.
   source $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco_setup.spef
