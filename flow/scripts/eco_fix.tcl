@@ -339,31 +339,14 @@ if {$::env(ECO_STEP) eq "find"} {
   exit 0
 }
 
-# Route guides for the nets as they stand
-read_constraints
-remove_fillers
-global_route -congestion_iterations 30
-global_route -start_incremental
-
-# Hold the routed cells where they stand
-# Legalising with them free moved cells up to 24 um, and the router then
-# stopped on a moved flop's pin without an access point (DRT-1231).
-set routed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend routed_cells $inst
-  }
-}
-
-# Split each listed net halfway between its driver and its loads
+# Take out and swap the listed delay buffers
+# Taken out between the global router's incremental steps, the buffers
+# stopped it (GRT-0703), so this comes before the router's first pass, and
+# the joined nets lose their wires.
 set channel [open $list_file]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
-set split 0
-set delayed 0
 set trimmed 0
-set joined_nets {}
 foreach line $lines {
   lassign $line kind name extra count
   if {$kind eq "trim"} {
@@ -386,7 +369,9 @@ foreach line $lines {
       error "eco_fix: $name was not removed"
     }
     set net [[lindex $loads 0] getNet]
-    lappend joined_nets [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     puts "eco_fix: $name taken out, [$net getName] to be routed again"
     incr trimmed
     continue
@@ -399,6 +384,33 @@ foreach line $lines {
     }
     $inst swapMaster $master
     puts "eco_fix: $name now $extra"
+    continue
+  }
+}
+
+# Route guides for the nets as they stand
+read_constraints
+remove_fillers
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+# Hold the routed cells where they stand
+# Legalising with them free moved cells up to 24 um, and the router then
+# stopped on a moved flop's pin without an access point (DRT-1231).
+set routed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend routed_cells $inst
+  }
+}
+
+# Split each listed net halfway between its driver and its loads
+set split 0
+set delayed 0
+foreach line $lines {
+  lassign $line kind name extra count
+  if {$kind in {trim swap}} {
     continue
   }
   if {$kind eq "slew"} {
@@ -469,16 +481,6 @@ foreach inst $routed_cells {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-
-# Route the joined nets afresh
-# Their old wires end at the removed buffers' pins. Taken off before the
-# global router's incremental step, they stopped it (GRT-0703).
-foreach net_name $joined_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 
 # Route again the nets of pins that the router found without access
 # Routing around the ECO stopped on the scan enable pin of
