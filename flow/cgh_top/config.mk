@@ -60,6 +60,10 @@ export PDN_BUMP_PITCH = 50
 # (write_views.tcl)
 export VIEW_SUPPLY_LAYER = M9
 
+# Views
+# The fast view's output delays follow the early path (write_views.tcl)
+export VIEW_EARLY_OUTPUTS = 1
+
 # Layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -35,29 +35,43 @@ set lib $view_dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 
 # Give the fast view the early path's output delays
-# A view holds one delay an arc, taken from the late path, and the top
+# A view holds one delay an arc, taken from the late path, and the chip
 # derates it for hold as one of its own cells. Inside the partition the
 # early path to an output is shorter (xchg_out_data[0] at FF: 246.0 ps
-# against 254.9 ps, both without derates), so the top passed hold at 9 ps
-# where flat timing missed by 0.7 ps. The fast view serves hold, so its
-# output delays are lowered by the difference between the late and the
-# early path without derates, and the top's derate then gives what flat
-# timing gives. The partition alone takes this: at the top the early path of
-# s_axi_awready was 198.7 ps shorter than the late one, since the two start at
-# different registers (runs/handoff.rst).
+# against 254.9 ps), so the top passed hold at 9 ps where flat timing missed
+# by 0.7 ps, and at the top s_axi_awready's early path starts at another
+# register and is 198.7 ps shorter (runs/handoff.rst). The fast view serves
+# hold, so each arc's table is lowered by its late path less its early path.
+# write_timing_model leaves the derates out of its tables (the same tables
+# came out with 0.95 and 1.05, with 0.8 and 1.3 and with none), so the paths
+# are timed without derates too.
 if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   unset_timing_derate
   set file [open $lib.early w]
   foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set arrival {}
-      foreach side {max min} {
-        set ends [find_timing_paths -path_delay $side -${edge}_to $port]
-        if {![llength $ends]} break
-        lappend arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-      }
-      if {[llength $arrival] == 2} {
-        puts $file "[get_full_name $port] $edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]"
+    foreach clock [all_clocks] {
+      set related [get_full_name [lindex [get_property $clock sources] 0]]
+      foreach clock_edge {rise fall} {
+        foreach edge {rise fall} {
+          set arrival {}
+          foreach side {max min} {
+            set ends [find_timing_paths -path_delay $side -${clock_edge}_from $clock -${edge}_to $port]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set start [get_property $end startpoint]
+            if {[get_name [get_property $end startpoint_clock]] ne [get_name $clock]
+                || [llength [get_ports -quiet [get_full_name $start]]]} {
+              error "write_views: the $side path to [get_full_name $port] starts at [get_full_name $start], not at a register of [get_name $clock]"
+            }
+            lappend arrival [get_property [lindex [get_property $end points] end] arrival]
+          }
+          if {[llength $arrival] == 1} {
+            error "write_views: [get_full_name $port] ($edge) has only one path type from [get_name $clock] ($clock_edge)"
+          }
+          if {[llength $arrival] == 2} {
+            puts $file "[get_full_name $port] $edge $related $clock_edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]"
+          }
+        }
       }
     }
   }
