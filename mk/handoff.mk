@@ -1,8 +1,9 @@
 # Hand-off views
 
 HANDOFF ?= $(BUILD)/handoff
+VIEW_CHECK_JOBS ?= 3
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check-views
 
 # Views of one level at one corner, from the level's own results
 # The session's logs go under the hand-off folder, so a build folder that
@@ -27,6 +28,7 @@ handoff:
 	mkdir -p $(HANDOFF)/cgh_partition $(HANDOFF)/cgh_top
 	$(MAKE) --no-print-directory handoff-views
 	$(PYTHON) scripts/handoff.py collect --build $(BUILD) --out $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check-views
 
 # Write the partition's views first, since the top's timing model is made
 # through them
@@ -38,3 +40,8 @@ handoff-views:
 	  test -s $(HANDOFF)/cgh_partition/cgh_partition_$$corner.lib || { echo "handoff: no partition view at $$corner"; exit 1; }; \
 	  $(call handoff_views,cgh_top,$$corner) || exit 1; \
 	done
+
+# Time each level's netlist and parasitics as its views are used, and hold
+# every view's arcs to that timing
+handoff-check-views:
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --jobs $(VIEW_CHECK_JOBS)

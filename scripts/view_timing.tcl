@@ -1,0 +1,130 @@
+# Timing of a level as its views model it
+
+# Read the level as handed over
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(VIEW_NETLIST)
+link_design $::env(VIEW_DESIGN)
+read_spef $::env(VIEW_SPEF)
+
+# Apply the conditions of a view used as a cell
+# The constraints are read as the view writer reads them, without driving
+# cells. A user derates the view's arcs and gives the clocks their
+# uncertainty and source latency, so all three are taken out here, and every
+# input gets an ideal edge, as the writer assumes.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) views
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+unset_timing_derate
+foreach clock [all_clocks] {
+  set_clock_uncertainty 0 $clock
+  foreach other [all_clocks] {
+    set_clock_uncertainty 0 -from $clock -to $other
+  }
+}
+set_input_transition 0 [all_inputs]
+
+set out [open $::env(VIEW_MEASURED) w]
+puts $out "units [sta::time_ui_sta 1] [sta::capacitance_ui_sta 1]"
+
+# List the ports and the clocks' source ports
+foreach port [get_ports *] {
+  puts $out "port [get_full_name $port] [get_property $port direction]"
+}
+set clock_port {}
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "view_timing: clock [get_name $clock] has [llength $sources] source pins"
+  }
+  dict set clock_port [get_name $clock] [get_full_name [lindex $sources 0]]
+  puts $out "clock [get_name $clock] [get_full_name [lindex $sources 0]]"
+}
+
+# Measure each input's setup and hold requirement at every clock edge
+# The requirement at one register is the data delay from the port against
+# the capture clock's delay from its pin, with the register's own check.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in [dict values $clock_port]} continue
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach edge {rise fall} {
+      set worst {}
+      foreach end [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end is_output_delay] || [$end target_clk] eq "NULL"} {
+          puts $out "through $name $edge [get_full_name [get_property $end endpoint]]"
+          continue
+        }
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set margin [sta::time_sta_ui [$end margin]]
+        set value [expr {$side eq "max" ? $delay - $latency + $margin : $latency - $delay + $margin}]
+        set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+        set key "[dict get $clock_port [get_name [$end target_clk]]] $clock_edge"
+        if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
+          dict set worst $key [list $value [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      dict for {key found} $worst {
+        puts $out "$check $name $edge $key [format %.4f [lindex $found 0]] [lindex $found 1]"
+      }
+    }
+  }
+}
+flush $out
+
+# Read the load points, one list an output
+set file [open $::env(VIEW_LOADS)]
+set loads {}
+foreach line [split [read $file] "\n"] {
+  if {[llength $line]} {
+    dict set loads [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $file
+set points 0
+dict for {name values} $loads {
+  set points [expr {max($points, [llength $values])}]
+}
+
+# Measure each output's clock-to-output at every load point
+# The reduced parasitics of a net keep the load that they were made with,
+# so the SPEF is read again after the loads change.
+set side $::env(VIEW_PATH)
+for {set index 0} {$index < $points} {incr index} {
+  dict for {name values} $loads {
+    set_load [lindex $values [expr {min($index, [llength $values] - 1)}]] [get_ports $name]
+  }
+  read_spef $::env(VIEW_SPEF)
+  puts "view_timing: load point [expr {$index + 1}] of $points"
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set load -
+    if {[dict exists $loads $name]} {
+      set values [dict get $loads $name]
+      set load [lindex $values [expr {min($index, [llength $values] - 1)}]]
+    }
+    foreach clock [all_clocks] {
+      foreach clock_edge {rise fall} {
+        set launch [sta::time_sta_ui [[sta::find_clock [get_name $clock]] time $clock_edge]]
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -path_delay $side -${clock_edge}_from $clock -${edge}_to $port]
+          if {![llength $ends]} continue
+          set end [lindex $ends 0]
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          set start [get_property $end startpoint]
+          puts $out "output $name $edge [dict get $clock_port [get_name $clock]] $clock_edge $index $load [format %.4f [expr {$arrival - $launch}]] [get_name [get_property $end startpoint_clock]] [get_full_name $start]"
+        }
+      }
+    }
+  }
+  flush $out
+}
+puts $out "end"
+close $out
+puts "view_timing: $::env(VIEW_MEASURED)"
