@@ -34,6 +34,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # Views
 # The fast view's output delays follow the early path (write_views.tcl)
+# The partition keeps the lowered model tables, which are the views that
+# sign-off top-12 timed the top with, until the top is signed off on
+# measured tables (VIEW_MEASURED_OUTPUTS). The hand-off's view check shows
+# them up to 15.9 ps high at FF and 188 ps low at 92 fF (runs/handoff.rst).
 export VIEW_EARLY_OUTPUTS = 1
 
 # Layers

@@ -61,8 +61,9 @@ export PDN_BUMP_PITCH = 50
 export VIEW_SUPPLY_LAYER = M9
 
 # Views
-# The fast view's output delays follow the early path (write_views.tcl)
-export VIEW_EARLY_OUTPUTS = 1
+# The output tables hold the top's own clock-to-output at each load point,
+# the early path in the fast view (write_views.tcl)
+export VIEW_MEASURED_OUTPUTS = 1
 
 # Layers
 export MIN_ROUTING_LAYER = M2

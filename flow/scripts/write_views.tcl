@@ -80,6 +80,69 @@ if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   file delete $lib.early
 }
 
+# Put the level's own clock-to-output into the output tables
+# write_timing_model takes an output's load slope from its driving cell
+# alone, without the wire behind it, and times the rest with the reduced
+# parasitics that the constraints' 10 fF load left behind. The tables of
+# top-route-15's views were off by up to 223 ps (s_axi_rdata[4] at 737 fF,
+# slow) and 32 ps at the first load point (runs/handoff.rst). Each output is
+# therefore timed at every load point of its tables, the late path in the
+# slow and typical views and the early path in the fast one, without
+# derates, as write_timing_model leaves them out. The SPEF is read again at
+# each point, since a net's reduced parasitics keep the load that they were
+# made with.
+if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
+  if {[info exists ::env(VIEW_EARLY_OUTPUTS)]} {
+    error "write_views: VIEW_MEASURED_OUTPUTS already gives the fast view the early path"
+  }
+  if {![file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    error "write_views: measured output tables need $::env(RESULTS_DIR)/$stage.spef"
+  }
+  unset_timing_derate
+  set side [expr {$corner eq "fast" ? "min" : "max"}]
+  set loads {}
+  set points 0
+  foreach line [split [exec python3 $::env(PROJECT_DIR)/flow/scripts/view_output_tables.py loads $lib] "\n"] {
+    if {[llength $line]} {
+      dict set loads [lindex $line 0] [lrange $line 1 end]
+      set points [expr {max($points, [llength $line] - 1)}]
+    }
+  }
+  set file [open $lib.measured w]
+  for {set index 0} {$index < $points} {incr index} {
+    dict for {name values} $loads {
+      set_load [lindex $values [expr {min($index, [llength $values] - 1)}]] [get_ports $name]
+    }
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+    dict for {name values} $loads {
+      if {$index >= [llength $values]} continue
+      set port [get_ports $name]
+      foreach clock [all_clocks] {
+        set related [get_full_name [lindex [get_property $clock sources] 0]]
+        foreach clock_edge {rise fall} {
+          set launch [sta::time_sta_ui [[sta::find_clock [get_name $clock]] time $clock_edge]]
+          foreach edge {rise fall} {
+            set ends [find_timing_paths -path_delay $side -${clock_edge}_from $clock -${edge}_to $port]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set start [get_property $end startpoint]
+            if {[get_name [get_property $end startpoint_clock]] ne [get_name $clock]
+                || [llength [get_ports -quiet [get_full_name $start]]]} {
+              error "write_views: the $side path to $name starts at [get_full_name $start], not at a register of [get_name $clock]"
+            }
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            puts $file "$name $edge $related $clock_edge [lindex $values $index] [expr {$arrival - $launch}]"
+          }
+        }
+      }
+    }
+    puts "write_views: outputs timed at load point [expr {$index + 1}] of $points"
+  }
+  close $file
+  exec python3 $::env(PROJECT_DIR)/flow/scripts/view_output_tables.py apply $lib $lib.measured >@ stdout
+  file delete $lib.measured
+}
+
 # Give every input the cells' slew limit
 # The view's input checks are scalar, so the top would not see a slow edge
 # at a pin, and the input's register beside the pin holds it to the
