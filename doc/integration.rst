@@ -24,7 +24,8 @@ Hand-off views
 sign-off run, and it stops with an error when an input is missing, when a database is not the one
 whose checksum its sign-off run recorded, when the top's run was not made on the partition's run,
 or when a view is empty or lacks its design. Each folder holds a ``MANIFEST`` with the size,
-SHA-256 checksum and source of every file. The target takes 3 to 4 minutes (runs/handoff.rst).
+SHA-256 checksum and source of every file. It then holds every Liberty view to the timing of its
+own netlist and SPEF (Timing views, below).
 
 .. list-table::
    :header-rows: 1
@@ -60,19 +61,37 @@ SHA-256 checksum and source of every file. The target takes 3 to 4 minutes (runs
        the partition's sign-off run, ``tests/ir_top`` (the top with every crossing loaded by the
        partition's own current) and ``tests/ir_flat`` (runs/ir_runs.rst)
 
+Timing views
+------------
+
+A Liberty view gives every output a clock-to-output table over the load at the pin, and every
+input a setup and a hold constraint for each clock that captures it. The views hold no derates,
+no clock uncertainty and no source latency, so you derate their arcs as those of any other cell
+and give the clocks their uncertainty at the chip. They assume an ideal edge at every pin.
+
+The top's output tables hold the top's own timing at each load point of the table: the late path
+in the slow and typical views and the early path in the fast view, which serves hold, counted from
+the clock's edge at its pin. An input constraint is the data delay from the pin less the capture
+clock's delay from its pin, plus the register's own check, the worst over that clock's registers.
+``make handoff`` times each level's netlist and SPEF under these conditions and fails when a view
+is optimistic by more than 1 ps anywhere. The top's three views match within 0.01 ps
+(runs/handoff.rst), ``s_axi_awready`` among them, whose early path starts at another register than
+its late path and is about 200 ps shorter.
+
 The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-12 timed
-the top, byte for byte, and the top's own Liberty is made through them. The partition's fast view
-gives each output the delay of its early path, not its late path, since the fast view serves hold
-(runs/closure.rst), so setup figures through partition outputs at FF are a few ps optimistic.
-The top's own fast view keeps the late path's delay on every output. Its early paths are shorter,
-most of all on ``s_axi_awready``, whose early path starts at another register and is 198.7 ps
-shorter (runs/handoff.rst), so time hold on the top's outputs with the netlist and the SPEF, not
-with the top's fast view. Both levels' timing models
-are written from the constraints without driving cells on the inputs, because the model writer
-would count a driving cell into every arc (25 ps on ASAP7). Every input of a model carries a
-``max_transition`` of 320 ps, the cells' limit, since the model's input checks are scalar. The
-models are made at the functional periods, with ``scan_en`` and ``test_mode`` free and given ten
-core cycles, so you time shift mode with the netlist, the SPEF and the shift SDC.
+the top, byte for byte, and the top's own Liberty is made through them. Their output tables come
+from the model writer and fail the view check. At SS they are about 27 ps high at small loads and
+up to 167 ps low at 92 fF (``scan_out[7]``), and the fast view, lowered from them, is up to 15.9 ps
+above the early path (runs/handoff.rst). Their input constraints are exact. Use them to
+reproduce the top's sign-off only, and time across both levels with the netlists and the SPEF
+(below).
+
+Both levels' timing models are written from the constraints without driving cells on the inputs,
+because the model writer would count a driving cell into every arc (25 ps on ASAP7). Every input
+of a model carries a ``max_transition`` of 320 ps, the cells' limit, since the model's input checks
+are scalar. The models are made at the functional periods, with ``scan_en`` and ``test_mode``
+free and given ten core cycles, so you time shift mode with the netlist, the SPEF and the shift
+SDC.
 
 ASAP7 has one set of interconnect parameters, so the three SPEF files of a level hold one
 extraction (OpenRCX with the platform's rules and sign-off's via resistances) and have the same
@@ -381,5 +400,6 @@ same databases. What the chip team should know:
   every power and IR figure is an estimate (SRAM macros, above).
 - The top's worst setup path has 5.8 ps at SS, ``target_valid`` into ``u_target_in``, so the
   ``target_valid`` budget is nearly used up.
-- The top's own fast view keeps the late path's delay on its outputs; time hold on them with the
-  netlist and the SPEF (Hand-off views, above).
+- The partition's Liberty views, with which the top was signed off, fail the hand-off's view check
+  on their output tables, so ``make handoff`` ends in ``VIEWS CHECK FAIL`` on them. The top's views
+  pass (Timing views, above).

@@ -106,3 +106,246 @@ Release 1.0
 ``make release`` ran ``make handoff`` on partition-route-17 and top-route-15, the databases of
 sign-off runs 23 and top-12, and it passed in 2 min (runs/release.rst). The views of release 1.0
 are those.
+
+Views against their own netlist
+-------------------------------
+
+``make handoff`` now ends with ``scripts/check_views.py``, which times each level's hand-off netlist
+and SPEF in one ``sta`` session a corner (``scripts/view_timing.tcl``) and holds every arc of the
+level's three Liberty views to that timing. The session applies the conditions under which a chip
+uses a view as a cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - setting
+   * - constraints
+     - ``constraints/LEVEL.sdc`` in the views mode: functional periods, ``scan_en`` and
+       ``test_mode`` free with their multicycle paths, no driving cells
+   * - derates, uncertainty
+     - none, since the chip derates the view's arcs and gives its clocks their uncertainty
+   * - clocks
+     - propagated, source latency 0, ideal edge at the pin
+   * - inputs
+     - ideal edge (0 ps), as the view writer has it
+   * - parasitics
+     - the hand-off's ``LEVEL_CORNER.spef``, read again at each load point
+   * - output load
+     - each index point of the view's output tables, set on the port
+   * - libraries
+     - the corner's cell and macro views, and at the top the hand-off's partition view of the corner
+
+Clock-to-output is the late path in the slow and typical views and the early path in the fast
+view, from the related clock's edge at the pin. A setup or hold constraint is the data delay from
+the port less the capture clock's delay from its pin, plus the register's own check, the worst
+over every register of that clock. A clock-to-output value of the slow or typical view must not be
+below the late path by more than 1 ps, one of the fast view must not be above the early path by
+more than 1 ps, and no constraint may be below the measured requirement by more than 1 ps. The
+check fails on a missing view, netlist or SPEF, an unparsed table, a port of the netlist that the
+view lacks or the reverse, an arc without its path or a path without its arc, and a session that
+does not end.
+
+Release 1.0 views
+~~~~~~~~~~~~~~~~~
+
+The first run of the check on the views of release 1.0 (partition-route-17 and top-route-15)
+found every input constraint exact to 0.01 ps and the output tables wrong in both directions:
+
+.. list-table:: Worst margin, views of release 1.0
+   :header-rows: 1
+
+   * - level
+     - corner
+     - clock-to-output
+     - setup
+     - hold
+   * - partition
+     - slow
+     - -167.24 ps (``scan_out[7]``, 92 fF)
+     - -0.00 ps
+     - -0.00 ps
+   * - partition
+     - typical
+     - -187.77 ps (``scan_out[7]``, 92 fF)
+     - -0.00 ps
+     - -0.00 ps
+   * - partition
+     - fast
+     - -15.91 ps (``scan_out[7]``, 1.44 fF)
+     - -0.00 ps
+     - -0.00 ps
+   * - top
+     - slow
+     - -222.96 ps (``s_axi_rdata[4]``, 737 fF)
+     - -0.00 ps
+     - -0.00 ps
+   * - top
+     - typical
+     - -221.95 ps (``s_axi_rdata[4]``, 737 fF)
+     - -0.00 ps
+     - -0.00 ps
+   * - top
+     - fast
+     - -199.60 ps (``s_axi_awready``, 11.52 fF)
+     - -0.00 ps
+     - -0.00 ps
+
+The top's fast view carried the late path, as recorded above. Two faults of
+``write_timing_model`` lie behind the rest. It takes an output's load slope from the driving cell's
+table alone, so the wire between the driver and the pin is missing from it, and ``scan_out[7]`` of
+the partition rises 348 ps at SS from 1.44 to 92 fF where the view rises 196 ps. It also times the paths with the reduced parasitics that the constraints' 10 fF load
+left behind, because OpenSTA keeps a net's reduced parasitics when the load changes (``report_net``
+showed 10.865 fF on ``s_axi_awready`` after ``set_load 0``). The slow tables were therefore about
+27 ps high at low loads (median of the partition's outputs at 1.44 fF), and the partition's fast
+view, lowered from them by the difference of the paths, stayed up to 15.9 ps above the early path
+(median 13.3 ps at 1.44 fF). The check reads the SPEF again after
+each change of load for the same reason.
+
+The derates are not in the tables: ``write_timing_model`` on top-route-15 at FF gave the same
+tables with the constraints' 0.95 and 1.05, with 0.8 and 1.3, and with none.
+
+Fix
+~~~
+
+The fast view's lowering is now keyed by port, edge and the related clock's edge, both paths must
+start at a register of that clock, and the 100 ps bound is gone. Lowered this way the top's fast
+view was still 14.55 ps above the early path (``s_axi_rdata[26]`` at 2.88 fF), and
+``s_axi_awready`` 2.09 ps. So the top's views now take their output tables from the top's own
+timing (``VIEW_MEASURED_OUTPUTS`` in ``flow/cgh_top/config.mk``): after
+``write_timing_model``, ``write_views.tcl`` sets every index load on the outputs, reads the SPEF
+again, and times the late path (slow, typical) or the early path (fast) without derates from each
+clock edge, and ``flow/scripts/view_output_tables.py`` puts the values into the tables. It fails
+when a path starts elsewhere than at a register of the arc's clock, when a value is negative, or
+when an arc gets no value or a value has no arc. The top's sessions take about 1.5 minutes a corner
+instead of 0.5.
+
+The partition keeps the lowered model tables, because its views are the ones that sign-off run
+top-12 timed the top with, and the collection checks that. Its measured views come with the next
+top sign-off run. A trial wrote them outside the hand-off (a copy of the checkout with
+``VIEW_MEASURED_OUTPUTS`` in the partition's configuration, slow and fast, about 3 minutes a corner
+on one thread), and the check passed on both: worst clock-to-output margin -0.00 ps over 1876 arcs
+at each corner, the constraints as before. The fast trial view is 2.9 to 15.9 ps lower than the
+released one at 1.44 fF (median 13.3 ps), which the top's hold at the partitions' outputs would lose
+against sign-off top-12. Flat timing, which does not use the views, passes hold at FF by 6.7 ps.
+
+``s_axi_awready`` in the top's fast view, rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - release 1.0
+     - lowered by the difference
+     - measured tables
+     - early path
+   * - 11.52 fF
+     - 769.07 ps
+     - 572.90 ps
+     - 570.81 ps
+     - 570.81 ps
+   * - 92.16 fF
+     - 785.93 ps
+     - 589.76 ps
+     - 594.00 ps
+     - 594.00 ps
+   * - 737.28 fF
+     - 910.99 ps
+     - 714.82 ps
+     - 832.61 ps
+     - 832.61 ps
+
+Hand-off with the view check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF=...`` ran at commit 9f77282 on the release 1.0 build (11 min 4 s with
+``NUM_CORES=2`` and the check's three sessions side by side, the partition's about 3 minutes a
+corner and the top's 1.6). The MANIFEST says "with local changes" because the documents were being
+edited. The partition's three views came out byte for byte as in release 1.0, so the collection
+passed, and the check then failed on them::
+
+   HANDOFF PASS
+   check_views: comparing 6 views with their netlists in .../handoff
+   check_views: cgh_partition slow: timed in 173 s
+   check_views: cgh_partition slow: optimistic by 167.24 ps: scan_out[7] fall 92.16 fF: view 588.24, late path 755.48
+   check_views: cgh_partition fast: optimistic by 15.91 ps: scan_out[7] fall 1.44 fF: view 276.01, early path 260.10
+   check_views: cgh_top slow: timed in 98 s
+
+   level          corner   arc kind                   arcs  worst margin  worst arc
+   cgh_partition  fast     clock-to-output early      1876     -15.91 ps  scan_out[7] fall 1.44 fF: view 276.01, early path 260.10
+   cgh_top        slow     clock-to-output late       1582      -0.00 ps  irq rise 2.88 fF: view 1168.73, late path 1168.73
+   cgh_top        fast     clock-to-output early      1582      -0.00 ps  phase_data[14] rise 46.08 fF: view 618.19, early path 618.19
+   VIEWS CHECK FAIL
+
+.. list-table:: Worst margin, hand-off at 9f77282
+   :header-rows: 1
+
+   * - level
+     - corner
+     - clock-to-output (arcs)
+     - setup (arcs)
+     - hold (arcs)
+   * - partition
+     - slow
+     - -167.24 ps (1876)
+     - -0.00 ps (290)
+     - -0.00 ps (290)
+   * - partition
+     - typical
+     - -187.77 ps (1876)
+     - -0.00 ps (290)
+     - -0.00 ps (290)
+   * - partition
+     - fast
+     - -15.91 ps (1876)
+     - -0.00 ps (290)
+     - -0.00 ps (290)
+   * - top
+     - slow
+     - -0.00 ps (1582)
+     - -0.00 ps (246)
+     - -0.00 ps (242)
+   * - top
+     - typical
+     - -0.00 ps (1582)
+     - -0.00 ps (246)
+     - -0.00 ps (242)
+   * - top
+     - fast
+     - -0.00 ps (1582)
+     - -0.00 ps (246)
+     - -0.00 ps (242)
+
+A clock-to-output arc is one output edge at one load point, 7 points an edge. The top's views pass
+on every arc, so the top's fast view now gives ``s_axi_awready`` its early path (570.81 ps at
+11.52 fF, table above). The check fails the hand-off on the partition's views until they are
+written with measured tables and the top is signed off on them.
+
+The check was seen to fail on a copy of the top's slow view with the ``cell_rise`` table of
+``s_axi_awready`` lowered by 5 ps (1 min 49 s)::
+
+   check_views: cgh_top slow: optimistic by 5.00 ps: s_axi_awready rise 737.28 fF: view 1771.08, late path 1776.08
+   check_views: cgh_top slow: optimistic by 5.00 ps: s_axi_awready rise 11.52 fF: view 1335.84, late path 1340.84
+   cgh_top        slow     clock-to-output late       1582      -5.00 ps  s_axi_awready rise 737.28 fF: view 1771.08, late path 1776.08
+   VIEWS CHECK FAIL
+
+and on the same view cut after 20,000 characters (``group pin is not closed``, not compared,
+``VIEWS CHECK FAIL``). The check is not among the project's tests, since it needs a built hand-off.
+
+Not checked
+~~~~~~~~~~~
+
+- The output transition tables still come from ``write_timing_model``, from the driving cell
+  without its wire, and the check does not compare them. At large loads the slew at the pin is
+  likely larger than the view gives.
+- The views assume an ideal clock edge at the pin. A real clock slew delays the first buffer of
+  each tree by a few ps, which no view arc holds.
+- The clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) are not compared.
+- The top's check, like the top's views, takes the partition's views as cells, so the partition's
+  errors do not show there. Flat timing (``make check-flat``) covers both levels together.
+- The input constraints are measured with the same path quantities that ``write_timing_model``
+  uses (the capture clock's delay and the register's check). The check confirms that the view
+  holds them for the hand-off netlist, SPEF and conditions, not the quantities themselves.
+- Both levels' views give ``VDD`` and ``VSS`` as signal inputs with a ``max_transition`` and no
+  arc. The check accepts them because the netlist with supplies declares them.

@@ -17,7 +17,7 @@ CORNERS = ("slow", "typical", "fast")
 # A view may be pessimistic, and optimistic by this much at most (ps)
 TOLERANCE = 1.0
 
-# One session of the partition takes about 5 minutes
+# One session of the partition takes about 3 minutes
 SESSION_TIMEOUT = 3600
 
 

@@ -42,6 +42,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 # by 0.7 ps, and at the top s_axi_awready's early path starts at another
 # register and is 198.7 ps shorter (runs/handoff.rst). The fast view serves
 # hold, so each arc's table is lowered by its late path less its early path.
+# The lowered table keeps the model's own error (up to 15.9 ps high on the
+# partition), which VIEW_MEASURED_OUTPUTS below avoids.
 # write_timing_model leaves the derates out of its tables (the same tables
 # came out with 0.95 and 1.05, with 0.8 and 1.3 and with none), so the paths
 # are timed without derates too.
