@@ -60,6 +60,11 @@ export PDN_BUMP_PITCH = 50
 # (write_views.tcl)
 export VIEW_SUPPLY_LAYER = M9
 
+# Views
+# The output tables hold the top's own clock-to-output at each load point,
+# the early path in the fast view (write_views.tcl)
+export VIEW_MEASURED_OUTPUTS = 1
+
 # Layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

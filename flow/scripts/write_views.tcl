@@ -35,35 +35,114 @@ set lib $view_dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 
 # Give the fast view the early path's output delays
-# A view holds one delay an arc, taken from the late path, and the top
+# A view holds one delay an arc, taken from the late path, and the chip
 # derates it for hold as one of its own cells. Inside the partition the
 # early path to an output is shorter (xchg_out_data[0] at FF: 246.0 ps
-# against 254.9 ps, both without derates), so the top passed hold at 9 ps
-# where flat timing missed by 0.7 ps. The fast view serves hold, so its
-# output delays are lowered by the difference between the late and the
-# early path without derates, and the top's derate then gives what flat
-# timing gives. The partition alone takes this: at the top the early path of
-# s_axi_awready was 198.7 ps shorter than the late one, since the two start at
-# different registers (runs/handoff.rst).
+# against 254.9 ps), so the top passed hold at 9 ps where flat timing missed
+# by 0.7 ps, and at the top s_axi_awready's early path starts at another
+# register and is 198.7 ps shorter (runs/handoff.rst). The fast view serves
+# hold, so each arc's table is lowered by its late path less its early path.
+# The lowered table keeps the model's own error (up to 15.9 ps high on the
+# partition), which VIEW_MEASURED_OUTPUTS below avoids.
+# write_timing_model leaves the derates out of its tables (the same tables
+# came out with 0.95 and 1.05, with 0.8 and 1.3 and with none), so the paths
+# are timed without derates too.
 if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
   unset_timing_derate
   set file [open $lib.early w]
   foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set arrival {}
-      foreach side {max min} {
-        set ends [find_timing_paths -path_delay $side -${edge}_to $port]
-        if {![llength $ends]} break
-        lappend arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-      }
-      if {[llength $arrival] == 2} {
-        puts $file "[get_full_name $port] $edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]"
+    foreach clock [all_clocks] {
+      set related [get_full_name [lindex [get_property $clock sources] 0]]
+      foreach clock_edge {rise fall} {
+        foreach edge {rise fall} {
+          set arrival {}
+          foreach side {max min} {
+            set ends [find_timing_paths -path_delay $side -${clock_edge}_from $clock -${edge}_to $port]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set start [get_property $end startpoint]
+            if {[get_name [get_property $end startpoint_clock]] ne [get_name $clock]
+                || [llength [get_ports -quiet [get_full_name $start]]]} {
+              error "write_views: the $side path to [get_full_name $port] starts at [get_full_name $start], not at a register of [get_name $clock]"
+            }
+            lappend arrival [get_property [lindex [get_property $end points] end] arrival]
+          }
+          if {[llength $arrival] == 1} {
+            error "write_views: [get_full_name $port] ($edge) has only one path type from [get_name $clock] ($clock_edge)"
+          }
+          if {[llength $arrival] == 2} {
+            puts $file "[get_full_name $port] $edge $related $clock_edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]"
+          }
+        }
       }
     }
   }
   close $file
   exec python3 $::env(PROJECT_DIR)/flow/scripts/view_early_outputs.py $lib $lib.early >@ stdout
   file delete $lib.early
+}
+
+# Put the level's own clock-to-output into the output tables
+# write_timing_model takes an output's load slope from its driving cell
+# alone, without the wire behind it, and times the rest with the reduced
+# parasitics that the constraints' 10 fF load left behind. The tables of
+# top-route-15's views were off by up to 223 ps (s_axi_rdata[4] at 737 fF,
+# slow) and 32 ps at the first load point (runs/handoff.rst). Each output is
+# therefore timed at every load point of its tables, the late path in the
+# slow and typical views and the early path in the fast one, without
+# derates, as write_timing_model leaves them out. The SPEF is read again at
+# each point, since a net's reduced parasitics keep the load that they were
+# made with.
+if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
+  if {[info exists ::env(VIEW_EARLY_OUTPUTS)]} {
+    error "write_views: VIEW_MEASURED_OUTPUTS already gives the fast view the early path"
+  }
+  if {![file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    error "write_views: measured output tables need $::env(RESULTS_DIR)/$stage.spef"
+  }
+  unset_timing_derate
+  set side [expr {$corner eq "fast" ? "min" : "max"}]
+  set loads {}
+  set points 0
+  foreach line [split [exec python3 $::env(PROJECT_DIR)/flow/scripts/view_output_tables.py loads $lib] "\n"] {
+    if {[llength $line]} {
+      dict set loads [lindex $line 0] [lrange $line 1 end]
+      set points [expr {max($points, [llength $line] - 1)}]
+    }
+  }
+  set file [open $lib.measured w]
+  for {set index 0} {$index < $points} {incr index} {
+    dict for {name values} $loads {
+      set_load [lindex $values [expr {min($index, [llength $values] - 1)}]] [get_ports $name]
+    }
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+    dict for {name values} $loads {
+      if {$index >= [llength $values]} continue
+      set port [get_ports $name]
+      foreach clock [all_clocks] {
+        set related [get_full_name [lindex [get_property $clock sources] 0]]
+        foreach clock_edge {rise fall} {
+          set launch [sta::time_sta_ui [[sta::find_clock [get_name $clock]] time $clock_edge]]
+          foreach edge {rise fall} {
+            set ends [find_timing_paths -path_delay $side -${clock_edge}_from $clock -${edge}_to $port]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set start [get_property $end startpoint]
+            if {[get_name [get_property $end startpoint_clock]] ne [get_name $clock]
+                || [llength [get_ports -quiet [get_full_name $start]]]} {
+              error "write_views: the $side path to $name starts at [get_full_name $start], not at a register of [get_name $clock]"
+            }
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            puts $file "$name $edge $related $clock_edge [lindex $values $index] [expr {$arrival - $launch}]"
+          }
+        }
+      }
+    }
+    puts "write_views: outputs timed at load point [expr {$index + 1}] of $points"
+  }
+  close $file
+  exec python3 $::env(PROJECT_DIR)/flow/scripts/view_output_tables.py apply $lib $lib.measured >@ stdout
+  file delete $lib.measured
 }
 
 # Give every input the cells' slew limit
