@@ -33,12 +33,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # Views
-# The fast view's output delays follow the early path (write_views.tcl)
-# The partition keeps the lowered model tables, which are the views that
-# sign-off top-12 timed the top with, until the top is signed off on
-# measured tables (VIEW_MEASURED_OUTPUTS). The hand-off's view check shows
-# them up to 15.9 ps high at FF and 188 ps low at 92 fF (runs/handoff.rst).
-export VIEW_EARLY_OUTPUTS = 1
+# The output tables hold the partition's own clock-to-output at each load
+# point, the early path in the fast view (write_views.tcl). The model's own
+# tables were up to 188 ps low at 92 fF and 15.9 ps high at the fast corner
+# (runs/handoff.rst).
+export VIEW_MEASURED_OUTPUTS = 1
 
 # Layers
 export MIN_ROUTING_LAYER = M2
