@@ -31,6 +31,17 @@ NUM_CORES=${NUM_CORES:-8}
 SIDE_CORES=${SIDE_CORES:-6}
 export BUILD NUM_CORES
 
+# A release compares the locked limits in every run, so it stops here when
+# they are not within reach of this checkout
+if [ $release = 1 ]; then
+  lock=$(signoff lock 2>&1)
+  echo "$lock"
+  if ! grep -q '^LOCK PASS' <<< "$lock"; then
+    echo "signoff_all: the lock check does not pass from this checkout" >&2
+    exit 1
+  fi
+fi
+
 summary=$BUILD/release.txt
 logs=$BUILD/release_logs
 rm -rf "$BUILD/cgh_partition" "$BUILD/cgh_top" "$BUILD/signoff" "$logs"
