@@ -26,12 +26,17 @@ def spots():
     return image
 
 
+def dim():
+    """The rings at amplitude 8, a dark scene."""
+    return (rings() > 0) * 8
+
+
 def black():
     """All pixels zero."""
     return np.zeros((SIZE, SIZE), dtype=np.int64)
 
 
-TARGETS = {"rings": rings, "spots": spots, "black": black}
+TARGETS = {"rings": rings, "spots": spots, "dim": dim, "black": black}
 
 
 def make(name):

@@ -20,7 +20,7 @@ SCRIPT = "scripts/gen_cases.py"
 # Sub-frames of each case as (target, iterations, warm requested)
 CASES = {
     "workload": [("rings", 3, 0), ("spots", 3, 1), ("rings", 4, 1)],
-    "black_then_warm": [("black", 1, 0), ("rings", 1, 1)],
+    "black_then_warm": [("black", 1, 0), ("rings", 1, 1), ("dim", 2, 0)],
     "single": [("rings", 1, 0)],
 }
 

@@ -1621,32 +1621,46 @@ module cgh_tb;
     cgh_tb_faults::clear();
   endtask
 
-  // a black target leaves no field, so the warm start that follows is cold
+  // A black target leaves no field, so the warm start that follows is cold. A dim target then
+  // leaves the last pass's peak below 2^13, so its second iteration takes that pass's shift from an
+  // odd leading-zero count.
   task automatic run_black_then_warm();
     longint seen;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     load_case("black_then_warm", 0);
-    load_case("single", 2);
+    if (case_subframes != 3) begin
+      fail("case black_then_warm must have three sub-frames");
+      return;
+    end
+    load_case("single", 3);
     write_register(REG_IRQ_ENABLE, IRQ_SUBFRAME_DONE);
-    send_target(0);
-    send_target(1);
-    expect_tile(0);
-    expect_tile(1);
+    for (int k = 0; k < 3; k++) begin
+      send_target(k);
+      expect_tile(k);
+    end
     wait_status(STATUS_TBUF0, STATE_TARGET << 2, 4 * BEATS, "target 0 loaded");
     write_register(REG_CTRL, ctrl_value(1, case_warm[0], case_iterations[0]));
     wait_status(STATUS_BUSY, STATUS_BUSY, 2000, "sub-frame 0 to start");
     write_register(REG_CTRL, ctrl_value(1, case_warm[1], case_iterations[1]));
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       wait_irq(40000, $sformatf("end of sub-frame %0d", k), seen);
       take_irq(IRQ_SUBFRAME_DONE);
       expect_register(REG_SAT_COUNT, expect_saturated[k]);
       expect_register(REG_STATUS, expect_field_valid[k] ? STATUS_FIELD_VALID : 0, STATUS_FIELD_VALID);
+      note($sformatf("sub-frame %0d ended", k));
+
+      // set up sub-frame 2 once sub-frame 1 runs
+      if (k == 0) begin
+        repeat (2000) @(posedge axi_clk);
+        expect_register(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+        write_register(REG_CTRL, ctrl_value(1, case_warm[2], case_iterations[2]));
+      end
     end
-    wait_tiles(2, 40000);
+    wait_tiles(3, 40000);
 
     // the second tile is the cold result
     for (int k = 0; k < BEATS; k++) begin
-      if (phase_words[BEATS + k] !== phase_words[2 * BEATS + k]) begin
+      if (phase_words[BEATS + k] !== phase_words[3 * BEATS + k]) begin
         fail($sformatf("case black_then_warm tile 1 beat %0d differs from case single", k));
         break;
       end
