@@ -1563,12 +1563,13 @@ module cgh_tb;
   endtask
 
   // Plant faults in the macro models that the injection cannot stand for. A flipped write bit
-  // fails under any background and address order. A bridge between adjacent data bits fails
-  // only under the checkerboard background, a stuck cell at the first, the last or a one-hot
-  // address only if the March reaches that address, and a cell that both neighbours in its
-  // column invert on one transition only if the elements step through the addresses in the
-  // stated order (swapping each even address with the odd one above it hides it). Each fault
-  // is in every macro of each kind, so all 64 flags must rise.
+  // fails under any background and address order. A bridge between adjacent data bits of one
+  // word at an even address fails only if the checkerboard holds those bits apart at that
+  // address, which a pattern without the address bit in its odd bits does not. A stuck cell at
+  // the first, the last or a one-hot address fails only if the March reaches that address, and a
+  // cell that both neighbours in its column invert on one transition only if the elements step
+  // through the addresses in the stated order (swapping each even address with the odd one above
+  // it hides it). Each fault is in every macro of each kind, so all 64 flags must rise.
   task automatic run_macro_faults();
     int depth_bits [cgh_tb_faults::KINDS] = '{8, 8, 6, 5};
     int width [cgh_tb_faults::KINDS] = '{128, 64, 64, 46};
@@ -1585,6 +1586,7 @@ module cgh_tb;
         case (fault)
           0: begin
             cgh_tb_faults::bridge_on[kind] = 1'b1;
+            cgh_tb_faults::bridge_address[kind] = 2 * random_range(0, (1 << (depth_bits[kind] - 1)) - 1);
             cgh_tb_faults::bridge_bit[kind] = random_range(0, width[kind] - 2);
           end
           4: begin

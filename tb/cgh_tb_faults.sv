@@ -12,10 +12,12 @@ package cgh_tb_faults;
   localparam int KINDS = 4;
 
   // A fault acts in every macro of its kind, so a memory test fails all eight flags of that
-  // kind. A bridge joins data bits bit and bit + 1 of every word as a wired AND. A stuck cell
-  // reads its value at one address and bit. A coupled cell is inverted when either cell beside
-  // it in its bit column, at the address below or above, is written from !rising to rising.
+  // kind. A bridge joins data bits bit and bit + 1 of the word at one address as a wired AND. A
+  // stuck cell reads its value at one address and bit. A coupled cell is inverted when either
+  // cell beside it in its bit column, at the address below or above, is written from !rising to
+  // rising.
   bit bridge_on [KINDS] = '{default: 1'b0};
+  int bridge_address [KINDS] = '{default: 0};
   int bridge_bit [KINDS] = '{default: 0};
   bit stuck_on [KINDS] = '{default: 1'b0};
   int stuck_address [KINDS] = '{default: 0};
@@ -35,9 +37,9 @@ package cgh_tb_faults;
   endfunction
 
   // word as the cells keep it
-  function automatic logic [127:0] written(input int kind, input logic [127:0] data);
+  function automatic logic [127:0] written(input int kind, input int address, input logic [127:0] data);
     logic joined;
-    if (bridge_on[kind]) begin
+    if (bridge_on[kind] && address == bridge_address[kind]) begin
       joined = data[bridge_bit[kind]] & data[bridge_bit[kind] + 1];
       data[bridge_bit[kind]] = joined;
       data[bridge_bit[kind] + 1] = joined;

@@ -17,7 +17,7 @@ module fakeram_256x128 (
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= cgh_tb_faults::written(KIND, wd_in);
+        mem[addr_in] <= cgh_tb_faults::written(KIND, int'(addr_in), wd_in);
         if (cgh_tb_faults::aggressor(KIND, int'(addr_in), mem[addr_in], wd_in)) begin
           mem[cgh_tb_faults::victim(KIND)] <= cgh_tb_faults::inverted(KIND, mem[cgh_tb_faults::victim(KIND)]);
         end

@@ -17,7 +17,7 @@ module fakeram_256x64 (
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= 64'(cgh_tb_faults::written(KIND, 128'(wd_in)));
+        mem[addr_in] <= 64'(cgh_tb_faults::written(KIND, int'(addr_in), 128'(wd_in)));
         if (cgh_tb_faults::aggressor(KIND, int'(addr_in), 128'(mem[addr_in]), 128'(wd_in))) begin
           mem[cgh_tb_faults::victim(KIND)] <= 64'(cgh_tb_faults::inverted(KIND, 128'(mem[cgh_tb_faults::victim(KIND)])));
         end

@@ -21,7 +21,7 @@ module fakeregfile_64x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       merged = (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      mem[waddr_in] <= 64'(cgh_tb_faults::written(KIND, 128'(merged)));
+      mem[waddr_in] <= 64'(cgh_tb_faults::written(KIND, int'(waddr_in), 128'(merged)));
       if (cgh_tb_faults::aggressor(KIND, int'(waddr_in), 128'(mem[waddr_in]), 128'(merged))) begin
         mem[cgh_tb_faults::victim(KIND)] <= 64'(cgh_tb_faults::inverted(KIND, 128'(mem[cgh_tb_faults::victim(KIND)])));
       end
