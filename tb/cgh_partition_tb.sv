@@ -394,8 +394,9 @@ module cgh_partition_tb;
   // ---------------------------------------------------------------------------------------------
   // Exchange output: every sample against the model, in consecutive cycles
 
-  logic [31:0] expected_outputs [PASS_SAMPLES];
+  logic [31:0] expected_outputs [2 * PASS_SAMPLES];
   bit outputs_armed;
+  int outputs_due;
   int output_count;
   longint output_due_cycle;
   longint last_output_cycle;
@@ -403,7 +404,7 @@ module cgh_partition_tb;
   always @(negedge core_clk) begin
     if (reset_age == 0 && release_age > LOCAL_RESET_STAGES) begin
       if (xchg_out_valid === 1'b1) begin
-        if (!outputs_armed || output_count >= PASS_SAMPLES) begin
+        if (!outputs_armed || output_count >= outputs_due) begin
           fail("xchg_out_valid with no P1 or P3 output due");
         end else begin
           if (output_count == 0 && cycle != output_due_cycle) begin
@@ -429,16 +430,16 @@ module cgh_partition_tb;
   // ---------------------------------------------------------------------------------------------
   // Exchange input: 2048 arrivals in consecutive cycles
 
-  logic [31:0] arrival_words [PASS_SAMPLES];
+  logic [31:0] arrival_words [2 * PASS_SAMPLES];
   bit arrivals_stop;
   bit arrivals_busy;
 
-  task automatic feed_arrivals(input longint first_cycle);
+  task automatic feed_arrivals(input longint first_cycle, input int count);
     arrivals_busy = 1;
     while (cycle < first_cycle && !arrivals_stop) begin
       @(negedge core_clk);
     end
-    for (int k = 0; k < PASS_SAMPLES && !arrivals_stop; k++) begin
+    for (int k = 0; k < count && !arrivals_stop; k++) begin
       xchg_in_valid = 1'b1;
       xchg_in_data = arrival_words[k];
       @(negedge core_clk);
@@ -553,13 +554,15 @@ module cgh_partition_tb;
     end
   endtask
 
-  // expect the pass's outputs and feed its arrivals as the exchange would
-  task automatic expect_exchange(input longint start_cycle);
+  // Expect the pass's outputs and feed its arrivals as the exchange would. With two passes, the
+  // second starts 2048 cycles after the first, so its outputs and arrivals follow on at once.
+  task automatic expect_exchange(input longint start_cycle, input int passes = 1);
     output_count = 0;
+    outputs_due = passes * PASS_SAMPLES;
     output_due_cycle = start_cycle + FIRST_OUTPUT_CYCLE + slot;
     outputs_armed = 1;
     fork
-      feed_arrivals(start_cycle + FIRST_ARRIVAL_CYCLE);
+      feed_arrivals(start_cycle + FIRST_ARRIVAL_CYCLE, passes * PASS_SAMPLES);
     join_none
   endtask
 
@@ -584,8 +587,8 @@ module cgh_partition_tb;
   endtask
 
   task automatic check_outputs_done(input string what);
-    if (output_count != PASS_SAMPLES) begin
-      fail($sformatf("%s: %0d exchange outputs, expected %0d", what, output_count, PASS_SAMPLES));
+    if (output_count != outputs_due) begin
+      fail($sformatf("%s: %0d exchange outputs, expected %0d", what, output_count, outputs_due));
     end
     outputs_armed = 0;
   endtask
@@ -941,8 +944,9 @@ module cgh_partition_tb;
     check_outputs_done("P1");
     wait_cycles(REPORT_CYCLES);
 
-    // P2, then P3 exactly 2048 cycles later with the column field arriving for P4
-    start_pass(2'(case_kind[1]), case_shift[1], 0, 0, 1'(case_buffer), p2_cycle);
+    // P2, then P3 exactly 2048 cycles later with the column field arriving for P4. seq_last acts
+    // with P4 alone, so every P2 sets it and must still leave its target buffer as loaded.
+    start_pass(2'(case_kind[1]), case_shift[1], 0, 1, 1'(case_buffer), p2_cycle);
     expect_report(2'(case_kind[1]), case_peak[1], case_saturated[1]);
     while (cycle < p2_cycle + PASS_SAMPLES) begin
       @(negedge core_clk);
@@ -1001,14 +1005,14 @@ module cgh_partition_tb;
     // Reset in the middle of a P2's amplitude reads, then run it again in the first cycle out of
     // reset. P2 reads buffer B, which the P1 above wrote, and the same target from the other
     // buffer, so P3 gives the model's outputs again.
-    start_pass(2'(case_kind[1]), case_shift[1], 0, 0, next_buffer, p2_cycle);
+    start_pass(2'(case_kind[1]), case_shift[1], 0, 1, next_buffer, p2_cycle);
     expect_report(2'(case_kind[1]), case_peak[1], case_saturated[1]);
     while (cycle < p2_cycle + FIRST_OUTPUT_CYCLE + PASS_SAMPLES / 2) begin
       @(negedge core_clk);
     end
     note("reset in the middle of P2");
     reset_partition();
-    start_pass(2'(case_kind[1]), case_shift[1], 0, 0, next_buffer, p2_cycle);
+    start_pass(2'(case_kind[1]), case_shift[1], 0, 1, next_buffer, p2_cycle);
     expect_report(2'(case_kind[1]), case_peak[1], case_saturated[1]);
     while (cycle < p2_cycle + PASS_SAMPLES) begin
       @(negedge core_clk);
@@ -1018,10 +1022,22 @@ module cgh_partition_tb;
       arrival_words[k] = column_arrivals[k];
     end
     start_pass(2'(case_kind[2]), case_shift[2], 0, 0, next_buffer, start_cycle);
-    expect_exchange(start_cycle);
+    expect_exchange(start_cycle, 2);
     expect_report(2'(case_kind[2]), case_peak[2], case_saturated[2]);
-    wait_reports($sformatf("P2 and P3 on target buffer %0d", next_buffer));
-    check_outputs_done($sformatf("P3 on target buffer %0d", next_buffer));
+
+    // Start a cold P1 as soon as P3's reads end. Its samples enter the FFT before P3 reports, and
+    // P3's report must still name P3.
+    for (int k = 0; k < PASS_SAMPLES; k++) begin
+      expected_outputs[PASS_SAMPLES + k] = cold_outputs[slot * PASS_SAMPLES + k];
+      arrival_words[PASS_SAMPLES + k] = next_random();
+    end
+    while (cycle < start_cycle + PASS_SAMPLES) begin
+      @(negedge core_clk);
+    end
+    start_pass(PASS_P1, cold_shift[slot], 1, 0, 1'(next_random()), start_cycle);
+    expect_report(PASS_P1, cold_peak[slot], cold_saturated[slot]);
+    wait_reports($sformatf("P2, P3 and cold P1 on target buffer %0d", next_buffer));
+    check_outputs_done($sformatf("P3 and cold P1 on target buffer %0d", next_buffer));
 
     // read the phases again from beat 0
     read_out(1'(case_buffer), phase_words, "phases after the resets");
@@ -1038,6 +1054,7 @@ module cgh_partition_tb;
     reset_age = 0;
     release_age = 0;
     output_count = 0;
+    outputs_due = 0;
     beat_count = 0;
     outputs_armed = 0;
     beats_armed = 0;
