@@ -492,6 +492,28 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not run
      - not run
      - `bench_release <bench_release.rst>`_
+   * - bench17 partition
+     - cgh_partition
+     - bench, coverage and mutants with the dim target, the bridge at one address and the partition bench's P2 with seq_last and cold P1 after P3: seed 2 both benches 96.7% and 85.0% (93.3% and 75.0% before), top's bench alone 93.3% and 75.0% (86.7% and 75.0%); default draw 93.3% and 95.0%, alone 86.7% and 90.0%, as in run 23
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `bench_release <bench_release.rst>`_
+   * - bench17 top
+     - cgh_top
+     - bench, coverage and mutants with the same benches: seed 2 93.3% and 80.0%, default draw 90.0% and 85.0%, both as before; lines 99.4%, branches 98.0%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `bench_release <bench_release.rst>`_
    * - partition-route-16
      - cgh_partition
      - partition-route-15's routed database, slew ECO again, supply pins cut at the top's M7 crossings (6,120 pieces), views with the fast view's outputs on the early path
