@@ -69,22 +69,21 @@ input a setup and a hold constraint for each clock that captures it. The views h
 no clock uncertainty and no source latency, so you derate their arcs as those of any other cell
 and give the clocks their uncertainty at the chip. They assume an ideal edge at every pin.
 
-The top's output tables hold the top's own timing at each load point of the table: the late path
-in the slow and typical views and the early path in the fast view, which serves hold, counted from
-the clock's edge at its pin. An input constraint is the data delay from the pin less the capture
-clock's delay from its pin, plus the register's own check, the worst over that clock's registers.
-``make handoff`` times each level's netlist and SPEF under these conditions and fails when a view
-is optimistic by more than 1 ps anywhere. The top's three views match within 0.01 ps
-(runs/handoff.rst), ``s_axi_awready`` among them, whose early path starts at another register than
-its late path and is about 200 ps shorter.
+Each level's output tables hold the level's own timing at each load point of the table: the late
+path in the slow and typical views and the early path in the fast view, which serves hold, counted
+from the clock's edge at its pin. An input constraint is the data delay from the pin less the
+capture clock's delay from its pin, plus the register's own check, the worst over that clock's
+registers. ``make handoff`` times each level's netlist and SPEF under these conditions and fails
+when a view is optimistic by more than 1 ps anywhere (runs/handoff.rst). ``s_axi_awready`` is
+one case that this settles: its early path starts at another register than its late path and is
+about 200 ps shorter, and the top's fast view carries the early one.
 
-The partition's LEF and Liberty of the hand-off are the views with which sign-off run top-12 timed
-the top, byte for byte, and the top's own Liberty is made through them. Their output tables come
-from the model writer and fail the view check. At SS they are about 27 ps high at small loads and
-up to 167 ps low at 92 fF (``scan_out[7]``), and the fast view, lowered from them, is up to 15.9 ps
-above the early path (runs/handoff.rst). Their input constraints are exact. Use them to
-reproduce the top's sign-off only, and time across both levels with the netlists and the SPEF
-(below).
+The partition's LEF and Liberty of the hand-off are the views with which the top was built and
+signed off, byte for byte, and the top's own Liberty is made through them. The partition's views of
+release 1.0 took their output tables from the model writer, which were up to 167 ps low at 92 fF
+(``scan_out[7]``) and, lowered to the early path, up to 15.9 ps high in the fast view. From release
+1.1 on, both levels' tables are measured, and the top is built and signed off on the partition's
+measured views.
 
 Both levels' timing models are written from the constraints without driving cells on the inputs,
 because the model writer would count a driving cell into every arc (25 ps on ASAP7). Every input
@@ -400,6 +399,6 @@ same databases. What the chip team should know:
   every power and IR figure is an estimate (SRAM macros, above).
 - The top's worst setup path has 5.8 ps at SS, ``target_valid`` into ``u_target_in``, so the
   ``target_valid`` budget is nearly used up.
-- The partition's Liberty views, with which the top was signed off, fail the hand-off's view check
-  on their output tables, so ``make handoff`` ends in ``VIEWS CHECK FAIL`` on them. The top's views
-  pass (Timing views, above).
+- Release 1.0's Liberty views of both levels have output tables that are optimistic at some loads
+  (Timing views, above). The current flow writes views that pass the hand-off's view check at every
+  corner of both levels (runs/handoff.rst, on top-route-16), and release 1.1 will carry them.

@@ -234,3 +234,11 @@ the sessions above with sign-off's conditions. The hold and slew ECO (``eco_fix.
 post-tree step (``post_cts.tcl``) also read the SDC before their parasitics, so their port
 budgets count from a register picked without wires. That was not measured here, and those
 scripts were not changed.
+
+On top-route-16
+---------------
+
+The top was built again from synthesis with this order in both ECOs and the 5 ps margin. The setup
+ECO started at -32.81 ps, swapped 81 cells to SLVT in one round and ended at +7.07 ps by its own
+timing. Sign-off run top-13 read +7.07 ps of setup and +15.55 ps of hold at SS, the ECO's figures
+to the hundredth of a ps.

@@ -349,3 +349,30 @@ Not checked
   holds them for the hand-off netlist, SPEF and conditions, not the quantities themselves.
 - Both levels' views give ``VDD`` and ``VSS`` as signal inputs with a ``max_transition`` and no
   arc. The check accepts them because the netlist with supplies declares them.
+
+Hand-off of top-route-16
+------------------------
+
+With the partition's views written with measured tables too, the top was built again on them
+(top-route-16) and signed off (runs 24 and top-13). ``make handoff`` on that build took 18 min 7 s
+and passed, and its view check passed every view of both levels:
+
+.. code-block:: text
+
+   HANDOFF INPUTS PASS
+   handoff: cgh_partition: 16 views checked
+   handoff: cgh_top: 16 views checked
+   HANDOFF PASS
+   cgh_partition  slow     clock-to-output late       1876      -0.00 ps  phase_data[33] fall 46.08 fF: view 536.87, late path 536.87
+   cgh_partition  fast     clock-to-output early      1876      -0.00 ps  bist_fail[4] fall 23.04 fF: view 268.77, early path 268.77
+   cgh_partition  fast     hold                        290      -0.00 ps  load_data[30] rise to core_clk: view 103.38, required 103.38 at load_data_q[30]$_DFF_P_/D
+   cgh_top        slow     clock-to-output late       1582      -0.00 ps  phase_data[11] rise 92.16 fF: view 1188.35, late path 1188.35
+   cgh_top        fast     clock-to-output early      1582      -0.00 ps  phase_data[16] fall 11.52 fF: view 549.98, early path 549.98
+   cgh_top        fast     hold                        242      -0.00 ps  target_data[47] rise to core_clk: view 356.44, required 356.44 at u_target_in/spare_data[47]$_DFF_P_/D
+   VIEWS CHECK PASS
+
+The partition's views of the hand-off are those with which the top was built and signed off, and
+flat timing of both netlists agrees with the top's sign-off on them (setup +7.1 ps, hold +8.2 ps at
+SS and +4.9 ps at FF). The same measured views, checked by themselves on the release 1.0 hand-off's
+netlist and SPEF of the partition before the top was built on them, passed at all three corners
+too.

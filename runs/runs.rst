@@ -712,3 +712,80 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `release <release.rst>`_
+   * - partition views 17m
+     - cgh_partition
+     - partition-route-17's views written again with measured output tables (``VIEW_MEASURED_OUTPUTS``); the view check passes all three corners
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 64,703
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - top-route-15 ECO trial
+     - cgh_top
+     - release 1.0's routed top, its ECOs again with the SPEF read first and the port buffers taken out (91) and swapped (140): slack and electrical checks +10.5 ps and +4.5 ps at FF; DRC seed 2 passes
+     - +0.011
+     - 0
+     - +0.004 (FF)
+     - not run
+     - passed
+     - not counted
+     - not counted
+     - `hold_padding <hold_padding.rst>`_
+   * - top-route-16
+     - cgh_top
+     - from synthesis on the measured partition views; hold ECO takes out 32 port buffers, swaps 135 and adds 97; setup ECO swaps 81 (113 min at 8 threads)
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - 0
+     - passed
+     - 26,718
+     - 3,732
+     - `hold_padding <hold_padding.rst>`_
+   * - sign-off 24
+     - cgh_partition
+     - whole run with --record on partition-route-17 with the measured views: SIGNOFF PASS, figures equal to run 23's
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - not counted
+     - `draws <draws.rst>`_
+   * - sign-off top-13
+     - cgh_top
+     - whole run with --record on top-route-16: SIGNOFF PASS; hold +15.6 ps SS, +11.9 ps TT, +4.9 ps FF; IR 0.377% and 0.402%; port skew core_clk 16.3 ps SS, axi_clk 52.2 ps SS; clock slew 25.5 ps; 715.1 mW; mutants 90% and 85%
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - 0
+     - passed
+     - 26,718
+     - 3,732
+     - `hold_padding <hold_padding.rst>`_
+   * - checks on top-route-16
+     - both
+     - scan (8 chains of 8,025 to 8,026 flops), MBIST (5,169 cycles, faults found), four-state, floorplan, flat timing (setup +7.1 ps, hold +8.2 ps SS, +4.9 ps FF, both modes) and tests/ir_top (VDD 1.22%, VSS 1.67%) pass; hand-off and view check pass
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - draws
+     - both
+     - DRC seeds 2, 3 and 4 of the partition and 2 and 3 of the top pass; mutant seed 2 of both levels passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - passed
+     - not counted
+     - not counted
+     - `draws <draws.rst>`_
