@@ -32,9 +32,8 @@ proc read_constraints {} {
 # The ports' budgets count from the register nearest the tree's mean
 # arrival, which the constraints pick when they are read. Read on a tree
 # without wires, they took a register 23 ps early at the fast corner, and
-# this ECO then saw hold at the target ports 12.6 ps below sign-off's and
-# setup 13.7 ps above it. A SPEF read without a corner left the fast corner
-# 0.6 ps off as well.
+# this ECO then saw hold at the target ports 12.6 ps below sign-off's. A
+# SPEF read without a corner left the fast corner 0.6 ps off as well.
 proc read_eco_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
