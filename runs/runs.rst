@@ -769,7 +769,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - `hold_padding <hold_padding.rst>`_
    * - checks on top-route-16
      - both
-     - scan (8 chains of 8,025 to 8,026 flops), MBIST (5,169 cycles, faults found), four-state, floorplan, flat timing (setup +7.1 ps, hold +8.2 ps SS, +4.9 ps FF, both modes) and tests/ir_top (VDD 1.22%, VSS 1.67%) pass; hand-off and view check pass
+     - scan (8 chains of 8,025 to 8,026 flops), MBIST (5,169 cycles, faults found), four-state, floorplan, flat timing (setup +7.1 ps, hold +8.2 ps SS, +4.9 ps FF, both modes), tests/ir_top (VDD 1.22%, VSS 1.67%) and tests/ir_flat (VDD 1.51%, VSS 1.81% at 1.25 times) pass; hand-off and view check pass
      - +0.007
      - 0
      - +0.005 (FF)

@@ -65,7 +65,7 @@ estimates, since their timing views are typical only.
 | clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 25.5 ps | sign-off runs 24 and top-13 |
 | port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 16.3 ps at SS, 19.0 ps at TT and 20.9 ps at FF, axi_clk 52.2 ps at SS | sign-off runs 24 and top-13 |
 | SLVT cells | at most 25% | partition 1.5%; top 3.4% | partition-route-17, top-route-16 after its ECOs |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.51% and VSS 1.81% (1.21% and 1.45% at the run's power); partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off VDD 0.393% and VSS 0.491% at the run's power; top with the partition's own currents at every M7 crossing VDD 1.52% and VSS 2.09% (1.22% and 1.67% at the run's power) | sign-off runs 23 and top-12, tests/ir_flat and tests/ir_top on them |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.51% and VSS 1.81% (1.21% and 1.45% at the run's power); partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off VDD 0.377% and VSS 0.402% at the run's power; top with the partition's own currents at every M7 crossing VDD 1.52% and VSS 2.09% (1.22% and 1.67% at the run's power) | sign-off runs 24 and top-13, tests/ir_flat and tests/ir_top on them |
 | cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 26,718 routed after the ECOs, taps and fill aside | partition-route-17, top-route-16 |
 | memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-16 with partition-route-17 |
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,026 flops through all partitions; all pass | tests/scan on the same databases |
@@ -141,8 +141,8 @@ has M8 and M9 straps every 6.0 um and 21 V6 cuts at each crossing with a partiti
 close its timing and slew: the hold ECO takes out port-path delay buffers that the ports do not
 need and adds them before pins short of hold, a buffer goes halfway along nets near the slew limit,
 and SLVT twins go on paths within 5 ps of setup. Flat timing of both levels agrees with it (setup
-+7.1 ps, hold +4.9 ps at FF) and passes in both modes, the scan, MBIST, four-state and floorplan
-checks pass on the same databases, and `make handoff` with its view check passes.
++7.1 ps, hold +4.9 ps at FF) and passes in both modes, the scan, MBIST, four-state, flat IR and
+floorplan checks pass on the same databases, and `make handoff` with its view check passes.
 
 Open:
 
