@@ -47,18 +47,17 @@ DRC
      - pass, 0 violations, 5,858 s at 4 threads
    * - top, top-route-16
      - seed 4
-     - not run to the end
-     - stopped at 94 windows, to leave the cores to sign-off run top-13
+     - 616, 209 in the default draw, 210 in seed 2's, 207 in seed 3's
+     - pass, 0 violations, 3,808 s at 6 threads
    * - top, the release 1.0 database after the ECO trial (runs/hold_padding.rst)
      - seed 2
      - 616
      - pass, 0 violations, 5,354 s
 
-The partition's four draws covered 142 distinct windows of its 304, and the top's three draws
-1,367 of its 3,078. The top's third other seed is still to be run. Each run also passed its
-``gds/wires`` and ``gds/cells`` items, and left the markers of the rules that stock blocks break
-too unjudged (45,750 to 47,103 at the partition, 1.41 to 1.44 million at the top), as sign-off
-does in every run.
+The partition's four draws covered 142 distinct windows of its 304, and the top's four draws 1,631
+of its 3,078. Each run also passed its ``gds/wires`` and ``gds/cells`` items, and left the markers
+of the rules that stock blocks break too unjudged (45,750 to 47,103 at the partition, 1.41 to 1.44
+million at the top, 1,415,903 in seed 4's run), as sign-off does in every run.
 
 Mutants
 -------

@@ -780,7 +780,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - `handoff <handoff.rst>`_
    * - draws
      - both
-     - DRC seeds 2, 3 and 4 of the partition and 2 and 3 of the top pass; mutant seed 2 of both levels passes
+     - DRC seeds 2, 3 and 4 of the partition and of the top pass (the top's seed 4 on top-route-16, 1,631 of its 3,078 windows in four draws); mutant seed 2 of both levels passes
      - not run
      - not run
      - not run

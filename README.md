@@ -71,7 +71,7 @@ estimates, since their timing views are typical only.
 | scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,026 flops through all partitions; all pass | tests/scan on the same databases |
 | no control output unknown after reset | four-state simulation | passes | tests/fourstate |
 | RTL coverage | 90% of lines and branches | partition 99.8% and 99.3% by the top's bench alone; top 99.4% and 98.0% | sign-off runs 24 and top-13 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95% with both benches, 86.7% and 90.0% by the top's bench alone, which is what counts at a release; top 90% and 85%; the seed-2 draws and three other DRC draws pass too (runs/draws.rst) | sign-off runs 24 and top-13 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95% with both benches, 86.7% and 90.0% by the top's bench alone, which is what counts at a release; top 90% and 85%; the seed-2 draws and three other DRC draws of each level pass too (runs/draws.rst) | sign-off runs 24 and top-13 |
 | sign-off, both levels | SIGNOFF PASS | partition and top SIGNOFF PASS in their sign-off runs; release runs of this flow not made yet | sign-off runs 24 and top-13 (release 1.0: runs 23 and top-12 and their release runs) |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
@@ -148,8 +148,6 @@ Open:
 
 - Release 1.1: `make release` from a clean checkout, with the locked limits within reach, is not
   run yet; the figures above come from a working build of the same flow.
-- The top's DRC with a third other seed (seed 4) was stopped at 94 of 616 windows to leave the
-  cores to sign-off, so the top has two other draws, not three (runs/draws.rst).
 - There is no signoff/pending. CI (`.ci/run`) passed on a clean clone of commit af498a3 in
   2,014 s, beside other runs.
 
