@@ -9,12 +9,12 @@ AXI4-Lite slave, an interrupt, two 64-bit pixel streams, the scan ports and the 
 M9. Every port and register is specified in the interface specification, and the sizes quoted here
 are derived in the specification.
 
-This is release 1.0. Both levels are signed off in the release run (runs/release.rst), made by
-``make release`` from a clean checkout of commit 7777121 with an empty build folder: sign-off run
-23 on partition-route-17 and sign-off run top-12 on top-route-15 after its ECOs end in SIGNOFF
-PASS, and so do the ``--release`` runs of both levels. Partition-route-17 is partition-route-16
-built again, with the same netlist, LEF and Liberty. The views below come from these two
-databases. What remains open is listed under Open items.
+This is release 1.1. Both levels are signed off in the release run (runs/release.rst), made by
+``make release`` from a clean checkout of commit f9203da with an empty build folder: sign-off run
+25 on partition-route-18 and sign-off run top-14 on top-route-17 after its ECOs end in SIGNOFF
+PASS, and so do the ``--release`` runs of both levels. The views below come from these two
+databases, and every Liberty view of both levels passes the hand-off's comparison with its own
+netlist and SPEF. What remains open is listed under Open items.
 
 Hand-off views
 ==============
@@ -104,8 +104,8 @@ does not use, nor on ``s_axi_bresp`` and ``s_axi_rresp``, which are constant 0 (
 For timing across both levels you read ``cgh_top.v`` and ``cgh_partition.v``, link ``cgh_top``,
 read ``cgh_top_CORNER.spef`` and ``cgh_partition_CORNER.spef`` once for each copy with ``-path
 u_part0`` to ``-path u_part7``, and read the top's SDC of the mode and corner. The project's own
-run of this kind (``make check-flat`` on top-route-15) passes in both modes at SS and FF, with
-setup +5.8 ps and hold +6.7 ps at FF.
+run of this kind (``make check-flat`` on top-route-17) passes in both modes at SS and FF, with
+setup +7.1 ps and hold +4.9 ps at FF.
 
 Clocks
 ======
@@ -130,8 +130,8 @@ every path between them, so ``axi_clk`` must stay in phase with ``core_clk``. Th
 declare ``axi_clk`` as generated from ``core_clk`` by division by two and add the divider's 20 ps
 to the setup and hold uncertainty of every path between the clocks (50 ps setup, 30 ps hold). A
 larger skew between the pins is not covered by sign-off. Inside the block, a chain of buffers
-delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (799.6 ps against 755.9 ps
-at SS, sign-off top-12), so the two pins need only be in phase with each other.
+delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (799.9 ps against 749.8 ps
+at SS, sign-off top-14), so the two pins need only be in phase with each other.
 
 In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because every chain
 holds flops of both domains.
@@ -213,9 +213,9 @@ loads differ, time the ports with the Liberty of the hand-off.
      - 2.5 ns output
      -
 
-The port registers of ``core_clk`` are clocked within 11.0 ps of the mean arrival at SS, 24.3 ps
-at TT and 33.0 ps at FF, and those of ``axi_clk`` within 43.1 ps at SS, against limits of 47.2 ps
-and 94.3 ps (sign-off top-12).
+The port registers of ``core_clk`` are clocked within 16.3 ps of the mean arrival at SS, 19.0 ps
+at TT and 20.9 ps at FF, and those of ``axi_clk`` within 52.2 ps at SS, against limits of 47.2 ps
+and 94.3 ps (sign-off top-14).
 
 Streams and interrupt
 ---------------------
@@ -247,7 +247,7 @@ channel of the south row, alternately on M3 and M5. From west to east they run `
 ``phase_ready`` and the 64 ``phase_data`` pins. Each data bus is ordered bit 0 of every pixel first,
 pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``, ``target_data[8]``, ...,
 ``target_data[56]``, ``target_data[1]``, ...), so the eight pixels of a beat stay side by side at
-every bit. The positions are those of the hand-off abstract of top-route-15, the same as top-route-13's.
+every bit. The positions are those of the hand-off abstract of top-route-17.
 
 Power
 =====
@@ -273,7 +273,7 @@ IR drop
 The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
 sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
 between them. The run's power is 86.81 mW a partition and 715.1 mW for the whole block (sign-off
-runs 23 and top-12, the workload at TT).
+runs 25 and top-14, the workload at TT).
 
 .. list-table::
    :header-rows: 1
@@ -286,17 +286,17 @@ runs 23 and top-12, the workload at TT).
    * - partition
      - 0.6%
      - 0.75%
-     - VDD 0.456% and VSS 0.374% (sign-off runs 22 and 23)
+     - VDD 0.456% and VSS 0.374% (sign-off run 25)
    * - top
      - 1.8%
      - 2.25%
-     - VDD 0.393% and VSS 0.491% by sign-off top-12. VDD 1.22% and VSS 1.67% by
+     - VDD 0.377% and VSS 0.402% by sign-off top-14. VDD 1.22% and VSS 1.67% by
        ``tests/ir_top``, which loads every crossing with the partition's own current
    * - flat
      - 2.4%
      - 3.0%
      - VDD 1.21% and VSS 1.45% (1.51% and 1.81% at 1.25 times) by ``tests/ir_flat`` on
-       top-route-15 and eight copies of partition-route-17
+       top-route-17 and eight copies of partition-route-18
 
 Partition supply pins
 ---------------------
@@ -322,7 +322,7 @@ slots 3 and 4, and then through the top's own segment, which ends beside the wes
 synchronisers are not on the chains. To shift, you hold ``scan_en`` and ``test_mode`` at 1 and
 drive both clock pins with the same 100 MHz clock.
 
-.. list-table:: Chains of top-route-15 (``make check-scan``)
+.. list-table:: Chains of top-route-17 (``make check-scan``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -346,8 +346,8 @@ Memory BIST
 ===========
 
 The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. A run takes
-5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-12) and on the final
-netlists of both levels (``make check-mbist`` on top-route-15 and partition-route-17). You run it as
+5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-14) and on the final
+netlists of both levels (``make check-mbist`` on top-route-17 and partition-route-18). You run it as
 follows:
 
 #. Stop the target stream or let it finish, because every target taken before the end of the run
@@ -391,14 +391,16 @@ and pins and their own corner views, and time and solve the grid again.
 Open items
 ==========
 
-This list is taken from the README of this hand-off. Nothing is pending at release 1.0: both
+This list is taken from the README of this hand-off. Nothing is pending at release 1.1: both
 levels end in SIGNOFF PASS in their sign-off and release runs, and every own check passes on the
 same databases. What the chip team should know:
 
 - The SRAM timing and power views are typical only, so every figure on a path through a macro and
   every power and IR figure is an estimate (SRAM macros, above).
-- The top's worst setup path has 5.8 ps at SS, ``target_valid`` into ``u_target_in``, so the
-  ``target_valid`` budget is nearly used up.
-- Release 1.0's Liberty views of both levels have output tables that are optimistic at some loads
-  (Timing views, above). The current flow writes views that pass the hand-off's view check at every
-  corner of both levels (runs/handoff.rst, on top-route-16), and release 1.1 will carry them.
+- The top's setup margin is thin: +7.1 ps inside the top, and +7.6 ps on the worst port path,
+  ``phase_ready`` (``target_valid`` has +26.7 ps). Sign-off derates both clock arrivals of a port
+  path and credits no reconvergence pessimism, which takes about 93 ps of each input budget.
+- Release 1.0's Liberty views of both levels had output tables that were optimistic at some loads,
+  and its top fast view kept the late path on ``s_axi_awready``. Release 1.1's views pass the
+  hand-off's view check at every corner of both levels (Timing views, above). The output
+  transition tables still come from the model writer, and the check does not compare them.

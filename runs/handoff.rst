@@ -376,3 +376,11 @@ flat timing of both netlists agrees with the top's sign-off on them (setup +7.1 
 SS and +4.9 ps at FF). The same measured views, checked by themselves on the release 1.0 hand-off's
 netlist and SPEF of the partition before the top was built on them, passed at all three corners
 too.
+
+Hand-off of release 1.1
+-----------------------
+
+``make handoff`` in the run of release 1.1 (runs/release.rst) wrote the views of partition-route-18
+and top-route-17, whose netlists and final databases equal those of the build above, in 18 min,
+and its view check passed every view of both levels with the same worst arcs as above (``-0.00
+ps`` at every corner and kind; ``VIEWS CHECK PASS``).

@@ -1,5 +1,168 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+The release run is ``make release`` on a clean clone of commit f9203da with an empty build folder
+and the specification's locked limits within reach of the clone, at 8 threads (``NUM_CORES=8``, 6
+for the runs beside another, ``SIDE_CORES``), with the steps of release 1.0 (below). Before it
+builds anything, ``make release`` now runs ``signoff lock`` and stops unless it passes; in the
+clone it printed::
+
+    pass files: 0 of 2 locked files are missing or changed
+    LOCK PASS
+
+Its databases are partition-route-18 and top-route-17. It started at 07:47:48 UTC and ended at
+13:22:51 UTC (5 h 35 min). The script's own list (build/release.txt)::
+
+    commit f9203da5273ff9c49b41ef2aa3174617051d644a
+    started 2026-12-26 07:47:48 UTC
+    mode release
+    make-partition               rc=0    61 min  (from 0 min)
+    signoff-cgh_partition        rc=0    26 min  (from 61 min)
+    release-cgh_partition        rc=0    27 min  (from 87 min)
+    make-top                     rc=0   117 min  (from 61 min)
+    signoff-cgh_top              rc=0    61 min  (from 178 min)
+    checks                       rc=0    37 min  (from 240 min)
+    release-cgh_top              rc=0    75 min  (from 240 min)
+    handoff                      rc=0    18 min  (from 316 min)
+    ir-maps                      rc=0     0 min  (from 334 min)
+    signoff-cgh_partition: SIGNOFF PASS cgh_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-cgh_top: SIGNOFF PASS cgh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    release-cgh_partition: SIGNOFF PASS cgh_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release-cgh_top: SIGNOFF PASS cgh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ended 2026-12-26 13:22:51 UTC, 335 min, status 0
+
+The lock check passed in all four sign-off runs (``PASS  lock  2 of 2 items passed``), where the
+partition's runs of release 1.0 had printed N/A.
+
+Partition-route-18
+~~~~~~~~~~~~~~~~~~
+
+The partition was built again from synthesis (61 min). Its final netlist, LEF and three Liberty
+views have the SHA-256 checksums of partition-route-17's with its measured views (the working build
+of runs/handoff.rst), and its GDS differs from that one only in the time stamps of the BGNLIB and
+BGNSTR records (the same 8,839,499 records otherwise). Sign-off run 25 (26 min at 6 cores, beside
+the top's build) read the figures of run 24: runs/signoff.csv did not change::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 148 s
+    PASS  ir           2 of 2 items passed, 1318 s
+    PASS  drc          3 of 3 items passed, 1369 s
+    PASS  mutants      2 of 2 items passed, 1556 s
+    SIGNOFF PASS cgh_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +36.2 ps and hold +10.6 ps at SS, IR 0.456% on VDD and 0.374% on VSS. Its release run (27
+min) compared that record (19 of 19) and ends in ``SIGNOFF PASS cgh_partition: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. By the top's bench alone, which is what
+counts at a release, the partition's coverage is 99.8% of lines and 99.3% of branches, and 86.7%
+of its mutants (26 of 30) and 90.0% of its control mutants (18 of 20) are caught.
+
+Top-route-17
+~~~~~~~~~~~~
+
+``make top`` took 117 min, detailed routing 39 min 44 s at a peak of 18.4 GB, ending with no
+violation. Its ECOs: the slew ECO swapped 12 drivers near the slew limit to SLVT; the hold ECO took
+out 32 port-path delay buffers, made 135 others L or SL twins, added 97 delay buffers and split 2
+nets; the setup ECO swapped 81 cells on 18 paths short of 5 ps to SLVT in one round. The final
+database (``6_final.odb``) and netlist have the checksums of top-route-16's, the working build
+on which the top's other DRC draws ran (runs/draws.rst), and its GDS differs from that one only in
+the time stamps of its BGNLIB and BGNSTR records. Sign-off run top-14 (61 min at 8 cores) read
+the figures of top-13, and runs/signoff.csv did not change::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        30 of 30 items passed, 125 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  mutants      2 of 2 items passed, 1712 s
+    PASS  drc          3 of 3 items passed, 3699 s
+            note: the deck ran on 616 of the die's 3078 windows; --seed draws others
+            note: 1442158 markers lie in 18 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS cgh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +7.1 ps at SS (``g_slot_up[3].u_stat_data/q[0]`` to ``u_seq/first_sat[35]``), hold +15.6 ps
+at SS, +11.9 ps at TT and +4.9 ps at FF, IR 0.377% on VDD and 0.402% on VSS, 26,718 cells in
+3,732 um2, 715.15 mW on the workload at TT, 28.5 iterations a sub-frame.
+
+The top's release run, ``signoff run signoff/cgh_top.toml --release`` on top-route-17 (75 min at 6
+cores, beside the own checks), compared the record that top-14 had just written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 547 s
+    PASS  mutants      2 of 2 items passed, 2280 s
+    PASS  drc          3 of 3 items passed, 4522 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cgh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Coverage by the top's bench is 99.4% of lines and 98.0% of branches, and 90% of the mutants (27 of
+30) and 85% of the control mutants (17 of 20) are caught.
+
+The own checks
+~~~~~~~~~~~~~~
+
+``make -k checks`` on partition-route-18 and top-route-17 (37 min, beside the top's release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - outcome
+   * - four-state reset simulation
+     - FOURSTATE PASS: 4,001 core cycles after the reset, none with an unknown control output
+   * - scan shift through every chain, both levels
+     - SCAN PASS: the partition's 8 chains of 934 flops; the top's chains 0 and 1 of 8,027 flops,
+       2 to 4 of 8,026 (inverted) and 5 to 7 of 8,025
+   * - MBIST on the final netlists, also with ``test_mode`` at 1 and with faults
+     - MBIST PASS (5,169 core cycles)
+   * - flat timing
+     - FLAT PASS: setup +7.1 ps, hold +8.2 ps at SS and +4.9 ps at FF in func; setup 7,055.2 ps
+       and hold +15.6 ps at SS, hold +4.9 ps at FF in shift; 987 drivers without parasitics, none
+       with a load
+   * - the top's IR with the partition's own current at every M7 crossing
+     - IR TOP PASS: VDD 1.22% (8.52 mV) and VSS 1.67% (11.70 mV) at the run's power against 1.8%,
+       1.52% and 2.09% at 1.25 times
+   * - flat IR
+     - IR FLAT PASS: VDD 1.21% (8.46 mV) and VSS 1.45% (10.10 mV) at the run's power, 1.51% and
+       1.81% at 1.25 times against 3%, each solve in about 8 min
+   * - floorplan
+     - passes at both levels (13 and 7 checks on the placed databases)
+
+Every figure equals the working build's on top-route-16 (runs/runs.rst).
+
+Hand-off and maps
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` (18 min) wrote every view of both levels from the release run's databases, each
+MANIFEST naming commit f9203da, and its view check passed every view of both levels. The worst
+arc of each kind, in ps (the full table is in build/release_logs/handoff.log)::
+
+    HANDOFF INPUTS PASS
+    handoff: cgh_partition: 16 views checked
+    handoff: cgh_top: 16 views checked
+    HANDOFF PASS
+    check_views: comparing 6 views with their netlists in build/handoff
+    cgh_partition  slow     clock-to-output late       1876      -0.00 ps  phase_data[33] fall 46.08 fF: view 536.87, late path 536.87
+    cgh_partition  fast     clock-to-output early      1876      -0.00 ps  bist_fail[4] fall 23.04 fF: view 268.77, early path 268.77
+    cgh_partition  fast     hold                        290      -0.00 ps  load_data[30] rise to core_clk: view 103.38, required 103.38 at load_data_q[30]$_DFF_P_/D
+    cgh_top        slow     clock-to-output late       1582      -0.00 ps  phase_data[11] rise 92.16 fF: view 1188.35, late path 1188.35
+    cgh_top        fast     clock-to-output early      1582      -0.00 ps  phase_data[16] fall 11.52 fF: view 549.98, early path 549.98
+    cgh_top        fast     hold                        242      -0.00 ps  target_data[47] rise to core_clk: view 356.44, required 356.44 at u_target_in/spare_data[47]$_DFF_P_/D
+    VIEWS CHECK PASS
+
+``make ir-maps`` drew the six maps in runs/ from sign-off run 25, ``tests/ir_top`` and
+``tests/ir_flat`` of this run (IR MAP PASS), and ``make pictures``, run afterwards from the project
+checkout on the release's build folder, drew the layouts (the partition's picture is unchanged).
+Every figure of this release equals the working build's (sign-off runs 24 and top-13, runs/runs.rst).
+
+CI
+~~
+
+CI (``.ci/run``) ran on a clean clone of commit 53415cb, which differs from f9203da only in
+runs/ and the README, with an empty home folder beside the release run's top build, and passed in
+1,611 s.
+
 Release 1.0
-===========
+-----------
 
 The release run is ``make release`` on a clean clone of commit 7777121 with an empty build folder,
 at 8 threads (``NUM_CORES=8``, 6 for the runs beside another, ``SIDE_CORES``). ``make release``
@@ -37,7 +200,7 @@ Its databases are partition-route-17 and top-route-15. It started at 15:48:42 UT
     ended 2026-12-25 20:35:26 UTC, 286 min, status 0
 
 The lock check in the clean clone
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's two runs in the clean clone printed ``N/A lock``: the specification's locked
 limits were not within reach of the clone, so nothing was compared. They were put within reach
@@ -47,7 +210,7 @@ check alone in the same clone passed too::
     PASS  lock         2 of 2 items passed, 0 s
 
 Partition-route-17
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The partition was built again from synthesis (59 min). Its final netlist, its LEF and its
 Liberty views have the checksums of partition-route-16's, so it is the same design, and sign-off
@@ -71,7 +234,7 @@ By the top's bench alone, which is what counts at a release, the partition's cov
 lines and 99.3% of branches, and 86.7% of its mutants and 90.0% of its control mutants are caught.
 
 Top-route-15
-------------
+~~~~~~~~~~~~
 
 Top-route-15 is the first full build of the denser top grid: M8 and M9 straps 2 um wide and 1 um
 apart (6.0 um pitch), and 3 x 7 V6 cuts at each crossing of a top M7 strap with a partition's M6
@@ -127,7 +290,7 @@ cells: the worst setup path is now a port path, and the ``core_rst_n`` bound is 
 worst. The DRC check passed on the new V6 arrays in the windows that it drew.
 
 The own checks
---------------
+~~~~~~~~~~~~~~
 
 ``make -k checks`` on partition-route-17 and top-route-15:
 
@@ -160,7 +323,7 @@ The own checks
 row ``ir_top`` leaves the pending list, which is now empty.
 
 The top's release run
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/cgh_top.toml --release`` on top-route-15 (66 min at 6 cores, beside the own
 checks) compared the record that top-12 had just written and ends in SIGNOFF PASS::
@@ -173,7 +336,7 @@ Coverage by the top's bench is 99.4% of lines and 98.0% of branches, and 90% of 
 85% of the control mutants are caught, as in top-12.
 
 Hand-off and maps
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` (2 min) wrote every view of both levels from the release run's databases::
 
@@ -191,7 +354,7 @@ drew the six maps in runs/ from sign-off run 23, ``tests/ir_top`` and ``tests/ir
 run (IR MAP PASS), and ``make pictures``, run afterwards in the same clone, drew the layouts.
 
 Against the figures recorded before
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The partition's figures are those of sign-off run 22 and its release run, to the digit.
 - The top's figures differ, since top-route-15 has the denser grid and was routed again (table
@@ -200,7 +363,7 @@ Against the figures recorded before
   the maps come from the new grid.
 
 CI
---
+~~
 
 CI (``.ci/run``) ran on a clean clone of commit 7777121 with an empty home folder beside the
 release run's partition build, and passed in 1,668 s.

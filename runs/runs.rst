@@ -769,7 +769,7 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - `hold_padding <hold_padding.rst>`_
    * - checks on top-route-16
      - both
-     - scan (8 chains of 8,025 to 8,026 flops), MBIST (5,169 cycles, faults found), four-state, floorplan, flat timing (setup +7.1 ps, hold +8.2 ps SS, +4.9 ps FF, both modes), tests/ir_top (VDD 1.22%, VSS 1.67%) and tests/ir_flat (VDD 1.51%, VSS 1.81% at 1.25 times) pass; hand-off and view check pass
+     - scan (8 chains of 8,025 to 8,027 flops), MBIST (5,169 cycles, faults found), four-state, floorplan, flat timing (setup +7.1 ps, hold +8.2 ps SS, +4.9 ps FF, both modes), tests/ir_top (VDD 1.22%, VSS 1.67%) and tests/ir_flat (VDD 1.51%, VSS 1.81% at 1.25 times) pass; hand-off and view check pass
      - +0.007
      - 0
      - +0.005 (FF)
@@ -789,3 +789,80 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `draws <draws.rst>`_
+   * - partition-route-18
+     - cgh_partition
+     - release 1.1: ``make partition`` from a clean checkout of f9203da beside the locked limits (61 min); netlist, LEF and Liberty identical to partition-route-17's with its measured views, GDS equal but for its time stamps
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - sign-off 25
+     - cgh_partition
+     - release 1.1: whole run with --record on partition-route-18: SIGNOFF PASS, lock check passes, runs/signoff.csv unchanged
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - release partition-3
+     - cgh_partition
+     - release 1.1: signoff run --release on partition-route-18: SIGNOFF PASS, lock check passes, record compared (19 of 19); top's bench alone 86.7% and 90.0% of mutants
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - passed
+     - 64,703
+     - 8,898
+     - `release <release.rst>`_
+   * - top-route-17
+     - cgh_top
+     - release 1.1: ``make top`` (117 min); 32 port-path buffers taken out, 135 swapped, 97 added, 81 SLVT swaps; final database and netlist identical to top-route-16's
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0 (router)
+     - 26,718
+     - 3,732
+     - `release <release.rst>`_
+   * - sign-off top-14
+     - cgh_top
+     - release 1.1: whole run with --record on top-route-17 after its ECOs: SIGNOFF PASS, lock check passes, runs/signoff.csv unchanged
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - 0
+     - passed
+     - 26,718
+     - 3,732
+     - `release <release.rst>`_
+   * - release top-2
+     - cgh_top
+     - release 1.1: signoff run --release on top-route-17: SIGNOFF PASS, lock check passes, record compared (21 of 21)
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - 0
+     - passed
+     - 26,718
+     - 3,732
+     - `release <release.rst>`_
+   * - checks on top-route-17
+     - both, cgh_top, flat
+     - release 1.1: tests/flat passes (setup +7.1 ps, hold +8.2 ps at SS, +4.9 ps at FF); tests/ir_top passes (VDD 1.22%, VSS 1.67%); tests/ir_flat passes (VDD 1.51%, VSS 1.81% at 1.25 times); scan, MBIST, four-state and floorplan pass
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `release <release.rst>`_

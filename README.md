@@ -7,24 +7,24 @@ copies of one hardened partition `cgh_partition` and 64 SRAM macros.
 
 ![Routed top level](runs/cgh_top_routed.png)
 
-The picture shows the routed top level of release 1.0 (top-route-15 after its ECOs): the eight
+The picture shows the routed top level of release 1.1 (top-route-17 after its ECOs): the eight
 partitions as blocks around the spine, which holds the top's logic, the centre channel of the
 south row, which carries only the streams' wires, clock and repeaters, and the pocket of port
 registers beside the south pins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7777121, built and signed off by `make release` from a clean checkout with
-an empty build folder in one run of 4 h 46 min (runs/release.rst). Both levels end in SIGNOFF
-PASS, in their sign-off runs and in their `--release` runs, and every own check passes on the same
-databases. Nothing is pending. The flow has changed since (below), so later commits do not rebuild
-release 1.0.
+Release 1.1 is commit f9203da, built and signed off by `make release` from a clean checkout with
+an empty build folder and the specification's locked limits within reach, in one run of 5 h 35 min
+(runs/release.rst). Both levels end in SIGNOFF PASS in their sign-off runs (25 and top-14) and
+in their `--release` runs, the lock check passes in all four, and every own check passes on the
+same databases, as does `make handoff` with its view check. Nothing is pending. The release's
+databases are partition-route-18 and top-route-17. Top-route-17's final database and netlist have
+the checksums of top-route-16's, the working build on which the other draws ran, and
+partition-route-18's netlist, LEF and Liberty views those of partition-route-17 with its measured
+views; the GDS files differ from those only in the time stamps of their records.
 
-## Since release 1.0
-
-Release 1.1 is not made yet. The flow changes below are built and signed off on a working build
-(the partition's views written again from partition-route-17, top-route-16 from synthesis, sign-off
-runs 24 and top-13), and `make release` from a clean checkout is the next step.
+What changed since release 1.0:
 
 - Both levels' Liberty views hold output tables measured on the level's own netlist and SPEF,
   the early path in the fast view. The model writer's tables were up to 223 ps low on the top's
@@ -37,42 +37,49 @@ runs 24 and top-13), and `make release` from a clean checkout is the next step.
   ECO's margin is back at 5 ps (runs/eco_extraction.rst).
 - The hold ECO takes out the delay buffers on port paths whose endpoints keep their margin
   without them and speeds up others. The tree's repair had padded `target_valid` to 45.5 ps of hold
-  at FF, and it was the top's worst setup path at +5.8 ps (runs/hold_padding.rst).
-- Other draws of DRC and mutants (runs/draws.rst), and four tests for mutants of the seed-2 draw
-  (runs/bench_release.rst).
+  at FF, and it was the top's worst setup path at +5.8 ps; it now has +26.7 ps
+  (runs/hold_padding.rst).
+- Three other DRC draws of each level and one other mutant draw of each level, all clean, and four
+  tests for mutants of the seed-2 draw (runs/draws.rst, runs/bench_release.rst).
 - `make release` stops before any build when the lock check does not pass from the checkout.
+
+## Release 1.0
+
+Release 1.0 is commit 7777121, built and signed off by `make release` from a clean checkout in one
+run of 4 h 46 min (runs/release.rst). Both levels ended in SIGNOFF PASS; the partition's two runs
+there printed N/A for the lock check, since the locked limits were not within reach of that clone.
+Later commits do not rebuild release 1.0.
 
 ## Targets and results
 
 Figures from RTL simulation come from the bench at the commit of this README. Layout figures come
-from the working build of this flow: the partition from partition-route-17 with its measured views
-and sign-off run 24, the top from top-route-16 after its hold, slew and setup ECOs with sign-off
-run top-13, and flat timing, the IR checks and the own checks on those two databases
-(runs/runs.rst). Release 1.0's figures are in runs/release.rst. Paths through the SRAM macros are
-estimates, since their timing views are typical only.
+from the run of release 1.1 (runs/release.rst): the partition from partition-route-18 with sign-off
+run 25, the top from top-route-17 after its hold, slew and setup ECOs with sign-off run top-14, and
+flat timing, the IR checks and the own checks on those two databases. Paths through the SRAM
+macros are estimates, since their timing views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: setup +36.2 ps, hold +10.6 ps; top: setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT and +4.9 ps at FF, both modes | sign-off runs 24 and top-13 |
-| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by a chain of buffers to the core register tree's mean arrival (799.9 ps against 749.8 ps at SS) | top-13 |
-| scan shift clock | 10 ns | both levels pass setup and hold in shift | sign-off runs 24 and top-13 |
-| flat timing, both levels | setup and hold met | setup +7.1 ps; hold +8.2 ps at SS and +4.9 ps at FF; 987 drivers without parasitics, none with a load | tests/flat on top-route-16 with partition-route-17 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: setup +36.2 ps, hold +10.6 ps; top: setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT and +4.9 ps at FF, both modes | sign-off runs 25 and top-14 |
+| AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by a chain of buffers to the core register tree's mean arrival (799.9 ps against 749.8 ps at SS) | top-14 |
+| scan shift clock | 10 ns | both levels pass setup and hold in shift | sign-off runs 25 and top-14 |
+| flat timing, both levels | setup and hold met | setup +7.1 ps; hold +8.2 ps at SS and +4.9 ps at FF; 987 drivers without parasitics, none with a load | tests/flat on top-route-17 with partition-route-18 |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
-| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | partition-route-17 |
-| top outline | from the partition | 808.704 x 376.380 um (304,380 um2) | top-route-16 |
-| channels between partitions | at most 12 um | 10.368 um | top-route-16 |
-| clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 25.5 ps | sign-off runs 24 and top-13 |
-| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 16.3 ps at SS, 19.0 ps at TT and 20.9 ps at FF, axi_clk 52.2 ps at SS | sign-off runs 24 and top-13 |
-| SLVT cells | at most 25% | partition 1.5%; top 3.4% | partition-route-17, top-route-16 after its ECOs |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.51% and VSS 1.81% (1.21% and 1.45% at the run's power); partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off VDD 0.377% and VSS 0.402% at the run's power; top with the partition's own currents at every M7 crossing VDD 1.52% and VSS 2.09% (1.22% and 1.67% at the run's power) | sign-off runs 24 and top-13, tests/ir_flat and tests/ir_top on them |
-| cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 26,718 routed after the ECOs, taps and fill aside | partition-route-17, top-route-16 |
-| memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-16 with partition-route-17 |
-| scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,026 flops through all partitions; all pass | tests/scan on the same databases |
+| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | partition-route-18 |
+| top outline | from the partition | 808.704 x 376.380 um (304,380 um2) | top-route-17 |
+| channels between partitions | at most 12 um | 10.368 um | top-route-17 |
+| clock pin slew at TT | at most 60 ps | partition 22.1 ps; top 25.5 ps | sign-off runs 25 and top-14 |
+| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 16.3 ps at SS, 19.0 ps at TT and 20.9 ps at FF, axi_clk 52.2 ps at SS | sign-off runs 25 and top-14 |
+| SLVT cells | at most 25% | partition 1.5%; top 3.4% | partition-route-18, top-route-17 after its ECOs |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | flat VDD 1.51% and VSS 1.81% (1.21% and 1.45% at the run's power); partition VDD 0.57% and VSS 0.47% (0.456% and 0.374% at the run's power); top by sign-off VDD 0.377% and VSS 0.402% at the run's power; top with the partition's own currents at every M7 crossing VDD 1.52% and VSS 2.09% (1.22% and 1.67% at the run's power) | sign-off runs 25 and top-14, tests/ir_flat and tests/ir_top on them |
+| cells | about 25,000 a partition, 12,000 at the top | partition 64,703 routed (55,833 at synthesis); top 26,718 routed after the ECOs, taps and fill aside | partition-route-18, top-route-17 |
+| memory BIST on the final netlists | passes on all 64 macros, partitions in parallel | passes on both levels' final netlists (5,169 cycles, injected faults found, also with `test_mode` at 1) | tests/mbist on top-route-17 with partition-route-18 |
+| scan shift through every chain | 8 chains a level | partition 8 chains of 934 flops; top 8 chains of 8,025 to 8,027 flops through all partitions; all pass | tests/scan on the same databases |
 | no control output unknown after reset | four-state simulation | passes | tests/fourstate |
-| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3% by the top's bench alone; top 99.4% and 98.0% | sign-off runs 24 and top-13 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95% with both benches, 86.7% and 90.0% by the top's bench alone, which is what counts at a release; top 90% and 85%; the seed-2 draws and three other DRC draws of each level pass too (runs/draws.rst) | sign-off runs 24 and top-13 |
-| sign-off, both levels | SIGNOFF PASS | partition and top SIGNOFF PASS in their sign-off runs; release runs of this flow not made yet | sign-off runs 24 and top-13 (release 1.0: runs 23 and top-12 and their release runs) |
+| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3% by the top's bench alone; top 99.4% and 98.0% | sign-off runs 25 and top-14, the partition's release run |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95% with both benches, 86.7% and 90.0% by the top's bench alone, which is what counts at a release; top 90% and 85%; the seed-2 draws and three other DRC draws of each level pass too (runs/draws.rst) | sign-off runs 25 and top-14 and their release runs |
+| sign-off, both levels | SIGNOFF PASS | partition and top SIGNOFF PASS in their sign-off and `--release` runs, the lock check passing in all four | sign-off runs 25 and top-14 and their release runs |
 
 The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900 cells,
 so no value of CORDIC_ITERATIONS reaches the plan, and the parameter is set to 10, the value
@@ -101,10 +108,10 @@ make test
 
 ## Build and sign-off
 
-`make partition` and `make top` build the levels into build/ (about 1 h and 1 h 50 min at 8
+`make partition` and `make top` build the levels into build/ (about 1 h and 2 h at 8
 threads). `make signoff` builds both levels from an empty build folder, signs them off with
 `--record` and runs the own checks of mk/checks.mk; `make release` adds the `--release` runs of
-both levels, the hand-off views and the IR maps (4 h 46 min for release 1.0). Both fail when a
+both levels, the hand-off views and the IR maps (5 h 35 min for release 1.1). Both fail when a
 sign-off run or an own check fails, and list each step in build/release.txt. `make release`
 stops before it builds anything when `signoff lock` does not pass from the checkout, so run it
 where the specification's locked limits are within reach.
@@ -129,13 +136,12 @@ an RTL change needs a reason from a report, a review finding or a failing test.
 Closed: the specification, the reference model, the RTL of both levels, the top's bench and the
 partition's own bench, which pass with the stated throughput, coverage and mutants at both levels.
 
-The partition is signed off: sign-off run 24 on partition-route-17 with its measured views ends in
-SIGNOFF PASS with the figures of run 23 (setup +36.2 ps, hold +10.6 ps, IR 0.456% and 0.374%
-against 0.6%). Its supply pins are cut at the top's M7 crossings (`flow/scripts/pin_cut.py`), so
+The partition is signed off in release 1.1: sign-off run 25 on partition-route-18 and its release
+run end in SIGNOFF PASS (setup +36.2 ps, hold +10.6 ps, IR 0.456% and 0.374% against 0.6%). Its supply pins are cut at the top's M7 crossings (`flow/scripts/pin_cut.py`), so
 the top's IR check feeds each partition where the silicon does.
 
-The top is signed off on the current flow: sign-off run top-13 on top-route-16 after its ECOs ends
-in SIGNOFF PASS (setup +7.1 ps, hold +4.9 ps at FF, IR 0.377% and 0.402% against 1.8%). Its grid
+The top is signed off in release 1.1: sign-off run top-14 on top-route-17 after its ECOs and its
+release run end in SIGNOFF PASS (setup +7.1 ps, hold +4.9 ps at FF, IR 0.377% and 0.402% against 1.8%). Its grid
 has M8 and M9 straps every 6.0 um and 21 V6 cuts at each crossing with a partition's pin pieces
 (`tests/ir_top` 1.67% on VSS). Three scripted ECOs on its filled database, all part of `make top`,
 close its timing and slew: the hold ECO takes out port-path delay buffers that the ports do not
@@ -144,12 +150,8 @@ and SLVT twins go on paths within 5 ps of setup. Flat timing of both levels agre
 +7.1 ps, hold +4.9 ps at FF) and passes in both modes, the scan, MBIST, four-state, flat IR and
 floorplan checks pass on the same databases, and `make handoff` with its view check passes.
 
-Open:
-
-- Release 1.1: `make release` from a clean checkout, with the locked limits within reach, is not
-  run yet; the figures above come from a working build of the same flow.
-- There is no signoff/pending. CI (`.ci/run`) passed on a clean clone of commit af498a3 in
-  2,014 s, beside other runs.
+Open: nothing is pending (there is no signoff/pending). CI (`.ci/run`) passed on a clean clone of
+commit 53415cb with an empty home folder in 1,611 s, beside the release run's top build.
 
 Known weaknesses:
 
@@ -169,12 +171,15 @@ Known weaknesses:
   5 ps by its own timing, which now equals sign-off's. Sign-off derates both clock arrivals of a
   port path and credits no reconvergence pessimism, which takes about 93 ps of each input budget
   (runs/hold_padding.rst).
+- The flow's hold repair after the clock tree overshoots its 15 ps margin by 13 to 29 ps on the
+  port registers, and the hold ECO takes the idle buffers out again on the routed database rather
+  than the repair stopping at its margin (runs/hold_padding.rst).
 - The views' output transition tables still come from the model writer (driving cell, no wire),
   and the view check compares clock-to-output and input constraints only, not transitions or
   clock-tree arcs. The views assume an ideal clock edge at the pin (runs/handoff.rst).
 - The fast partition view carries the early path's output delays, so the top's setup figures at
   FF through partition outputs are optimistic. They are far from binding (+238.6 ps at FF), and
   flat timing checks them.
-- The IR maps (runs/ir_*.png, from sign-off run 23, tests/ir_top and tests/ir_flat on top-route-15)
+- The IR maps (runs/ir_*.png, from sign-off run 25, tests/ir_top and tests/ir_flat on top-route-17)
   show only instance-pin nodes of the solver's output: each macro is one node, and the
   top's map shows the partitions' areas by their crossing nodes (runs/ir_runs.rst).
