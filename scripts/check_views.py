@@ -14,6 +14,9 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("cgh_partition", "cgh_top")
 CORNERS = ("slow", "typical", "fast")
 
+# The blocks inside a level, whose own clock-tree arcs add to the level's
+BLOCKS = {"cgh_top": ("cgh_partition",)}
+
 # A view may be pessimistic, and optimistic by this much at most (ps)
 TOLERANCE = 1.0
 
@@ -141,7 +144,7 @@ def read_view(path, design):
         elif group.kind == "bus":
             pins += group.children("pin")
 
-    view = {"ports": {}, "outputs": {}, "checks": {}, "skipped": 0}
+    view = {"ports": {}, "outputs": {}, "transitions": {}, "checks": {}, "latency": {}}
     for pin in pins:
         name = pin.arguments[0]
         direction = pin.attribute("direction")
@@ -151,8 +154,19 @@ def read_view(path, design):
         for timing in pin.children("timing"):
             kind = timing.attribute("timing_type")
             related = timing.attribute("related_pin")
-            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                view["skipped"] += 1
+            match = re.fullmatch(r"(min|max)_clock_tree_path", kind or "")
+            if match and direction == "input":
+                for edge in ("rise", "fall"):
+                    tables = timing.children(f"cell_{edge}")
+                    if len(tables) != 1:
+                        raise CheckError(f"{path}: {kind} of {name} has {len(tables)} cell_{edge} tables")
+                    value = numbers(",".join(tables[0].attributes["values"][0]), f"{path} {name}")
+                    if len(value) != 1:
+                        raise CheckError(f"{path}: {kind} cell_{edge} of {name} is not scalar")
+                    key = (name, match.group(1), edge)
+                    if key in view["latency"]:
+                        raise CheckError(f"{path}: two {kind} arcs of {name}")
+                    view["latency"][key] = value[0]
                 continue
             match = re.fullmatch(r"(rising|falling)_edge", kind or "")
             if match and direction == "output":
@@ -173,6 +187,19 @@ def read_view(path, design):
                     if key in view["outputs"]:
                         raise CheckError(f"{path}: two arcs of {name} from {related}")
                     view["outputs"][key] = list(zip(loads, delays))
+                    tables = timing.children(f"{edge}_transition")
+                    if len(tables) != 1:
+                        raise CheckError(f"{path}: {name} from {related} has {len(tables)} {edge}_transition tables")
+                    index = tables[0].attributes.get("index_1")
+                    values = tables[0].attributes.get("values")
+                    if not index or not values:
+                        raise CheckError(f"{path}: {edge}_transition of {name} from {related} is not a load table")
+                    slew_loads = numbers(",".join(index[0]), f"{path} {name}")
+                    slews = numbers(",".join(values[0]), f"{path} {name}")
+                    if slew_loads != loads or len(slews) != len(loads):
+                        raise CheckError(f"{path}: {edge}_transition of {name} from {related} "
+                                         f"is not on the loads of its delay table")
+                    view["transitions"][key] = slews
                 continue
             match = re.fullmatch(r"(setup|hold)_(rising|falling)", kind or "")
             if match and direction == "input":
@@ -240,6 +267,7 @@ def measure(level, corner, handoff, view, folder):
                        VIEW_NETLIST=str(netlist), VIEW_DESIGN=level, VIEW_SPEF=str(spef),
                        VIEW_SDC=str(ROOT / "constraints" / f"{level}.sdc"),
                        VIEW_LOADS=str(loads_path), VIEW_MEASURED=str(measured),
+                       VIEW_BLOCKS=" ".join(BLOCKS.get(level, ())),
                        VIEW_PATH="min" if corner == "fast" else "max")
     session_log = folder / f"{level}_{corner}.log"
     start = time.time()
@@ -253,11 +281,12 @@ def measure(level, corner, handoff, view, folder):
     if result.returncode != 0:
         raise CheckError(f"{level} {corner}: the timing session failed ({session_log})")
     log(f"{level} {corner}: timed in {time.time() - start:.0f} s")
-    return measured
+    return measured, libraries(level, corner, handoff)
 
 
 def read_measured(path):
-    found = {"ports": {}, "clocks": {}, "outputs": {}, "checks": {}, "through": []}
+    found = {"ports": {}, "clocks": {}, "outputs": {}, "transitions": {}, "checks": {}, "latency": {},
+             "blocks": [], "through": []}
     lines = path.read_text().splitlines() if path.is_file() else []
     if not lines or lines[-1] != "end":
         raise CheckError(f"{path} is cut short")
@@ -278,6 +307,22 @@ def read_measured(path):
                 key = (name, edge, related, clock_edge)
                 found["outputs"].setdefault(key, {})[int(index)] = (
                     None if load == "-" else float(load), float(value), clock, start)
+            elif fields[0] == "transition" and len(fields) == 6:
+                name, edge, index, load, value = fields[1:]
+                key = (name, edge, int(index))
+                if key in found["transitions"]:
+                    raise ValueError
+                found["transitions"][key] = (float(load), float(value))
+            elif fields[0] == "latency" and len(fields) == 6:
+                key = tuple(fields[1:4])
+                if key in found["latency"] or key[1] not in ("min", "max") or key[2] not in ("rise", "fall"):
+                    raise ValueError
+                found["latency"][key] = (float(fields[4]), fields[5])
+            elif fields[0] == "block" and len(fields) == 8:
+                if fields[2] not in ("min", "max") or fields[3] not in ("rise", "fall"):
+                    raise ValueError
+                found["blocks"].append((fields[1], fields[2], fields[3], float(fields[4]), fields[5], fields[6],
+                                        fields[7]))
             elif fields[0] == "through" and len(fields) == 4:
                 found["through"].append(fields[1:])
             else:
@@ -285,6 +330,23 @@ def read_measured(path):
         except (ValueError, IndexError):
             raise CheckError(f"{path}: unparsed line '{line}'")
     return found
+
+
+def add_blocks(found, files, corner):
+    """Add each block's own insertion delay, from the view that the session read, to its clock pins"""
+    internal = {}
+    for related, side, edge, value, pin, ref, port in found["blocks"]:
+        if ref not in internal:
+            views = [Path(file) for file in files if Path(file).name == f"{ref}_{corner}.lib"]
+            if len(views) != 1:
+                raise CheckError(f"{len(views)} views of {ref} among the {corner} libraries")
+            internal[ref] = read_view(views[0], ref)["latency"]
+        if (port, side, edge) not in internal[ref]:
+            raise CheckError(f"the view of {ref} has no {side} clock-tree arc of {port} ({edge})")
+        total = value + internal[ref][(port, side, edge)]
+        key = (related, side, edge)
+        if key not in found["latency"] or (side == "min") == (total < found["latency"][key][0]):
+            found["latency"][key] = (total, f"{pin}+{ref}")
 
 
 # ---------------------------------------------------------------- comparison
@@ -328,7 +390,8 @@ def compare(level, corner, view, found, supply):
 
     # Compare clock-to-output at every load point
     path_kind = "early" if corner == "fast" else "late"
-    margins = {f"clock-to-output {path_kind}": [], "setup": [], "hold": []}
+    margins = {f"clock-to-output {path_kind}": [], f"transition {path_kind}": [], "setup": [], "hold": [],
+               "clock tree min": [], "clock tree max": []}
     ports = set(found["ports"])
     for key, points in found["outputs"].items():
         if key not in view["outputs"]:
@@ -351,6 +414,52 @@ def compare(level, corner, view, found, supply):
             margin = delay - value if path_kind == "late" else value - delay
             margins[f"clock-to-output {path_kind}"].append((margin, f"{name} {edge} {load:g} fF: view {delay:.2f}, "
                                                                     f"{path_kind} path {value:.2f}"))
+
+    # Compare each output's transition at every load point
+    # The timer keeps the worst transition of a pin's arcs: the largest on
+    # the late path and the smallest on the early one.
+    worst_slew = {}
+    for (name, edge, related, clock_edge), slews in view["transitions"].items():
+        loads = [load for load, _ in view["outputs"][(name, edge, related, clock_edge)]]
+        for index, (load, slew) in enumerate(zip(loads, slews)):
+            key = (name, edge, index)
+            if key in worst_slew and abs(worst_slew[key][0] - load) > 1e-3:
+                errors.append(f"the arcs of {name} ({edge}) have different load points")
+                continue
+            if key not in worst_slew:
+                worst_slew[key] = (load, slew)
+            elif (path_kind == "late") == (slew > worst_slew[key][1]):
+                worst_slew[key] = (load, slew)
+    for key in found["transitions"]:
+        if key not in worst_slew:
+            errors.append(f"{key[0]} ({key[1]}) has a transition at load point {key[2]} and none in the view")
+    for (name, edge, index), (load, slew) in sorted(worst_slew.items()):
+        point = found["transitions"].get((name, edge, index))
+        if point is None:
+            errors.append(f"no {path_kind} transition of {name} ({edge}) at load point {index}")
+            continue
+        measured_load, value = point
+        if abs(measured_load - load) > 1e-3:
+            errors.append(f"the transition of {name} was timed at {measured_load} fF for the view's {load} fF")
+        margin = slew - value if path_kind == "late" else value - slew
+        margins[f"transition {path_kind}"].append((margin, f"{name} {edge} {load:g} fF: view {slew:.2f}, "
+                                                           f"{path_kind} path {value:.2f}"))
+
+    # Compare the clock-tree arcs with the clocks' insertion delays
+    # The view's shortest may not be above the shortest measured, nor its
+    # longest below the longest.
+    for key in found["latency"]:
+        if key not in view["latency"]:
+            errors.append(f"clock {key[0]} has a {key[1]} {key[2]} insertion delay and no clock-tree arc in the view")
+    for key, delay in view["latency"].items():
+        if key not in found["latency"]:
+            errors.append(f"the view's {key[1]} clock-tree arc of {key[0]} ({key[2]}) reaches no register")
+            continue
+        name, side, edge = key
+        value, sink = found["latency"][key]
+        margin = value - delay if side == "min" else delay - value
+        margins[f"clock tree {side}"].append((margin, f"{name} {edge}: view {delay:.2f}, {side} insertion "
+                                                      f"{value:.2f} at {sink}"))
 
     # Compare the input constraints
     for key, (value, endpoint) in found["checks"].items():
@@ -393,7 +502,9 @@ def check(level, corner, handoff, folder, view_path):
         view = read_view(view_path, level)
         log(f"{level} {corner}: {view_path} read, {len(view['outputs']) // 2} output arcs, "
             f"{len(view['checks']) // 2} input constraints")
-        found = read_measured(measure(level, corner, handoff, view, folder))
+        measured, files = measure(level, corner, handoff, view, folder)
+        found = read_measured(measured)
+        add_blocks(found, files, corner)
         netlist = handoff / level / f"{level}.pg.v"
         if not netlist.is_file():
             raise CheckError(f"missing {netlist}")

@@ -78,6 +78,53 @@ foreach port [all_inputs] {
 }
 flush $out
 
+# Measure each clock's insertion delay to the registers and macros it clocks
+# A view gives the shortest and the longest as its clock-tree arcs. Each
+# arrival is taken from its clock edge, so that both edges start at 0. The
+# clock pins of the blocks in VIEW_BLOCKS are listed one by one, since the
+# tree inside a block adds its own insertion delay.
+set blocks [expr {[info exists ::env(VIEW_BLOCKS)] ? $::env(VIEW_BLOCKS) : ""}]
+set latency {}
+set sinks 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} continue
+  if {[llength $clocks] != 1} {
+    error "view_timing: [get_full_name $pin] is clocked by [llength $clocks] clocks"
+  }
+  set clock [lindex $clocks 0]
+  set related [dict get $clock_port [get_name $clock]]
+  incr sinks
+  foreach edge {rise fall} {
+    set edge_time [sta::time_sta_ui [[sta::find_clock [get_name $clock]] time $edge]]
+    foreach side {min max} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if {$arrival eq ""} {
+        error "view_timing: no $side $edge clock arrival at [get_full_name $pin]"
+      }
+      set value [expr {$arrival - $edge_time}]
+      if {$ref in $blocks} {
+        puts $out "block $related $side $edge [format %.4f $value] [get_full_name $pin] $ref [get_property [get_lib_pins -of_objects $pin] name]"
+        continue
+      }
+      set key "$related $side $edge"
+      if {![dict exists $latency $key]
+          || ($side eq "min" && $value < [lindex [dict get $latency $key] 0])
+          || ($side eq "max" && $value > [lindex [dict get $latency $key] 0])} {
+        dict set latency $key [list $value [get_full_name $pin]]
+      }
+    }
+  }
+}
+if {!$sinks} {
+  error "view_timing: no register clock pin has a clock"
+}
+dict for {key found} $latency {
+  puts $out "latency $key [format %.4f [lindex $found 0]] [lindex $found 1]"
+}
+flush $out
+
 # Read the load points, one list an output
 set file [open $::env(VIEW_LOADS)]
 set loads {}
@@ -120,6 +167,16 @@ for {set index 0} {$index < $points} {incr index} {
           set start [get_property $end startpoint]
           puts $out "output $name $edge [dict get $clock_port [get_name $clock]] $clock_edge $index $load [format %.4f [expr {$arrival - $launch}]] [get_name [get_property $end startpoint_clock]] [get_full_name $start]"
         }
+      }
+    }
+    # The port's transition at the load, the worst of the side's paths
+    if {$load ne "-"} {
+      foreach edge {rise fall} {
+        set slew [get_property $port slew_${side}_$edge]
+        if {$slew eq ""} {
+          error "view_timing: no $side $edge transition at $name"
+        }
+        puts $out "transition $name $edge $index $load [format %.4f $slew]"
       }
     }
   }

@@ -5,8 +5,10 @@
 #        view_output_tables.py apply VIEW MEASURED
 # loads prints each output's load points, "port load ...", the index values
 # of its clock arcs' cell_rise and cell_fall tables. MEASURED holds a line
-# "port rise|fall clock rise|fall load ps" for each of them, and apply puts
-# those values into the tables and rewrites VIEW.
+# "port rise|fall clock rise|fall load ps transition" for each of them, and
+# apply puts the delays into the cell_rise and cell_fall tables, the
+# transitions into the rise_transition and fall_transition tables on the
+# same load points, and rewrites VIEW.
 
 import re
 import sys
@@ -57,17 +59,18 @@ def arcs(text):
     return found
 
 
-def table(group, edge, name):
-    tables = list(re.finditer(r"cell_%s\(\w+\)\s*\{\s*index_1\(\"([^\"]+)\"\);\s*values\(\"([^\"]+)\"\)" % edge, group))
+def table(group, edge, name, kind="cell_{edge}"):
+    kind = kind.format(edge=edge)
+    tables = list(re.finditer(r"%s\(\w+\)\s*\{\s*index_1\(\"([^\"]+)\"\);\s*values\(\"([^\"]+)\"\)" % kind, group))
     if len(tables) != 1:
-        fail(f"{len(tables)} cell_{edge} tables in an arc of {name}")
+        fail(f"{len(tables)} {kind} tables in an arc of {name}")
     try:
         loads = [float(value) for value in tables[0].group(1).split(",")]
         values = [float(value) for value in tables[0].group(2).split(",")]
     except ValueError:
-        fail(f"unparsed cell_{edge} table of {name}")
+        fail(f"unparsed {kind} table of {name}")
     if len(loads) != len(values):
-        fail(f"cell_{edge} of {name} has {len(loads)} loads and {len(values)} values")
+        fail(f"{kind} of {name} has {len(loads)} loads and {len(values)} values")
     return tables[0], loads
 
 
@@ -96,18 +99,21 @@ for line in open(sys.argv[3]):
     fields = line.split()
     if not fields:
         continue
-    if len(fields) != 6 or fields[1] not in ("rise", "fall") or fields[3] not in ("rise", "fall"):
+    if len(fields) != 7 or fields[1] not in ("rise", "fall") or fields[3] not in ("rise", "fall"):
         fail(f"unparsed line in {sys.argv[3]}: {line.strip()}")
     try:
         key = (fields[0], fields[1], fields[2], fields[3], round(float(fields[4]), 3))
         value = float(fields[5])
+        slew = float(fields[6])
     except ValueError:
         fail(f"unparsed line in {sys.argv[3]}: {line.strip()}")
     if key in measured:
         fail(f"two delays for {' '.join(map(str, key))}")
     if value < 0:
         fail(f"negative delay for {' '.join(map(str, key))}")
-    measured[key] = value
+    if slew <= 0:
+        fail(f"no transition for {' '.join(map(str, key))}")
+    measured[key] = (value, slew)
 
 # Put them into every clock arc's tables
 used = set()
@@ -116,15 +122,16 @@ position = 0
 for start, end, name, related, clock_edge in found:
     group = text[start:end]
     for edge in ("rise", "fall"):
-        match, loads = table(group, edge, name)
-        values = []
-        for load in loads:
-            key = (name, edge, related, clock_edge, round(load, 3))
-            if key not in measured:
-                fail(f"no measured delay for {name} ({edge}) from {related} ({clock_edge}) at {load} fF")
-            values.append(measured[key])
-            used.add(key)
-        group = group[:match.start(2)] + ",".join(f"{value:.5f}" for value in values) + group[match.end(2):]
+        for kind, item in (("cell_{edge}", 0), ("{edge}_transition", 1)):
+            match, loads = table(group, edge, name, kind)
+            values = []
+            for load in loads:
+                key = (name, edge, related, clock_edge, round(load, 3))
+                if key not in measured:
+                    fail(f"no measured delay for {name} ({edge}) from {related} ({clock_edge}) at {load} fF")
+                values.append(measured[key][item])
+                used.add(key)
+            group = group[:match.start(2)] + ",".join(f"{value:.5f}" for value in values) + group[match.end(2):]
     pieces.append(text[position:start])
     pieces.append(group)
     position = end
@@ -136,4 +143,4 @@ unused = sorted({key[:4] for key in measured} - {key[:4] for key in used})
 if unused:
     fail(f"{len(unused)} measured arcs are not in the view, the first {' '.join(unused[0])}")
 open(view_path, "w").write("".join(pieces))
-print(f"view_output_tables: {len(found)} output arcs of {view_path} set to the measured paths")
+print(f"view_output_tables: {len(found)} output arcs of {view_path} and their transitions set to the measured paths")

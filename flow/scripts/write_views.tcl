@@ -34,6 +34,25 @@ set view_dir $::env(VIEW_DIR)
 set lib $view_dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 
+# Give the clock-tree arcs the insertion delay to every register
+# write_timing_model stops at a block's clock pin and leaves out the tree
+# inside it, so the top's views gave core_clk 398.5 to 440.6 ps at slow
+# where the registers inside the partitions sit at 658.4 to 798.5 ps
+# (runs/handoff.rst). The timer's clock latency report adds each block's
+# own clock-tree arcs; its figures replace the model's.
+set file [open $lib.clocks w]
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "write_views: clock [get_name $clock] has [llength $sources] source pins"
+  }
+  puts $file "[get_name $clock] [get_full_name [lindex $sources 0]]"
+}
+close $file
+report_clock_latency -include_internal_latency -digits 5 > $lib.latency
+exec python3 $::env(PROJECT_DIR)/flow/scripts/view_clock_tree.py $lib $lib.clocks $lib.latency >@ stdout
+file delete $lib.clocks $lib.latency
+
 # Give the fast view the early path's output delays
 # A view holds one delay an arc, taken from the late path, and the chip
 # derates it for hold as one of its own cells. Inside the partition the
@@ -93,6 +112,13 @@ if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
 # derates, as write_timing_model leaves them out. The SPEF is read again at
 # each point, since a net's reduced parasitics keep the load that they were
 # made with.
+# The transition tables get the port's transition at the same points.
+# write_timing_model gives the driving cell's own, without the wire to the
+# pin, which was low at every point of every late view: by 1.1 ps at
+# 1.44 fF and up to 846 ps (scan_out[7] at 92.16 fF, slow) on the
+# partition, and up to 4.7 ns (s_axi_rdata[6] at 737.28 fF) on the top
+# (runs/handoff.rst). The top then timed its loads of the partitions'
+# outputs with edges that were too fast.
 if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
   if {[info exists ::env(VIEW_EARLY_OUTPUTS)]} {
     error "write_views: VIEW_MEASURED_OUTPUTS already gives the fast view the early path"
@@ -133,7 +159,11 @@ if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
               error "write_views: the $side path to $name starts at [get_full_name $start], not at a register of [get_name $clock]"
             }
             set arrival [get_property [lindex [get_property $end points] end] arrival]
-            puts $file "$name $edge $related $clock_edge [lindex $values $index] [expr {$arrival - $launch}]"
+            set slew [get_property $port slew_${side}_$edge]
+            if {$slew eq ""} {
+              error "write_views: no $side $edge transition at $name"
+            }
+            puts $file "$name $edge $related $clock_edge [lindex $values $index] [expr {$arrival - $launch}] $slew"
           }
         }
       }
