@@ -39,7 +39,10 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 # inside it, so the top's views gave core_clk 398.5 to 440.6 ps at slow
 # where the registers inside the partitions sit at 658.4 to 798.5 ps
 # (runs/handoff.rst). The timer's clock latency report adds each block's
-# own clock-tree arcs; its figures replace the model's.
+# own clock-tree arcs; its figures replace the model's. The derates are
+# taken out for it, as the model's tables are without them (246.9 ps
+# against the model's 259.9 ps on the partition otherwise); nothing below
+# times with them.
 set file [open $lib.clocks w]
 foreach clock [all_clocks] {
   set sources [get_property $clock sources]
@@ -49,6 +52,7 @@ foreach clock [all_clocks] {
   puts $file "[get_name $clock] [get_full_name [lindex $sources 0]]"
 }
 close $file
+unset_timing_derate
 report_clock_latency -include_internal_latency -digits 5 > $lib.latency
 exec python3 $::env(PROJECT_DIR)/flow/scripts/view_clock_tree.py $lib $lib.clocks $lib.latency >@ stdout
 file delete $lib.clocks $lib.latency

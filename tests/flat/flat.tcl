@@ -70,4 +70,13 @@ foreach line $lines {
   }
 }
 puts "flat: $drivers unannotated drivers, $loaded of them with loads"
+
+# Hold every pin to its slew and load limits with the real edges
+# The top's sign-off times the partitions' outputs with their views'
+# transitions; here the partitions' own cells and wires drive the top's
+# nets. The count and the report come from the same session.
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(FLAT_REPORT).limits
+set slew_violations [sta::max_slew_violation_count]
+set load_violations [sta::max_capacitance_violation_count]
+puts "flat: $slew_violations slew and $load_violations load limit violations"
 puts "flat: setup [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, hold tns [format %.1f [total_negative_slack -min]] ps"

@@ -9,7 +9,7 @@ top=${2:-${BUILD:-build}/signoff/cgh_top}
 folder=${BUILD:-build}/flat
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$folder"
-rm -f "$folder"/*.log "$folder"/*.setup "$folder"/*.hold
+rm -f "$folder"/*.log "$folder"/*.setup "$folder"/*.hold "$folder"/*.limits
 
 fail() {
   echo "flat: $1"
@@ -73,6 +73,15 @@ for corner in slow fast; do
     if [ "$loaded" -ne 0 ]; then
       grep '^flat: unannotated driver' "$log" | head -5
       echo "flat: $loaded drivers without parasitics reach a load in $mode at $corner"
+      misses=$((misses + 1))
+    fi
+    limits=$(grep -E '^flat: [0-9]+ slew and [0-9]+ load limit violations$' "$log")
+    [ -n "$limits" ] || fail "no limit count in $log"
+    slews=$(echo "$limits" | awk '{print $2}')
+    caps=$(echo "$limits" | awk '{print $5}')
+    echo "flat: $slews slew and $caps load limit violations ($mode, $corner)"
+    if [ "$slews" -ne 0 ] || [ "$caps" -ne 0 ]; then
+      grep 'VIOLATED' "$folder/$mode.$corner.limits" | head -5
       misses=$((misses + 1))
     fi
     setup=$(echo "$line" | sed -E 's/^flat: setup (-?[0-9.]+) ps.*/\1/')
