@@ -17,7 +17,8 @@ CORNERS = ("slow", "typical", "fast")
 # The blocks inside a level, whose own clock-tree arcs add to the level's
 BLOCKS = {"cgh_top": ("cgh_partition",)}
 
-# A view may be pessimistic, and optimistic by this much at most (ps)
+# A view may be pessimistic, and optimistic by this much at most (ps); a
+# clock-tree arc may be off by this much either way
 TOLERANCE = 1.0
 
 # One session of the partition takes about 3 minutes
@@ -446,8 +447,8 @@ def compare(level, corner, view, found, supply):
                                                            f"{path_kind} path {value:.2f}"))
 
     # Compare the clock-tree arcs with the clocks' insertion delays
-    # The view's shortest may not be above the shortest measured, nor its
-    # longest below the longest.
+    # A chip balances its own tree against these, so an error either way
+    # skews it: each arc must match the measured delay within the tolerance.
     for key in found["latency"]:
         if key not in view["latency"]:
             errors.append(f"clock {key[0]} has a {key[1]} {key[2]} insertion delay and no clock-tree arc in the view")
@@ -457,7 +458,7 @@ def compare(level, corner, view, found, supply):
             continue
         name, side, edge = key
         value, sink = found["latency"][key]
-        margin = value - delay if side == "min" else delay - value
+        margin = -abs(delay - value)
         margins[f"clock tree {side}"].append((margin, f"{name} {edge}: view {delay:.2f}, {side} insertion "
                                                       f"{value:.2f} at {sink}"))
 
@@ -490,7 +491,8 @@ def compare(level, corner, view, found, supply):
         worst = min(values)
         misses = [value for value in values if value[0] < -TOLERANCE]
         for margin, what in sorted(misses)[:10]:
-            log(f"{level} {corner}: optimistic by {-margin:.2f} ps: {what}")
+            off = "off" if kind.startswith("clock tree") else "optimistic"
+            log(f"{level} {corner}: {off} by {-margin:.2f} ps: {what}")
         failed = failed or bool(misses)
         summary.append((kind, len(values), worst[0], worst[1]))
     return failed, summary

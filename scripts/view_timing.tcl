@@ -105,7 +105,7 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
       }
       set value [expr {$arrival - $edge_time}]
       if {$ref in $blocks} {
-        puts $out "block $related $side $edge [format %.4f $value] [get_full_name $pin] $ref [get_property [get_lib_pins -of_objects $pin] name]"
+        puts $out "block $related $side $edge [format %.4f $value] [get_full_name $pin] $ref [get_property $pin lib_pin_name]"
         continue
       }
       set key "$related $side $edge"
