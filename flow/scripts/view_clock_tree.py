@@ -39,6 +39,10 @@ def read_report(path):
         line = line.strip()
         if not line or set(line) == {"-"} or line.split() == ["min", "max"]:
             continue
+        # The timer's warnings come into the same file; they are passed on
+        if re.match(r"\[WARNING [A-Z]+-\d+\] ", line):
+            print(f"view_clock_tree: {line}")
+            continue
         match = re.fullmatch(r"Clock (\S+)", line)
         if match:
             clock, edge = match.group(1), None
