@@ -119,10 +119,12 @@ if {$::env(ECO_STEP) eq "find"} {
     if {[llength $driver] != 1} {
       error "eco_fix: no single driver for $pin_name"
     }
+    # The driver's own pin is listed too: a partition drives many nets
     set name [get_full_name [get_cells -of_objects $driver]]
-    if {$name ni $drivers} {
-      lappend drivers $name
-      puts $channel "slew $name $pin_name"
+    set driver_pin [get_property $driver lib_pin_name]
+    if {"$name/$driver_pin" ni $drivers} {
+      lappend drivers "$name/$driver_pin"
+      puts $channel "slew $name $pin_name $driver_pin"
     }
   }
 
@@ -421,8 +423,22 @@ foreach line $lines {
     if {$inst eq "NULL"} {
       error "eco_fix: no instance $name"
     }
-    set net [[$inst getFirstOutput] getNet]
+    # The listed pin's net: a partition's first output was taken before,
+    # which split its bist_fail nets and left the scan_out[7] nets over the
+    # limit once the views gave that pin its real transition (runs/handoff.rst)
+    set driver_pin $count
+    set driver_iterm [$inst findITerm $driver_pin]
+    if {$driver_iterm eq "NULL" || [$driver_iterm getNet] eq "NULL"} {
+      error "eco_fix: no net at $name/$driver_pin"
+    }
+    set net [$driver_iterm getNet]
     lassign [$inst getLocation] driver_x driver_y
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$driver_iterm getAvgXY] found driver_x driver_y
+      if {!$found} {
+        error "eco_fix: no shape for $name/$driver_pin"
+      }
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -440,8 +456,18 @@ foreach line $lines {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
-    set x [expr {($driver_x + $sum_x / $count) / 2.0 / $unit}]
-    set y [expr {($driver_y + $sum_y / $count) / 2.0 / $unit}]
+    # Halfway along, or 5 um from a partition's pin: the partition's
+    # output cell is inside it, so the wire behind its pin is what the top
+    # can shorten
+    set load_x [expr {double($sum_x) / $count}]
+    set load_y [expr {double($sum_y) / $count}]
+    set share 0.5
+    if {[[$inst getMaster] isBlock]} {
+      set distance [expr {hypot($load_x - $driver_x, $load_y - $driver_y) / $unit}]
+      set share [expr {$distance > 10.0 ? 5.0 / $distance : 0.5}]
+    }
+    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $unit}]
+    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $unit}]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
       -buffer_name eco_split_$split
     puts [format "eco_fix: %s split by eco_split_%d at (%.1f, %.1f) um for %s" [$net getName] $split $x $y $extra]
