@@ -384,3 +384,121 @@ Hand-off of release 1.1
 and top-route-17, whose netlists and final databases equal those of the build above, in 18 min,
 and its view check passed every view of both levels with the same worst arcs as above (``-0.00
 ps`` at every corner and kind; ``VIEWS CHECK PASS``).
+
+Transitions and clock-tree arcs
+-------------------------------
+
+The view check of release 1.1 left two kinds of arc uncompared: the output transition tables and
+the clock-tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``). It now compares both.
+``scripts/view_timing.tcl`` reads each output's transition at every load point (the port's
+``slew_max`` at slow and typical, ``slew_min`` at fast) and each clock's insertion delay to every
+register and macro clock pin, taken from its own edge; a partition's clock pin at the top adds the
+partition view's own clock-tree arcs. ``scripts/check_views.py`` fails when a late view's
+transition is more than 1 ps below the measured one or a fast view's more than 1 ps above, and
+when a clock-tree arc is off by more than 1 ps either way, since a chip balances its own tree
+against them.
+
+Release 1.1's hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.1 hand-off (links to its netlists, SPEF and views; 3 min a partition session,
+1.7 min a top session) the check fails at both levels::
+
+   cgh_partition  slow     transition late            1876    -845.69 ps  scan_out[7] fall 92.16 fF: view 309.97, late path 1155.66
+   cgh_partition  typical  transition late            1876    -861.58 ps  scan_out[7] fall 92.16 fF: view 210.23, late path 1071.81
+   cgh_partition  fast     transition early           1876      +0.59 ps  phase_data[63] fall 1.44 fF: view 7.07, early path 7.66
+   cgh_top        slow     transition late            1582   -4681.58 ps  s_axi_rdata[6] fall 737.28 fF: view 553.14, late path 5234.72
+   cgh_top        slow     clock tree min                4    -291.04 ps  core_clk fall: view 422.48, min insertion 713.52 at u_part3/core_clk+cgh_partition
+   cgh_top        slow     clock tree max                4    -357.84 ps  core_clk rise: view 440.62, max insertion 798.47 at u_part1/core_clk+cgh_partition
+   cgh_top        typical  clock tree min                4    -207.69 ps  core_clk fall: view 333.99, min insertion 541.68 at u_part2/core_clk+cgh_partition
+   cgh_top        fast     clock tree min                4    -162.33 ps  core_clk fall: view 273.65, min insertion 435.98 at u_part2/core_clk+cgh_partition
+   VIEWS CHECK FAIL
+
+Every clock-to-output, setup and hold arc still passes at -0.00 ps, as do the partition's
+clock-tree arcs and the top's ``axi_clk`` arcs.
+
+.. list-table:: Late views' transitions against the measured ones, release 1.1
+   :header-rows: 1
+
+   * - level, corner
+     - load
+     - points more than 1 ps low
+     - median
+     - worst
+   * - partition, slow
+     - 1.44 fF
+     - 268 of 268
+     - -2.8 ps
+     - -131.1 ps (``scan_out[7]`` rise)
+   * - partition, slow
+     - 92.16 fF
+     - 268 of 268
+     - -59.5 ps
+     - -845.7 ps (``scan_out[7]`` fall)
+   * - partition, typical
+     - 1.44 fF
+     - 262 of 268
+     - -1.9 ps
+     - -115.4 ps (``scan_out[7]`` rise)
+   * - top, slow
+     - 1.44 fF
+     - 226 of 226
+     - -5.6 ps
+     - -205.4 ps (``s_axi_rdata[22]`` rise)
+   * - top, slow
+     - 737.28 fF
+     - 226 of 226
+     - -74.0 ps
+     - -4681.6 ps (``s_axi_rdata[6]`` fall)
+
+Causes
+~~~~~~
+
+- ``write_timing_model`` gives each output the transition of its driving cell at the load, without
+  the wire from that cell to the pin. The wire slows every edge, most where the cell is far from
+  its pin: the partition's ``scan_out[7]`` is driven by a ``BUFx3`` at x = 184.5 um, 141.7 um from
+  its pin at x = 42.8 um, and has 145 ps at 1.44 fF where the view gave 14 ps.
+- ``write_timing_model`` ends a clock-tree arc at a block's clock pin and leaves out the tree inside
+  the block. The timer's own ``report_clock_latency -include_internal_latency`` gives the top's
+  core_clk 658.44 to 798.47 ps at slow (rise) where the view said 398.51 to 440.62 ps: the
+  shortest is a partition's pin plus the partition's shortest internal delay of 259.93 ps, the
+  longest another partition's pin plus 357.84 ps.
+
+The top had been built and signed off on the partition's low transitions. Flat timing reads both
+netlists, so it sees the real edges: on release 1.1 it finds two pins over the 320 ps limit at SS,
+both in func and shift, which sign-off, timing the partitions by their views, did not see::
+
+   place7172/A                           320.0  345.7  -25.7 (VIOLATED)
+   place7077/A                           320.0  341.1  -21.1 (VIOLATED)
+
+Both buffers are fed from the partitions' ``scan_out[7]`` (``scan_chain[47]`` and
+``scan_chain[31]``). Flat timing now reports slew and load limits with ``report_check_types`` and
+fails on any violation; this is its run on release 1.1 (``tests/flat/run.sh`` with the release's
+sign-off folders)::
+
+   flat: 2 slew and 0 load limit violations (func, slow)
+   flat: 2 slew and 0 load limit violations (shift, slow)
+   flat: 0 slew and 0 load limit violations (func, fast)
+   flat: 0 slew and 0 load limit violations (shift, fast)
+   flat: 2 misses
+   FLAT FAIL
+
+Fix
+~~~
+
+- ``write_views.tcl`` measures the transition tables with the clock-to-output tables: at each load
+  point it reads the port's transition on the same side of the path, and
+  ``view_output_tables.py`` writes both. A measured line without a transition fails (seen on a line of the old form).
+- After ``write_timing_model`` it replaces both clock-tree arcs of each clock with the timer's
+  clock latency report with internal latency, without derates (``view_clock_tree.py``). With the
+  constraints' derates the partition's shortest came out 246.93 ps instead of the model's 259.93
+  ps, so the derates are taken out first. The script fails on any line that it does not parse, on
+  a clock that reaches registers inverted, and on a clock without its two arcs; it was seen to
+  fail on a report with an extra line.
+- The partition's views were written again from partition-route-18 with the new script (7 min for
+  three corners). Only the 268 transition lines of each view changed; the partition's own
+  clock-tree arcs came out as before (259.93 to 357.84 ps at slow). The check passes all three
+  corners on them with every kind at -0.00 ps.
+- The top's views written by the new script on release 1.1's top database, with the partition's
+  new views, pass all three corners (clock-tree arcs: core_clk 658.44 to 798.47 ps rise and 713.52
+  to 888.95 ps fall at slow).

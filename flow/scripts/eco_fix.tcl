@@ -18,6 +18,7 @@ read_db ${stage}_slew.odb
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set slew_limit 320.0
+set clock_slew_limit 60.0
 set hold_margin 5.0
 
 # Read the sign-off constraints of the functional mode
@@ -125,6 +126,24 @@ if {$::env(ECO_STEP) eq "find"} {
     if {"$name/$driver_pin" ni $drivers} {
       lappend drivers "$name/$driver_pin"
       puts $channel "slew $name $pin_name $driver_pin"
+    }
+  }
+
+  # Register clock pins near sign-off's clock slew limit
+  # Sign-off holds every register clock pin to 60 ps at TT. This session
+  # times SS and FF, and SS's edges are the slower (u_regs/write_data[8]
+  # read 66.7 ps at SS and 63.6 ps at TT on top-route-18, 20 um of thin
+  # metal from its leaf buffer), so a pin over 0.9 of the limit is listed.
+  # A partition's clock pin feeds the partition's own tree and is left out.
+  set clocked 0
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.9 * $clock_slew_limit} {
+      puts $channel "clock [get_full_name $pin] [format %.1f $slew]"
+      incr clocked
     }
   }
 
@@ -336,7 +355,7 @@ if {$::env(ECO_STEP) eq "find"} {
     incr pins
   }
   close $channel
-  puts "eco_fix: [llength $drivers] drivers near the slew limit, $pins pins short of $hold_margin ps of hold"
+  puts "eco_fix: [llength $drivers] drivers near the slew limit, $clocked clock pins near the clock slew limit, $pins pins short of $hold_margin ps of hold"
   exit 0
 }
 
@@ -409,6 +428,7 @@ foreach inst [$block getInsts] {
 # Split each listed net halfway between its driver and its loads
 set split 0
 set delayed 0
+set clocked 0
 foreach line $lines {
   lassign $line kind name extra count
   if {$kind in {trim swap}} {
@@ -490,16 +510,26 @@ foreach line $lines {
       incr delayed
     }
     puts [format "eco_fix: %d delay buffers before %s, %.1f ps of hold" $count $name $extra]
+  } elseif {$kind eq "clock"} {
+    # A leaf buffer beside the register, so its clock pin's wire is short;
+    # the long wire now ends at the buffer's input
+    set pin [get_pins $name]
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$cell getLocation] x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name eco_clock_$clocked
+    incr clocked
+    puts [format "eco_fix: a leaf buffer before %s, %s ps of clock slew" $name $extra]
   } else {
     error "eco_fix: unparsed line: $line"
   }
 }
-puts "eco_fix: $split nets split, $delayed delay buffers, $trimmed delay buffers taken out"
+puts "eco_fix: $split nets split, $delayed delay buffers, $clocked leaf buffers, $trimmed delay buffers taken out"
 
 # Place the new cells and route what changed
 # A new cell that abutted a routed flop left its scan enable pin without an
 # access point (DRT-1231), so each keeps two sites clear on either side.
-set_placement_padding -instances [get_cells {eco_split_* eco_hold_*}] -left 2 -right 2
+set_placement_padding -instances [get_cells -quiet {eco_split_* eco_hold_* eco_clock_*}] -left 2 -right 2
 detailed_placement
 check_placement -verbose
 foreach inst $routed_cells {
