@@ -8,7 +8,8 @@
 # "port rise|fall clock rise|fall load ps transition" for each of them, and
 # apply puts the delays into the cell_rise and cell_fall tables, the
 # transitions into the rise_transition and fall_transition tables on the
-# same load points, and rewrites VIEW.
+# same load points, and rewrites VIEW. A transition of "-" on every line
+# keeps the view's own transition tables.
 
 import re
 import sys
@@ -104,25 +105,29 @@ for line in open(sys.argv[3]):
     try:
         key = (fields[0], fields[1], fields[2], fields[3], round(float(fields[4]), 3))
         value = float(fields[5])
-        slew = float(fields[6])
+        slew = None if fields[6] == "-" else float(fields[6])
     except ValueError:
         fail(f"unparsed line in {sys.argv[3]}: {line.strip()}")
     if key in measured:
         fail(f"two delays for {' '.join(map(str, key))}")
     if value < 0:
         fail(f"negative delay for {' '.join(map(str, key))}")
-    if slew <= 0:
+    if slew is not None and slew <= 0:
         fail(f"no transition for {' '.join(map(str, key))}")
     measured[key] = (value, slew)
 
 # Put them into every clock arc's tables
+kinds = {value[1] is None for value in measured.values()}
+if len(kinds) != 1:
+    fail(f"{sys.argv[3]} gives transitions on some lines and not on others")
+transitions = kinds == {False}
 used = set()
 pieces = []
 position = 0
 for start, end, name, related, clock_edge in found:
     group = text[start:end]
     for edge in ("rise", "fall"):
-        for kind, item in (("cell_{edge}", 0), ("{edge}_transition", 1)):
+        for kind, item in (("cell_{edge}", 0), ("{edge}_transition", 1))[:2 if transitions else 1]:
             match, loads = table(group, edge, name, kind)
             values = []
             for load in loads:
@@ -143,4 +148,5 @@ unused = sorted({key[:4] for key in measured} - {key[:4] for key in used})
 if unused:
     fail(f"{len(unused)} measured arcs are not in the view, the first {' '.join(unused[0])}")
 open(view_path, "w").write("".join(pieces))
-print(f"view_output_tables: {len(found)} output arcs of {view_path} and their transitions set to the measured paths")
+print(f"view_output_tables: {len(found)} output arcs of {view_path}{' and their transitions' if transitions else ''} "
+      f"set to the measured paths")

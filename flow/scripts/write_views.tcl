@@ -122,7 +122,12 @@ if {$corner eq "fast" && [info exists ::env(VIEW_EARLY_OUTPUTS)]} {
 # 1.44 fF and up to 846 ps (scan_out[7] at 92.16 fF, slow) on the
 # partition, and up to 4.7 ns (s_axi_rdata[6] at 737.28 fF) on the top
 # (runs/handoff.rst). The top then timed its loads of the partitions'
-# outputs with edges that were too fast.
+# outputs with edges that were too fast. The fast view, which serves hold,
+# keeps the driving cell's own transitions, the faster: measured with the
+# table's load lumped at the pin, scan_out[7] read 243.6 ps into the top's
+# hold buffer, and the top's hold there came out 42.2 ps at FF where flat
+# timing of the same databases gives -0.2 ps (18.1 ps with the cell's own;
+# runs/handoff.rst).
 if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
   if {[info exists ::env(VIEW_EARLY_OUTPUTS)]} {
     error "write_views: VIEW_MEASURED_OUTPUTS already gives the fast view the early path"
@@ -163,9 +168,12 @@ if {[info exists ::env(VIEW_MEASURED_OUTPUTS)]} {
               error "write_views: the $side path to $name starts at [get_full_name $start], not at a register of [get_name $clock]"
             }
             set arrival [get_property [lindex [get_property $end points] end] arrival]
-            set slew [get_property $port slew_${side}_$edge]
-            if {$slew eq ""} {
-              error "write_views: no $side $edge transition at $name"
+            set slew -
+            if {$side eq "max"} {
+              set slew [get_property $port slew_${side}_$edge]
+              if {$slew eq ""} {
+                error "write_views: no $side $edge transition at $name"
+              }
             }
             puts $file "$name $edge $related $clock_edge [lindex $values $index] [expr {$arrival - $launch}] $slew"
           }
