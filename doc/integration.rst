@@ -78,6 +78,21 @@ when a view is optimistic by more than 1 ps anywhere (runs/handoff.rst). ``s_axi
 one case that this settles: its early path starts at another register than its late path and is
 about 200 ps shorter, and the top's fast view carries the early one.
 
+In the slow and typical views each output's transition table holds the transition at the pin on
+the late path at the same load points, wire included. The fast view keeps the output cell's own
+transition, which is the faster and so the safe side for hold. Each clock pin's two clock-tree arcs
+hold the shortest and the longest insertion delay from the pin to the registers and macros that it
+clocks, for each edge; at the top they run through the partitions' own trees. The hand-off's check
+holds both too: a transition may not be more than 1 ps faster than measured in the slow and
+typical views or slower in the fast view, and a clock-tree arc must match within 1 ps either way.
+Release 1.1's views predate this: see Open items.
+
+Every table lumps its load at the pin. Where a weak cell drives a pin through a long wire inside
+the level, the pin with your wire behind it switches earlier than the table says, so the fast view
+is optimistic for hold there: the partition's ``scan_out[7]`` (a ``BUFx3`` 141.7 um from its pin)
+timed 18.1 ps later in the top's view-based timing than in flat timing of the same databases.
+Time hold on the scan outputs with the netlists and SPEF.
+
 The partition's LEF and Liberty of the hand-off are the views with which the top was built and
 signed off, byte for byte, and the top's own Liberty is made through them. The partition's views of
 release 1.0 took their output tables from the model writer, which were up to 167 ps low at 92 fF
@@ -402,5 +417,13 @@ same databases. What the chip team should know:
   path and credits no reconvergence pessimism, which takes about 93 ps of each input budget.
 - Release 1.0's Liberty views of both levels had output tables that were optimistic at some loads,
   and its top fast view kept the late path on ``s_axi_awready``. Release 1.1's views pass the
-  hand-off's view check at every corner of both levels (Timing views, above). The output
-  transition tables still come from the model writer, and the check does not compare them.
+  hand-off's view check of clock-to-output and input constraints at every corner of both levels.
+- Release 1.1's output transition tables came from the model writer, from the output cell without
+  its wire to the pin, and are low at every load point of both levels' slow and typical views:
+  up to 846 ps on the partition's ``scan_out[7]`` at 92 fF and 4.7 ns on the top's
+  ``s_axi_rdata[6]`` at 737 fF. Its top clock-tree arcs stop at the partitions' clock pins, so
+  ``core_clk`` reads 398.5 to 440.6 ps at SS (rise) where the registers sit at 658.4 to 798.5 ps.
+  The top of release 1.1 was built and signed off on the partition's low transitions, and flat
+  timing of its two netlists finds two repeaters on ``scan_out[7]`` nets over the 320 ps limit at
+  SS (345.7 and 341.1 ps), in scan shift and functional mode alike. Later commits measure both
+  kinds of table, check them, and build the top on them (Timing views, above; runs/handoff.rst).

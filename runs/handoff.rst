@@ -486,19 +486,141 @@ sign-off folders)::
 Fix
 ~~~
 
-- ``write_views.tcl`` measures the transition tables with the clock-to-output tables: at each load
-  point it reads the port's transition on the same side of the path, and
-  ``view_output_tables.py`` writes both. A measured line without a transition fails (seen on a line of the old form).
+- ``write_views.tcl`` measures the slow and typical views' transition tables with the
+  clock-to-output tables: at each load point it reads the port's transition on the late path, and
+  ``view_output_tables.py`` writes both. A measured line without a transition fails (seen on a
+  line of the old form), as does a file that gives transitions on some lines and not on others.
+  The fast view keeps the model writer's transitions, which are the faster and so the hold-safe
+  side (below).
 - After ``write_timing_model`` it replaces both clock-tree arcs of each clock with the timer's
   clock latency report with internal latency, without derates (``view_clock_tree.py``). With the
   constraints' derates the partition's shortest came out 246.93 ps instead of the model's 259.93
   ps, so the derates are taken out first. The script fails on any line that it does not parse, on
   a clock that reaches registers inverted, and on a clock without its two arcs; it was seen to
   fail on a report with an extra line.
-- The partition's views were written again from partition-route-18 with the new script (7 min for
-  three corners). Only the 268 transition lines of each view changed; the partition's own
-  clock-tree arcs came out as before (259.93 to 357.84 ps at slow). The check passes all three
-  corners on them with every kind at -0.00 ps.
+- The partition's views were written again from partition-route-18 with the script measuring all
+  three corners' transitions (7 min for three corners). Only the 268 transition lines of each view
+  changed; the partition's own clock-tree arcs came out as before (259.93 to 357.84 ps at slow).
+  The check passed all three corners on them with every kind at -0.00 ps. With the fast view
+  keeping the model's transitions, the script now writes a fast view byte for byte release 1.1's
+  (checked with ``cmp``), which the check passes at +0.59 ps.
 - The top's views written by the new script on release 1.1's top database, with the partition's
   new views, pass all three corners (clock-tree arcs: core_clk 658.44 to 798.47 ps rise and 713.52
   to 888.95 ps fall at slow).
+
+The top on the partition's new views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the partition's outputs now as slow as they are, the top was built again from synthesis on
+partition-route-18 with its new views (top-route-18, ``make top``, 111 min at 8 threads). Its
+synthesis netlist is byte for byte release 1.1's; its placement and everything after differ. Sign-off run top-15 on it
+failed two checks that the old views had hidden or that the new placement brought:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 7 pins over; worst wire8540/A 0.3657 ns (at most 0.32), wire8533/A 0.3562 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst wire8540/A 0.3256 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 63.599 ps (at most 60), u_regs/write_data[8]$_DFFE_PP_/CLK; 1 of 4435 pins over
+   SIGNOFF FAIL cgh_top (not signed off): 27 passed; failed: clocks, electrical
+
+Setup was +10.0 ps and hold +5.7 ps at FF, every other check passing.
+
+- The seven pins are the top's repeaters on the eight ``scan_out[7]`` nets (``scan_chain[15]`` to
+  ``scan_chain[63]`` and ``scan_north_out[7]``). The hold and slew ECO listed them, but split the
+  wrong nets: for a driver it took the instance's first output, and a partition's first output is
+  ``bist_fail``, so it split eight ``part_bist_fail`` nets instead. The ECO now lists the driver's
+  pin with its instance and splits that pin's net, and for a partition's pin it puts the buffer
+  5 um from the pin, since the top can only shorten the wire behind it.
+- ``u_regs/write_data[8]`` stands 19.9 um from the repair's ``max_length8587`` (BUFx12f), and the
+  router took that wire on thin metal (about 2.5 kOhm, 14.5 fF on the net): 66.7 ps at SS and
+  63.6 ps at TT. The next register is at 45.4 ps at SS. The axi_clk leaf split of the flow
+  (``LEAF_SPLIT``, 30 um) did not reach it, as the net's register is within 30 um of its driver.
+  The hold and slew ECO now lists each register clock pin over 0.9 of the 60 ps limit at its SS
+  and FF timing (SS is the slower) and puts a ``BUFx4`` SLVT leaf buffer beside it. The register's
+  hold at FF had 31.7 ps before the buffer.
+
+The ECOs were run again on top-route-18's routed database with the flow of commit 6c4d1d0
+(``make -o top-route top-eco``, 47 min at 6 threads). The hold and slew ECO split the eight
+``scan_out[7]`` nets 5 um from their pins and gave ``write_data[8]`` its leaf buffer::
+
+   eco_fix: scan_chain\[55\] split by eco_split_0 at (258.6, 209.7) um for wire8540/A
+   eco_fix: a leaf buffer before u_regs/write_data[8]$_DFFE_PP_/CLK, 66.7 ps of clock slew
+   eco_fix: 10 nets split, 98 delay buffers, 1 leaf buffers, 63 delay buffers taken out
+
+Sign-off run top-16 on that database ends in ``SIGNOFF PASS cgh_top: 29 passed`` (56 min at 8
+threads; the partition's run 25 stands, as its database is unchanged). It ran with ``--record``,
+and its figures were left out of runs/signoff.csv, which keeps release 1.1's record, since the top
+is to be built again on the current views:
+
+.. list-table:: Top-route-18 (sign-off top-16) against release 1.1's top-route-17 (top-14)
+   :header-rows: 1
+
+   * - figure
+     - top-14
+     - top-16
+   * - setup at SS
+     - +7.1 ps (``g_slot_up[3].u_stat_data/q[0]`` to ``u_seq/first_sat[35]``)
+     - +10.0 ps (``u_target_in/head_valid`` to ``u_target_in/load_data[63]``)
+   * - hold at SS, TT, FF
+     - +15.6, +11.9, +4.9 ps
+     - +15.7, +14.9, +5.7 ps
+   * - IR by sign-off, VDD and VSS
+     - 0.377%, 0.402%
+     - 0.395%, 0.462%
+   * - port skew, core_clk at SS, TT, FF; axi_clk at SS
+     - 16.3, 19.0, 20.9; 52.2 ps
+     - 13.6, 17.0, 23.9; 50.6 ps
+   * - clock slew at TT
+     - 25.5 ps
+     - 37.9 ps (``u_regs/event_acknowledge[1]``)
+   * - cells (taps and fill aside), std-cell area
+     - 26,718, 3,732 um2
+     - 26,985, 3,752 um2
+   * - coverage, mutants, BIST cycles
+     - 99.4% and 98.0%; 90% and 85%; 5,169
+     - the same
+
+The own checks on top-route-18 with partition-route-18: scan, MBIST, four-state, floorplan and
+``tests/ir_top`` (VDD 1.22%, VSS 1.67%) pass. Flat timing has no slew or load violation at either
+corner, setup +10.0 ps and hold +8.7 ps at SS, and misses hold at FF by 0.2 ps in both modes::
+
+   flat: setup 214.7 ps, tns 0.0 ps, hold -0.2 ps, hold tns -0.2 ps, 980 unannotated drivers, 0 with loads (func, fast)
+   flat: 0 slew and 0 load limit violations (func, fast)
+   flat: hold missed by -0.2 ps in func at fast
+
+The path runs from ``u_part7/phase_data[60]`` through the partition's ``scan_out[7]`` buffer
+(``place4798``, 141.7 um from the pin) and the top's ``hold10448`` into
+``g_up_column[3].u_data/q[61]/SI``. The top's own timing of it, on the partition's views:
+
+.. list-table:: Hold at FF into ``g_up_column[3].u_data/q[61]/SI`` on top-route-18
+   :header-rows: 1
+
+   * - timing
+     - transition at ``u_part7/scan_out[7]``
+     - ``hold10448`` delay
+     - slack
+   * - top on the fast view with measured transitions (built and signed off on it)
+     - 243.6 ps
+     - 42.6 ps
+     - +42.2 ps
+   * - top on the fast view with the model's transitions (release 1.1's)
+     - 27.8 ps
+     - 18.5 ps
+     - +18.1 ps
+   * - flat, both netlists and SPEF
+     - (inside the net)
+     - 62.3 ps from ``place4798``
+     - -0.2 ps
+
+Both views put the pin's early clock-to-output at 288.15 ps with the top's 15.08 fF lumped at the
+pin. Behind a weak cell and 141.7 um of wire the pin sees that load shielded by the wire, so the
+early path is shorter than the table: the view is optimistic for hold on this output, by 18.1 ps
+with the model's transitions and by 42.2 ps with the measured ones, whose slow edge also slows the
+top's hold buffer. The check cannot see this, since it measures with the same lumped load. The
+fast view therefore keeps the model's transitions (commit 5593e1f; the partition's fast view is
+then byte for byte release 1.1's), and the remaining 18 ps stays open: the partition's scan
+outputs need their output buffers beside their pins, which the port registers' placement gives
+the functional ports but not ``scan_out`` (``scan_out[5]``'s stands 45.3 um along the edge from its pin).
+Top-route-18 was built on the measured fast transitions, so HEAD's flow would build another top.

@@ -866,3 +866,58 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `release <release.rst>`_
+   * - views of partition-route-18 again
+     - cgh_partition
+     - slow, typical and fast views with measured transitions and clock-tree arcs through the timer's latency report (flow of 8010c65); the view check passes all corners; the fast view later back to the model's transitions (5593e1f), byte for byte release 1.1's
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - not run
+     - 64,703
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - top-route-18, sign-off top-15
+     - cgh_top
+     - from synthesis on those views (111 min): SIGNOFF FAIL, slew over 320 ps at 7 repeaters on scan_out[7] nets (the ECO split the partitions' bist_fail nets instead) and 63.6 ps of clock slew at TT on u_regs/write_data[8]
+     - +0.010
+     - 0
+     - +0.006 (FF)
+     - 0
+     - passed
+     - 26,984
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - top-route-18 ECO again, sign-off top-16
+     - cgh_top
+     - ECOs of 6c4d1d0 on the routed database: the scan_out[7] nets split 5 um from their pins, a leaf buffer at write_data[8]; SIGNOFF PASS (29 passed)
+     - +0.010
+     - 0
+     - +0.006 (FF)
+     - 0
+     - passed
+     - 26,985
+     - 3,752
+     - `handoff <handoff.rst>`_
+   * - checks on top-route-18
+     - both, cgh_top, flat
+     - tests/flat: no slew or load violation, setup +10.0 ps, hold +8.7 ps at SS, hold -0.2 ps at FF in both modes (u_part7 scan_out[7] into g_up_column[3].u_data/q[61]/SI): FLAT FAIL; scan, MBIST, four-state, floorplan and tests/ir_top (1.22%, 1.67%) pass
+     - +0.010
+     - 0
+     - -0.0002 (FF, flat)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - flat check on release 1.1
+     - flat
+     - tests/flat with slew and load limits on top-route-17 and partition-route-18: 2 pins over 320 ps at SS (345.7 and 341.1 ps, scan_out[7] nets) in func and shift: FLAT FAIL
+     - +0.007
+     - 0
+     - +0.005 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `handoff <handoff.rst>`_

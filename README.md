@@ -12,13 +12,43 @@ partitions as blocks around the spine, which holds the top's logic, the centre c
 south row, which carries only the streams' wires, clock and repeaters, and the pocket of port
 registers beside the south pins.
 
+## Since release 1.1
+
+The view check now also compares each output's transition tables and each clock's clock-tree
+arcs, and flat timing now holds every pin to its slew and load limits. Both fail on release 1.1
+(runs/handoff.rst):
+
+- Release 1.1's slow and typical views give every output a transition that is too fast, since the
+  model writer leaves out the wire between the output cell and the pin: up to 846 ps on the
+  partition's `scan_out[7]` at 92 fF, whose output buffer stands 141.7 um from its pin, and up to
+  4.7 ns on the top's `s_axi_rdata[6]` at 737 fF. The top's clock-tree arcs stop at the
+  partitions' clock pins and leave out the trees inside them (core_clk 398.5 to 440.6 ps at SS for
+  658.4 to 798.5 ps).
+- The top of release 1.1 was built and signed off on those partition transitions. Flat timing of
+  its two netlists finds two repeaters on `scan_out[7]` nets over the 320 ps slew limit at SS
+  (345.7 and 341.1 ps) in both modes, which sign-off, timing the partitions by their views, does
+  not see.
+
+What changed since: the slow and typical views take their transitions from the level's own timing
+(the fast view keeps the model's, the hold-safe side), and the clock-tree arcs the timer's clock
+latency with the blocks' own trees. The hold and slew ECO split the wrong net when a partition pin
+drove it (the partition's first output, `bist_fail`), which only these transitions brought out; it
+now splits the listed pin's net, 5 um from a partition's pin, and puts a leaf buffer beside any
+register clock pin near the 60 ps clock slew limit.
+
+A working build on these changes, top-route-18 on partition-route-18's new views, was made with
+the flow of commit 6c4d1d0, before the fast view went back to the model's transitions at commit
+5593e1f; the Status section says what it shows and what is open. Release 1.1 below remains the
+last release; its figures stand in the table with the two flat slew violations added.
+
 ## Release 1.1
 
 Release 1.1 is commit f9203da, built and signed off by `make release` from a clean checkout with
 an empty build folder and the specification's locked limits within reach, in one run of 5 h 35 min
 (runs/release.rst). Both levels end in SIGNOFF PASS in their sign-off runs (25 and top-14) and
 in their `--release` runs, the lock check passes in all four, and every own check passes on the
-same databases, as does `make handoff` with its view check. Nothing is pending. The release's
+same databases, as does `make handoff` with its view check as it then stood. Nothing was pending
+then. The release's
 databases are partition-route-18 and top-route-17. Top-route-17's final database and netlist have
 the checksums of top-route-16's, the working build on which the other draws ran, and
 partition-route-18's netlist, LEF and Liberty views those of partition-route-17 with its measured
@@ -63,7 +93,7 @@ macros are estimates, since their timing views are typical only.
 | core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition: setup +36.2 ps, hold +10.6 ps; top: setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT and +4.9 ps at FF, both modes | sign-off runs 25 and top-14 |
 | AXI4-Lite clock | 1.886 ns, core clock divided by two | top: axi_clk tree delayed by a chain of buffers to the core register tree's mean arrival (799.9 ps against 749.8 ps at SS) | top-14 |
 | scan shift clock | 10 ns | both levels pass setup and hold in shift | sign-off runs 25 and top-14 |
-| flat timing, both levels | setup and hold met | setup +7.1 ps; hold +8.2 ps at SS and +4.9 ps at FF; 987 drivers without parasitics, none with a load | tests/flat on top-route-17 with partition-route-18 |
+| flat timing, both levels | setup and hold met | setup +7.1 ps; hold +8.2 ps at SS and +4.9 ps at FF; 987 drivers without parasitics, none with a load; with the check's slew limits added since, 2 pins over 320 ps at SS (345.7 and 341.1 ps, on `scan_out[7]` nets): not met (pending `flat`) | tests/flat on top-route-17 with partition-route-18 |
 | iteration | at most 8,800 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 (sub-frame overhead 227 cycles) | bench workload |
 | partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | partition-route-18 |
@@ -148,10 +178,29 @@ close its timing and slew: the hold ECO takes out port-path delay buffers that t
 need and adds them before pins short of hold, a buffer goes halfway along nets near the slew limit,
 and SLVT twins go on paths within 5 ps of setup. Flat timing of both levels agrees with it (setup
 +7.1 ps, hold +4.9 ps at FF) and passes in both modes, the scan, MBIST, four-state, flat IR and
-floorplan checks pass on the same databases, and `make handoff` with its view check passes.
+floorplan checks pass on the same databases, and `make handoff` with its view check passed then.
+The checks as they stand now fail on release 1.1: its views' transitions and the top's clock-tree
+arcs, and flat timing's slew limit at two repeaters (Since release 1.1, above).
 
-Open: nothing is pending (there is no signoff/pending). CI (`.ci/run`) passed on a clean clone of
-commit 53415cb with an empty home folder in 1,611 s, beside the release run's top build.
+The working build of the changed views (runs/handoff.rst): top-route-18, built from synthesis on
+partition-route-18's new views with the flow of commit 6c4d1d0, ends in SIGNOFF PASS in sign-off
+run top-16 (setup +10.0 ps, hold +15.7, +14.9 and +5.7 ps at SS, TT and FF, IR 0.395% and
+0.462%, clock slew 37.9 ps at TT), its first sign-off run top-15 having failed on the slew of the
+`scan_out[7]` nets and one register's clock slew, which the corrected hold and slew ECO closes.
+Scan, MBIST, four-state, floorplan and `tests/ir_top` (1.22% and 1.67%) pass on it, and flat
+timing finds no slew or load violation; flat IR was running when these figures were written and
+is not claimed. Flat timing misses hold at FF by 0.2 ps in both modes, from `u_part7/scan_out[7]`
+into `g_up_column[3].u_data/q[61]/SI`, where the top's timing on the partition's fast view gives
++42.2 ps: the view lumps the top's load at a pin that a weak cell drives through 141.7 um of wire,
+so its early path is too long. The fast view now keeps the model's transitions (+18.1 ps on that
+path), and the rest needs the partition's scan outputs driven from beside their pins. Top-route-18
+was built before that change, so the top has not been built on HEAD's views, and release 1.2 is
+still to be made.
+
+Open, in signoff/pending: `flat` (release 1.1's two slew violations, top-route-18's 0.2 ps hold
+miss at FF) and `handoff` (release 1.1's views fail the view check as it stands). CI (`.ci/run`)
+passed on a clean clone of commit 5593e1f with an empty home folder in 1,570 s; the later commits
+change documents and records only.
 
 Known weaknesses:
 
@@ -174,9 +223,16 @@ Known weaknesses:
 - The flow's hold repair after the clock tree overshoots its 15 ps margin by 13 to 29 ps on the
   port registers, and the hold ECO takes the idle buffers out again on the routed database rather
   than the repair stopping at its margin (runs/hold_padding.rst).
-- The views' output transition tables still come from the model writer (driving cell, no wire),
-  and the view check compares clock-to-output and input constraints only, not transitions or
-  clock-tree arcs. The views assume an ideal clock edge at the pin (runs/handoff.rst).
+- The views assume an ideal clock edge at each pin. On top-route-18 (timed on sign-off top-15's
+  netlist and SPEF) the partitions' `core_clk` pins see 46 to 132 ps of slew at SS, which slows
+  each partition's first clock buffer (its stage reads 65.4 ps in flat timing at FF on
+  `u_part7`); flat timing covers it, the views do not.
+- A view's table lumps the load at the pin. Where a weak cell drives the pin through a long wire
+  inside the level (the partition's `scan_out[7]`; `scan_out[5]`'s buffer stands 45 um from its
+  pin too, not measured), the early clock-to-output
+  is longer than the pin gives with the top's load behind its wire, and the fast view is
+  optimistic for hold there (18.1 ps on top-route-18, runs/handoff.rst). The view check measures
+  with the same lumped load and cannot see it.
 - The fast partition view carries the early path's output delays, so the top's setup figures at
   FF through partition outputs are optimistic. They are far from binding (+238.6 ps at FF), and
   flat timing checks them.
