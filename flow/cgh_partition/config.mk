@@ -50,7 +50,7 @@ export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io.tcl
 export PORT_REGISTER_SKIP = core_clk scan_en test_mode scan_in* scan_out*
 export PORT_REGISTER_ROWS = 12
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Clock tree
 # Leaves of about ten sinks left the clock pin slew at 64 to 65 ps at TT

@@ -99,7 +99,7 @@ export PORT_REGISTER_ROWS = 12
 # Synthesis gives the target skid buffer's head register three gates from
 # each target_data pin, the first shared with the spare register.
 export PORT_REGISTER_GATES = 3
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gate.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Clock tree
 export SYNC_FIRST_STAGES = *u_core_sync/meta* *u_axi_sync/meta*

@@ -113,6 +113,52 @@ global_connect
 detailed_placement
 puts "post_cts: [llength $sram_clock_pins] macro clock pins on $buffers buffers of the register tree"
 
+# Give each partition a clock buffer beside its clock pin
+# The tree drove the partitions' core_clk pins, two slots a net, from
+# buffers 26 to 80 um away, and the pins saw 46 to 132 ps of transition at
+# SS where the partition's views allow 5 to 30 ps (runs/handoff.rst). A
+# buffer of the tree's own kind beside each pin gives every slot the same
+# short edge, and the long wire ends at the buffer's input.
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]
+        || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "post_cts: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set index [llength $pin_buffers]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_pin_$index -net_name clknet_pin_$index
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    [$iterm getNet] setSigType CLOCK
+    lappend pin_buffers [list $buffer $x $y $pin_name]
+  }
+}
+if {[llength $pin_buffers]} {
+  global_connect
+  detailed_placement
+  foreach entry $pin_buffers {
+    lassign $entry buffer x y pin_name
+    $buffer setPlacementStatus FIRM
+    set box [$buffer getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    puts [format "post_cts: %s on %s, %.1f um from the pin" $pin_name [$buffer getName] $distance]
+    if {$distance > 10.0} {
+      error "post_cts: [$buffer getName] stands [format %.1f $distance] um from $pin_name"
+    }
+  }
+}
+
 # Move registers off the tree's branch nets
 # The tree builder leaves a few registers on branch nets, up to 85 um from a
 # branch buffer that also drives leaf buffers, and their clock pins saw 65 to
@@ -309,7 +355,13 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
     }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$chain_x + $stage * [ord::microns_to_dbu 1.2]}] $chain_y
+    # The newest buffer takes the pin's end of the chain
+    for {set earlier 0} {$earlier < $stage} {incr earlier} {
+      set previous [$block findInst "clkbuf_balance_$earlier"]
+      lassign [$previous getLocation] previous_x previous_y
+      $previous setLocation [expr {$previous_x + [ord::microns_to_dbu 1.2]}] $previous_y
+    }
+    $buffer setLocation $chain_x $chain_y
     $buffer setPlacementStatus PLACED
     incr stage
     estimate_parasitics -placement
@@ -557,6 +609,13 @@ if {[info exists ::env(PORT_LEAF_HOIST)] && $::env(PORT_LEAF_HOIST) ne ""} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Move the clock ports' first buffers beside their pins
+set ::port_cell_clocks 1
+source $::env(FLOW_SCRIPTS)/port_cells.tcl
+set ::port_cell_clocks 0
+detailed_placement
+estimate_parasitics -placement
 
 # Report the built tree's timing before repair
 report_worst_slack -max

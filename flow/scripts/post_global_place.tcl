@@ -1,0 +1,4 @@
+# Port cells and placement gate
+
+source $::env(FLOW_SCRIPTS)/port_cells.tcl
+source $::env(FLOW_SCRIPTS)/gate.tcl
