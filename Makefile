@@ -197,9 +197,16 @@ sources:
 
 # ---------------------------------------------------------------- checks
 
+# The placed databases against the floorplan and scan targets, and the
+# routed ones' ports, whose list goes to build/floorplan
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py cgh_partition
-	$(PYTHON) scripts/check_floorplan.py cgh_top
+	mkdir -p $(BUILD)/floorplan
+	$(PYTHON) scripts/check_floorplan.py cgh_partition --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py cgh_top --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py cgh_partition --build $(BUILD) --ports-only \
+	  --odb $(call results,cgh_partition)/6_final.odb --ports $(BUILD)/floorplan/cgh_partition_ports.csv
+	$(PYTHON) scripts/check_floorplan.py cgh_top --build $(BUILD) --ports-only \
+	  --odb $(call results,cgh_top)/6_final.odb --ports $(BUILD)/floorplan/cgh_top_ports.csv
 
 early:
 	signoff run signoff/cgh_partition.toml --early $(call results,cgh_partition)/3_place.odb

@@ -680,6 +680,11 @@ lasts two core cycles. Every crossing is therefore a level:
 In shift mode both clock pins run at 10 ns. Every clock gate is the wrapper of the ASAP7 integrated
 clock gate, and its test enable is ``scan_en | test_mode``.
 
+The top drives each partition's ``core_clk`` pin from a clock buffer of its own that stands beside
+the pin, so every slot sees the same short edge. The transition at a partition's ``core_clk`` pin must
+lie between 5 and 30 ps at SS and at FF, which is the range that the partition's timing views are
+written for. Flat timing reports it at every slot and fails outside it.
+
 Resets
 ------
 
@@ -794,7 +799,10 @@ The macros line the outer edge, opposite the spine. The field buffers stand in t
 sides face a shared routing channel, the target buffers are stacked next to the load and phase pins,
 and the two-port macros sit beside the first FFT stages. The logic band runs along the spine edge.
 Every pin is on that edge, on M5 and M3, and every port except the scan ports, ``scan_en`` and
-``test_mode`` is registered inside next to its pin. From the west
+``test_mode`` is registered inside next to its pin. At both levels the cell that drives an output
+port, and the first cell that an input port reaches, stands within 10 um of the pin (Manhattan
+distance from the pin's centre to the cell's pin), so that a view's lumped load at the pin describes
+the port. The port registers stand within 10 um too, measured from the pin's column to the register. From the west
 corner the pins are grouped as target load, BIST and scan, exchange in, clock and reset, exchange
 out, sequencer and status, and phase, each bus in bit order, matching the spine's lanes. The exchange
 and the clock are in the middle of the edge, which keeps the farthest exchange route short. The

@@ -21,6 +21,7 @@ SLOT_GRID = 1.728
 ROW = 0.27
 MACRO_KEEPOUT = 2.0
 PORT_REGISTER_REACH = 10.0
+PORT_CELL_REACH = 10.0
 LAYERS = {"cgh_partition": ("M2", "M6"), "cgh_top": ("M2", "M7")}
 PARTITION_ORIENT = {"u_target0": "MY", "u_target1": "MY", "u_field_a0": "MY", "u_field_a1": "R0",
                     "u_delay64": "MY", "u_delay32": "MY", "u_field_b0": "MY", "u_field_b1": "R0"}
@@ -40,6 +41,9 @@ parser.add_argument("level", choices=["cgh_partition", "cgh_top"])
 parser.add_argument("--odb", help="placed database (default: the level's 3_place.odb)")
 parser.add_argument("--config", help="flow settings (default: flow/LEVEL/config.mk)")
 parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder (default: build)")
+parser.add_argument("--ports", help="write every port's distance to its cell to this CSV file")
+parser.add_argument("--ports-only", action="store_true",
+                    help="check the ports alone, as on a routed database whose utilisation has grown")
 arguments = parser.parse_args()
 level = arguments.level
 results = os.path.join(arguments.build, level, "results", "asap7", level, "base")
@@ -130,6 +134,83 @@ macros = [inst for inst in insts if inst.getMaster().isBlock()]
 def box(inst):
     bbox = inst.getBBox()
     return (um(bbox.xMin()), um(bbox.yMin()), um(bbox.xMax()), um(bbox.yMax()))
+
+
+# ---------------------------------------------------------------- ports
+
+# Each port's cell beside its pin
+# The cell is the port's driver, or the load of an input nearest its pin.
+# A clock port's first cell is the tree's, so clock ports are judged once
+# the tree is built.
+clock_ports = {"cgh_partition": ("core_clk",), "cgh_top": ("core_clk", "axi_clk")}[level]
+tree_built = any(inst.getName().startswith("clkbuf") for inst in insts)
+port_rows = []
+far_ports = []
+open_outputs = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    net = bterm.getNet()
+    shapes = bterm.getBPins()
+    if net is None or not shapes:
+        if bterm.getIoType() == "INPUT":
+            port_rows.append((name, "in", "", "", "unconnected"))
+        else:
+            open_outputs.append(name)
+        continue
+    if name in clock_ports and not tree_built:
+        port_rows.append((name, "in", "", "", "before the tree"))
+        continue
+    shape = shapes[0].getBBox()
+    pin_x = (shape.xMin() + shape.xMax()) / 2
+    pin_y = (shape.yMin() + shape.yMax()) / 2
+    is_input = bterm.getIoType() == "INPUT"
+    best = None
+    for iterm in net.getITerms():
+        if (is_input and not iterm.isInputSignal()) or (not is_input and not iterm.isOutputSignal()):
+            continue
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            cell = iterm.getInst().getBBox()
+            x, y = (cell.xMin() + cell.xMax()) / 2, (cell.yMin() + cell.yMax()) / 2
+        distance = um(abs(x - pin_x) + abs(y - pin_y))
+        if best is None or distance < best[0]:
+            best = (distance, iterm.getInst())
+    direction = "in" if is_input else "out"
+    if best is None:
+        port_rows.append((name, direction, "", "", "no cell"))
+        far_ports.append(f"{name} has no cell")
+        continue
+    distance, inst = best
+    port_rows.append((name, direction, inst.getName(), inst.getMaster().getName(), f"{distance:.2f}"))
+    if distance > PORT_CELL_REACH:
+        far_ports.append(f"{name} {inst.getName()} ({inst.getMaster().getName()}) {distance:.1f} um from its pin")
+if arguments.ports:
+    with open(arguments.ports, "w") as file:
+        file.write(f"# {level}: each port's driver or first load, distance in um from the pin (scripts/check_floorplan.py)\n")
+        file.write("port,direction,cell,master,distance_um\n")
+        for row in port_rows:
+            file.write(",".join(row) + "\n")
+    print(f"check_floorplan: port list in {arguments.ports}", flush=True)
+unconnected = [row[0] for row in port_rows if row[4] == "unconnected"]
+if unconnected:
+    print(f"check_floorplan: note {len(unconnected)} input ports unconnected, such as {unconnected[0]}", flush=True)
+waiting = [row[0] for row in port_rows if row[4] == "before the tree"]
+if waiting:
+    print(f"check_floorplan: note clock ports {' '.join(waiting)} not judged, the tree is not built yet", flush=True)
+if open_outputs:
+    fault(f"{len(open_outputs)} output ports undriven, such as {open_outputs[0]}")
+if far_ports:
+    for text in far_ports[:10]:
+        print(f"check_floorplan:      {text}", flush=True)
+    fault(f"{len(far_ports)} ports whose cell stands beyond {PORT_CELL_REACH} um of the pin, such as {far_ports[0]}")
+else:
+    judged = len(port_rows) - len(unconnected) - len(waiting)
+    passed(f"{judged} ports with their cell within {PORT_CELL_REACH} um of the pin")
+if arguments.ports_only:
+    print(f"check_floorplan: {len(faults)} faults, {len(notes)} checks passed")
+    sys.exit(1 if faults else 0)
 
 
 # ---------------------------------------------------------------- partition

@@ -80,3 +80,93 @@ set slew_violations [sta::max_slew_violation_count]
 set load_violations [sta::max_capacitance_violation_count]
 puts "flat: $slew_violations slew and $load_violations load limit violations"
 puts "flat: setup [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, hold tns [format %.1f [total_negative_slack -min]] ps"
+
+# Hold each partition clock pin's edge to the range that its views allow
+# The partition's views are written for 5 to 30 ps at core_clk, so the top
+# must deliver an edge in that range at every slot. A block pin is no leaf,
+# so the edge is read at the cells that the pin's net reaches inside, the
+# partition's first clock buffer beside the pin.
+set low $::env(FLAT_CLOCK_PIN_LOW)
+set high $::env(FLAT_CLOCK_PIN_HIGH)
+set outside 0
+set pins 0
+foreach inst [get_cells -filter "ref_name == cgh_partition" *] {
+  set name [get_full_name $inst]/core_clk
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    if {[get_full_name $pin] ne "" && ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    error "flat: no cell on $name"
+  }
+  incr pins
+  foreach edge {rise fall} {
+    set fastest ""
+    set slowest ""
+    foreach load $loads {
+      set early [get_property $load slew_min_$edge]
+      set late [get_property $load slew_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late] || $early > 1e6 || $late < -1e6} {
+        error "flat: no $edge transition at [get_full_name $load]"
+      }
+      if {$fastest eq "" || $early < $fastest} {
+        set fastest $early
+      }
+      if {$slowest eq "" || $late > $slowest} {
+        set slowest $late
+      }
+    }
+    set verdict ok
+    if {$fastest < $low || $slowest > $high} {
+      set verdict outside
+      incr outside
+    }
+    puts [format "flat: clock pin %s %s %.1f to %.1f ps at %s %s" $name $edge $fastest $slowest [get_full_name [lindex $loads 0]] $verdict]
+  }
+}
+if {$pins != 8} {
+  error "flat: $pins partition clock pins, not 8"
+}
+
+# Report each slot's insertion delay from its clock pin to its registers
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict lappend register_pins [lindex [split [get_full_name $pin] /] 0] $pin
+}
+foreach inst [get_cells -filter "ref_name == cgh_partition" *] {
+  set slot [get_full_name $inst]
+  set entry ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $slot/core_clk]] {
+    if {[get_full_name $pin] ne "" && ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      set entry [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![string is double -strict $entry] || ![dict exists $register_pins $slot]} {
+    error "flat: no clock arrival at $slot"
+  }
+  set count 0
+  set sum 0.0
+  set least ""
+  set most ""
+  foreach pin [dict get $register_pins $slot] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set delay [expr {$arrival - $entry}]
+    set sum [expr {$sum + $delay}]
+    incr count
+    if {$least eq "" || $delay < $least} {
+      set least $delay
+    }
+    if {$most eq "" || $delay > $most} {
+      set most $delay
+    }
+  }
+  if {$count == 0} {
+    error "flat: no register arrival in $slot"
+  }
+  puts [format "flat: insertion %s %.1f ps at the pin, registers %.1f to %.1f ps after it, mean %.1f ps (%d registers)" \
+    $slot $entry $least $most [expr {$sum / $count}] $count]
+}
+puts "flat: $outside partition clock pin edges outside $low to $high ps"

@@ -58,7 +58,7 @@ for corner in slow fast; do
     echo "flat: timing $mode at $corner"
     FLAT_LIBS="${libs[*]}" FLAT_PARTITION_V=$partition/layout/final.v FLAT_TOP_V=$top/layout/final.v \
       FLAT_PARTITION_SPEF=$partition_spef FLAT_TOP_SPEF=$top_spef FLAT_MODE=$mode \
-      FLAT_SDC=$sdc FLAT_REPORT=$folder/$mode.$corner \
+      FLAT_SDC=$sdc FLAT_REPORT=$folder/$mode.$corner FLAT_CLOCK_PIN_LOW=5 FLAT_CLOCK_PIN_HIGH=30 \
       timeout 1800 sta -no_splash -exit tests/flat/flat.tcl > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "sta stopped with status $status in $mode at $corner, see $log"
@@ -82,6 +82,14 @@ for corner in slow fast; do
     echo "flat: $slews slew and $caps load limit violations ($mode, $corner)"
     if [ "$slews" -ne 0 ] || [ "$caps" -ne 0 ]; then
       grep 'VIOLATED' "$folder/$mode.$corner.limits" | head -5
+      misses=$((misses + 1))
+    fi
+    edges=$(grep -E '^flat: [0-9]+ partition clock pin edges outside ' "$log")
+    [ -n "$edges" ] || fail "no clock pin count in $log"
+    grep -E '^flat: (clock pin|insertion) ' "$log" | sed 's/^flat: /flat:   /'
+    outside=$(echo "$edges" | awk '{print $2}')
+    if [ "$outside" -ne 0 ]; then
+      echo "flat: $outside partition clock pin edges outside the views' range ($mode, $corner)"
       misses=$((misses + 1))
     fi
     setup=$(echo "$line" | sed -E 's/^flat: setup (-?[0-9.]+) ps.*/\1/')
