@@ -120,6 +120,7 @@ puts "post_cts: [llength $sram_clock_pins] macro clock pins on $buffers buffers 
 # buffer of the tree's own kind beside each pin gives every slot the same
 # short edge, and the long wire ends at the buffer's input.
 set pin_buffers {}
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
