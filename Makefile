@@ -101,16 +101,18 @@ partition-eco: partition-route
 	rm -f $(call results,cgh_partition)/6_final.gds
 	$(call orfs,cgh_partition,finish)
 
-# Views for the top, one corner a session
+# Views for the top, one corner and mode a session
 # VIEW_SOURCE=4_1_cts gives early views, which are estimates.
 VIEW_SOURCE ?= 6_final
 partition-abstract: partition-eco
 	$(MAKE) --no-print-directory partition-views
 
 partition-views:
-	for corner in slow typical fast; do \
-	  $(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(BUILD))/cgh_partition) || exit 1; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner \
+	      CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(BUILD))/cgh_partition) || exit 1; \
+	  done; \
 	done
 
 

@@ -6,13 +6,15 @@ source /opt/signoff/sdc.tcl
 # func and shift are the sign-off modes. The flow reads the file with no mode
 # set and gets the functional clock with scan_en and test_mode left free, so
 # that placement and repair see the shift paths at the functional period.
-# The views for the top take the flow's constraints without driving cells,
-# since write_timing_model would count the clock driver into every arc.
+# The views for the top take the flow's constraints without driving cells
+# (views), and the shift views the shift constraints without them
+# (shift_views), since write_timing_model would count the clock driver into
+# every arc.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow views}} {
+if {$mode ni {func shift flow views shift_views}} {
   error "cgh_partition.sdc: unknown mode $mode"
 }
 
@@ -21,7 +23,7 @@ if {$mode ni {func shift flow views}} {
 
 # ---------------------------------------------------------------- core_clk
 
-if {$mode eq "shift"} {
+if {$mode in {shift shift_views}} {
   set period 10000
 } else {
   set period 943
@@ -50,7 +52,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-if {$mode eq "shift"} {
+if {$mode in {shift shift_views}} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -67,7 +69,7 @@ if {$mode in {flow views}} {
 
 # ---------------------------------------------------------------- port drive
 
-if {$mode ne "views"} {
+if {$mode ni {views shift_views}} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }

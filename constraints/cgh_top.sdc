@@ -5,13 +5,15 @@ source /opt/signoff/sdc.tcl
 # Select the mode
 # func and shift are the sign-off modes. The flow reads the file with no mode
 # set and gets the functional clocks with scan_en and test_mode left free.
-# The views for the chip take the flow's constraints without driving cells,
-# since write_timing_model would count the clock driver into every arc.
+# The views for the chip take the flow's constraints without driving cells
+# (views), and the shift views the shift constraints without them
+# (shift_views), since write_timing_model would count the clock driver into
+# every arc.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow views}} {
+if {$mode ni {func shift flow views shift_views}} {
   error "cgh_top.sdc: unknown mode $mode"
 }
 
@@ -20,7 +22,7 @@ if {$mode ni {func shift flow views}} {
 
 # ---------------------------------------------------------------- core_clk
 
-if {$mode eq "shift"} {
+if {$mode in {shift shift_views}} {
   set core_period 10000
 } else {
   set core_period 943
@@ -35,7 +37,7 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # The outside divider makes axi_clk from core_clk, so it is declared as
 # generated on its own port and every crossing to the core is timed. In
 # shift both pins carry the same 100 MHz tester clock.
-if {$mode eq "shift"} {
+if {$mode in {shift shift_views}} {
   set axi_divide 1
 } else {
   set axi_divide 2
@@ -72,7 +74,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-if {$mode eq "shift"} {
+if {$mode in {shift shift_views}} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -93,7 +95,7 @@ if {$mode in {flow views}} {
 
 # ---------------------------------------------------------------- port drive
 
-if {$mode ne "views"} {
+if {$mode ni {views shift_views}} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }

@@ -51,8 +51,9 @@ def sources(build, level):
 
 
 def views(level):
-    """The views that write_views.tcl writes into the hand-off folder"""
-    return [f"{level}.lef"] + [f"{level}_{flow}.lib" for flow, _ in CORNERS]
+    """The views that write_views.tcl writes into the hand-off folder, the shift views last"""
+    return ([f"{level}.lef"] + [f"{level}_{flow}.lib" for flow, _ in CORNERS]
+            + [f"{level}_shift_{flow}.lib" for flow, _ in CORNERS])
 
 
 def recorded(build, level):
@@ -173,7 +174,11 @@ def collect(build, out):
             path = folder / name
             if not path.is_file() or path.stat().st_size == 0:
                 fail(f"no view {path}")
-            if level == "cgh_partition":
+            if "_shift_" in name:
+                how = f"write_views.tcl on {database} in shift mode"
+                if level == "cgh_top":
+                    how += " with the hand-off partition shift views"
+            elif level == "cgh_partition":
                 _, top_inputs = recorded(build, "cgh_top")
                 relative = f"build/cgh_partition/{name}"
                 if top_inputs.get(relative) != digest(path):

@@ -33,11 +33,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # Views
-# The output tables hold the partition's own clock-to-output at each load
-# point, the early path in the fast view (write_views.tcl). The model's own
-# tables were up to 188 ps low at 92 fF and 15.9 ps high at the fast corner
-# (runs/handoff.rst).
-export VIEW_MEASURED_OUTPUTS = 1
+# Transition grids of the views' tables, with a point at each bound that
+# the specification allows: 5 to 30 ps at the clock pin, 5 to 320 ps at the
+# data inputs (write_views.tcl)
+export VIEW_CLOCK_TRANSITIONS = 5 15 30
+export VIEW_DATA_TRANSITIONS = 5 20 80 160 320
 
 # Layers
 export MIN_ROUTING_LAYER = M2

@@ -22,9 +22,13 @@ export PARTITION_DIR = $(WORK_HOME)/../cgh_partition
 export ADDITIONAL_LEFS = $(wildcard $(PARTITION_DIR)/cgh_partition.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_DIR)/results/asap7/cgh_partition/base/6_final.gds)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_fast.lib)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/cgh_partition_typical.lib)
+# The top's shift views are timed through the partition's shift views
+# (PARTITION_VIEW=cgh_partition_shift); everything else reads the functional
+# ones.
+export PARTITION_VIEW ?= cgh_partition
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/$(PARTITION_VIEW)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/$(PARTITION_VIEW)_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/$(PARTITION_VIEW)_typical.lib)
 
 # Floorplan
 # Four columns by two rows around a 40 um spine, the north row R0 and the
@@ -61,9 +65,11 @@ export PDN_BUMP_PITCH = 50
 export VIEW_SUPPLY_LAYER = M9
 
 # Views
-# The output tables hold the top's own clock-to-output at each load point,
-# the early path in the fast view (write_views.tcl)
-export VIEW_MEASURED_OUTPUTS = 1
+# Transition grids of the views' tables, with a point at each bound that
+# the specification allows: 5 to 60 ps at the clock pins, 5 to 320 ps at
+# the data inputs (write_views.tcl)
+export VIEW_CLOCK_TRANSITIONS = 5 30 60
+export VIEW_DATA_TRANSITIONS = 5 20 80 160 320
 
 # Layers
 export MIN_ROUTING_LAYER = M2
