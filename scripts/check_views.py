@@ -174,16 +174,18 @@ class Table:
     def index(self, variable):
         return self.indices[self.variables.index(variable)] if variable in self.variables else None
 
-    def at(self, point):
-        """The value at point (variable -> value), interpolated; None outside the indices"""
+    def at(self, point, extrapolate=False):
+        """The value at point (variable -> value), interpolated; outside the indices None, or the end
+        segments carried on as a timer does"""
         weights = []
         for variable, index in zip(self.variables, self.indices):
             if variable not in point:
                 raise CheckError(f"{self.what}: no value of {variable} to look up")
             value = point[variable]
-            if value < index[0] - 1e-6 or value > index[-1] + 1e-6:
+            if (value < index[0] - 1e-6 or value > index[-1] + 1e-6) and not extrapolate:
                 return None
             upper = next((number for number, edge in enumerate(index) if edge >= value - 1e-9), len(index) - 1)
+            upper = max(upper, min(1, len(index) - 1))
             lower = max(upper - 1, 0)
             span = index[upper] - index[lower]
             share = 0.0 if span == 0 else (value - index[lower]) / span
@@ -429,7 +431,13 @@ def read_measured(path):
 
 
 def add_blocks(found, files, corner, mode):
-    """Add each block's own insertion delay, from the view that the session read, to its clock pins"""
+    """Add each block's own insertion delay, from the view that the session read, to its clock pins
+
+    A block's clock pin that sees a transition beyond its view's range is an error. Its delay is
+    then carried on from the table's last points, as the timer that wrote the level's view does,
+    so that the level's other arcs are still compared.
+    """
+    beyond = {}
     internal = {}
     for related, side, edge, clock, value, pin, ref, port, slew in found["blocks"]:
         if ref not in internal:
@@ -440,14 +448,19 @@ def add_blocks(found, files, corner, mode):
             internal[ref] = read_view(views[0], ref)["latency"]
         if (port, side, edge) not in internal[ref]:
             raise CheckError(f"the view of {ref} has no {side} clock-tree arc of {port} ({edge})")
-        inside = look_up(internal[ref][(port, side, edge)], clock=slew)
+        table = internal[ref][(port, side, edge)]
+        inside = look_up(table, clock=slew)
         if inside is None:
-            raise CheckError(f"the view of {ref} has no {side} clock-tree arc of {port} ({edge}) at the "
-                             f"{slew:.1f} ps at {pin}")
+            bound = table.index("input_net_transition")[-1]
+            if slew > beyond.get(pin, (0, 0, 0, ""))[0]:
+                beyond[pin] = (slew, clock, bound, ref)
+            inside = table.at({"input_net_transition": slew}, extrapolate=True)
         total = value + inside
         key = (related, side, edge, clock)
         if key not in found["latency"] or (side == "min") == (total < found["latency"][key][0]):
             found["latency"][key] = (total, f"{pin}+{ref}")
+    return [f"{pin} sees up to {slew:.1f} ps (at {clock:g} ps on the clock pin), beyond the {bound:g} ps that the "
+            f"view of {ref} allows" for pin, (slew, clock, bound, ref) in sorted(beyond.items())]
 
 
 # ---------------------------------------------------------------- comparison
@@ -647,11 +660,12 @@ def check(level, corner, mode, handoff, folder, view_path):
             f"{len(view['checks']) // 2} input constraints")
         measured, files = measure(level, corner, mode, handoff, view, folder)
         found = read_measured(measured)
-        add_blocks(found, files, corner, mode)
+        block_errors = add_blocks(found, files, corner, mode)
         netlist = handoff / level / f"{level}.pg.v"
         if not netlist.is_file():
             raise CheckError(f"missing {netlist}")
         errors, margins = compare(level, corner, view, found, supplies(netlist, level))
+        errors = block_errors + errors
         failed, summary = report(level, corner, mode, errors, margins)
     except CheckError as error:
         log(f"{level} {mode} {corner}: {error}")
