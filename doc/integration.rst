@@ -43,9 +43,10 @@ own netlist and SPEF (Timing views, below).
        signal and supply pins, and every used layer blocked over the whole outline, so nothing
        can be routed over the block
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner an
-       OpenROAD session, from the routed database and its parasitics
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, and for scan shift
+       ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typical.lib``, ``LEVEL_shift_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner and
+       mode an OpenROAD session, from the routed database and its parasitics
    * - netlist
      - ``LEVEL.v``, ``LEVEL.pg.v``
      - the netlist that sign-off judged, with scan, without and with supply connections
@@ -67,25 +68,53 @@ Timing views
 A Liberty view gives every output a clock-to-output table over the load at the pin, and every
 input a setup and a hold constraint for each clock that captures it. The views hold no derates,
 no clock uncertainty and no source latency, so you derate their arcs as those of any other cell
-and give the clocks their uncertainty at the chip. They assume an ideal edge at every pin.
+and give the clocks their uncertainty at the chip.
+
+The views hold over the transitions that the specification allows at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - pins
+     - transition
+     - ``max_transition``
+   * - ``core_clk`` of ``cgh_partition``
+     - 5 to 30 ps
+     - 30 ps
+   * - ``core_clk`` and ``axi_clk`` of ``cgh_top``
+     - 5 to 60 ps
+     - 60 ps
+   * - every data input of both levels
+     - 5 to 320 ps
+     - 320 ps
+
+Each input check is a table over the clock pin's transition (``related_pin_transition``) and the
+data pin's transition (``constrained_pin_transition``). Each clock-to-output table is over the clock
+pin's transition and the load, and each clock-tree arc is over the clock pin's transition. Every
+table has a point at both bounds of its range, and each pin's ``max_transition`` is the upper bound,
+so your timer flags a slower edge instead of extrapolating. A slower data edge needs more setup and
+less hold, and a slower clock edge delays the whole tree, which moves clock-to-output, the
+clock-tree arcs and the checks together.
 
 Each level's output tables hold the level's own timing at each load point of the table: the late
 path in the slow and typical views and the early path in the fast view, which serves hold, counted
 from the clock's edge at its pin. An input constraint is the data delay from the pin less the
 capture clock's delay from its pin, plus the register's own check, the worst over that clock's
-registers. ``make handoff`` times each level's netlist and SPEF under these conditions and fails
-when a view is optimistic by more than 1 ps anywhere (runs/handoff.rst). ``s_axi_awready`` is
-one case that this settles: its early path starts at another register than its late path and is
-about 200 ps shorter, and the top's fast view carries the early one.
+registers. ``make handoff`` times each level's netlist and SPEF under these conditions, at both
+bounds of each transition range and at a point inside, and fails when a view is optimistic by more
+than 1 ps anywhere (runs/handoff.rst). ``s_axi_awready`` is one case that this settles: its early
+path starts at another register than its late path and is about 200 ps shorter, and the top's fast
+view carries the early one.
 
-In the slow and typical views each output's transition table holds the transition at the pin on
-the late path at the same load points, wire included. The fast view keeps the output cell's own
-transition, which is the faster and so the safe side for hold. Each clock pin's two clock-tree arcs
-hold the shortest and the longest insertion delay from the pin to the registers and macros that it
-clocks, for each edge; at the top they run through the partitions' own trees. The hand-off's check
-holds both too: a transition may not be more than 1 ps faster than measured in the slow and
-typical views or slower in the fast view, and a clock-tree arc must match within 1 ps either way.
-Release 1.1's views predate this: see Open items.
+In the slow and typical views each output's transition table holds the transition at the pin on the
+late path at the same points, wire included. The fast view keeps the output cell's own transition
+over the load alone, which is the faster and so the safe side for hold. Each clock pin's two
+clock-tree arcs hold the shortest and the longest insertion delay from the pin to the registers and
+macros that it clocks, for each edge; at the top they run through the partitions' own trees. The
+hand-off's check holds both too: a transition may not be more than 1 ps faster than measured in the
+slow and typical views or slower in the fast view, and a clock-tree arc must match within 1 ps
+either way. Release 1.1's views predate this: see Open items.
 
 Every table lumps its load at the pin. Where a weak cell drives a pin through a long wire inside
 the level, the pin with your wire behind it switches earlier than the table says, so the fast view
@@ -101,11 +130,12 @@ release 1.0 took their output tables from the model writer, which were up to 167
 measured views.
 
 Both levels' timing models are written from the constraints without driving cells on the inputs,
-because the model writer would count a driving cell into every arc (25 ps on ASAP7). Every input
-of a model carries a ``max_transition`` of 320 ps, the cells' limit, since the model's input checks
-are scalar. The models are made at the functional periods, with ``scan_en`` and ``test_mode``
-free and given ten core cycles, so you time shift mode with the netlist, the SPEF and the shift
-SDC.
+because the model writer would count a driving cell into every arc (25 ps on ASAP7). The functional
+views are made at the functional periods, with ``scan_en`` and ``test_mode`` free and given ten
+core cycles. The shift views are made from the shift constraints, a 10 ns period on both clocks
+with ``scan_en`` and ``test_mode`` held at 1, and you use them in place of the functional views
+when you time scan shift at the chip. The top's shift views are made through the partition's
+shift views, and the top's own flow reads only the functional ones.
 
 ASAP7 has one set of interconnect parameters, so the three SPEF files of a level hold one
 extraction (OpenRCX with the platform's rules and sign-off's via resistances) and have the same

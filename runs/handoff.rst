@@ -624,3 +624,159 @@ then byte for byte release 1.1's), and the remaining 18 ps stays open: the parti
 outputs need their output buffers beside their pins, which the port registers' placement gives
 the functional ports but not ``scan_out`` (``scan_out[5]``'s stands 45.3 um along the edge from its pin).
 Top-route-18 was built on the measured fast transitions, so HEAD's flow would build another top.
+
+Views over the allowed transitions
+----------------------------------
+
+Until commit a7ba1ce every view was timed at ideal edges. Each data input had a scalar setup and
+hold check and a ``max_transition`` of 320 ps, and each clock pin had an ideal edge behind its
+clock-to-output and clock-tree arcs. A slower data edge needs more setup and less hold, and a
+slower clock edge delays the whole tree, so the views were right only at 0 ps. The view check now
+times each level at both bounds of the transitions that its pins allow and at a point inside
+(clock 5, 20 and 30 ps on the partition and 5, 40 and 60 ps on the top; data 5, 240 and 320 ps),
+and it requires each pin's ``max_transition`` to be the bound of its range. The partition's slow
+view as a7ba1ce writes it (partition-route-18) fails::
+
+   check_views: cgh_partition func slow: input core_clk has a max_transition of 320.0 ps, not the 30 ps that it allows
+   check_views: cgh_partition func slow: optimistic by 9.13 ps: bist_fail[4] fall 46.08 fF, clock 30 ps: view 540.58, late path 549.71
+   check_views: cgh_partition func slow: 290 of 1450 hold comparisons miss
+   check_views: cgh_partition func slow: off by 9.50 ps: core_clk fall, clock 30 ps: view 291.04, min insertion 300.54 at u_field/own_word[41]$_DFFE_PP_/CLK
+   cgh_partition  func   slow     setup                      1450     -62.17 ps  xchg_in_data[8] fall to core_clk, clock 5 ps, data 320 ps: view -54.24, required 7.93 at xchg_in_data_q[8]$_DFF_P_/D
+   cgh_partition  func   slow     hold                       1450      -7.49 ps  xchg_in_data[8] fall to core_clk, clock 30 ps, data 5 ps: view 89.02, required 96.51 at xchg_in_data_q[8]$_DFF_P_/D
+   VIEWS CHECK FAIL
+
+Fix
+~~~
+
+``write_views.tcl`` still writes the model with ``write_timing_model`` for its pins, arcs and load
+points, and then replaces every value with the level's own timing over a grid of transitions, with
+a point at each bound. The clock grid is 5, 15 and 30 ps on the partition and 5, 30 and 60 ps on
+the top, and the data grid 5, 20, 80, 160 and 320 ps at both levels (``VIEW_CLOCK_TRANSITIONS`` and
+``VIEW_DATA_TRANSITIONS`` in each level's configuration). ``flow/scripts/view_tables.py`` writes:
+
+- setup and hold checks as tables over ``related_pin_transition`` and
+  ``constrained_pin_transition``;
+- clock-to-output tables over the clock pin's ``input_net_transition`` and the load, the late
+  path at slow and typical and the early path at fast, and the slow and typical views' output
+  transitions on the same points (the fast view keeps the model's transitions over the load);
+- both clock-tree arcs of each clock pin over its transition, from ``report_clock_latency
+  -include_internal_latency`` without derates at each grid point;
+- ``max_transition`` of 30 ps on the partition's ``core_clk``, 60 ps on the top's two clock pins
+  and 320 ps on every data input.
+
+The input checks are timed with one path group for each input, so one search covers every input.
+On partition-route-18 at SS this gave the same 580 requirements as asking input by input with
+``-from`` (largest difference 0) in 2.7 s a grid point instead of 38.1 s. The check keeps asking
+input by input, so the two methods are compared on every run. The script fails on a measured arc
+without its arc in the view and the reverse (seen on a file with a check line removed and on one
+with an extra line).
+
+The shift views (``LEVEL_shift_CORNER.lib``) are written the same way from the constraints' new
+``shift_views`` mode, the shift mode without driving cells, and the top's through the partition's
+shift views (``PARTITION_VIEW`` in the top's configuration). ``make handoff`` writes the twelve
+views in their own sessions, so ``make -j3`` runs three side by side.
+
+Run on partition-route-18 and top-route-18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 handoff-views NUM_CORES=1`` on the build of top-route-18 after its ECOs wrote all twelve
+views in two runs of 5.5 and 6.6 minutes. A partition session took 5.5 minutes with three side by
+side (3.8 minutes alone, against about 2.5 minutes before), a top session 2 minutes. In the first
+run the three partition shift sessions stopped with ``[ERROR STA-0341] incomplete command at end of
+file``, because ``write_views.tcl`` was edited while they were reading it. Their views had already
+been written by the model writer and looked made to the next run, so a failed session now removes
+its view. ``check_views.py --jobs 3`` then took 14 min 29 s for both levels and modes, a partition
+session about 5.5 minutes in the functional mode and 2.8 minutes in shift, a top session about 3.5
+minutes.
+
+.. list-table:: Worst margin of the partition's functional views, a7ba1ce's against the tables
+   :header-rows: 1
+
+   * - corner, view
+     - clock-to-output
+     - setup
+     - hold
+     - clock tree, off by
+   * - slow, a7ba1ce
+     - -9.13 ps
+     - -62.17 ps
+     - -7.49 ps
+     - 9.50 ps
+   * - slow, tables
+     - -0.00 ps
+     - -0.06 ps
+     - -0.26 ps
+     - 0.26 ps
+   * - typical, a7ba1ce
+     - -7.59 ps
+     - -54.24 ps
+     - -5.92 ps
+     - 9.19 ps
+   * - typical, tables
+     - -0.00 ps
+     - -0.04 ps
+     - -0.23 ps
+     - 0.25 ps
+   * - fast, a7ba1ce
+     - +1.04 ps
+     - -42.30 ps
+     - -4.53 ps
+     - 7.91 ps
+   * - fast, tables
+     - -0.00 ps
+     - -0.01 ps
+     - -0.21 ps
+     - 0.18 ps
+
+a7ba1ce's views miss setup at the slow data edge with the fast clock edge (``xchg_in_data[8]`` at
+every corner), hold and clock-to-output at the slow clock edge, and every clock-tree arc, and
+their ``core_clk`` allows 320 ps. The a7ba1ce figures are from ``check_views.py --handoff`` on a
+folder with a7ba1ce's three partition views and the netlist and SPEF of the same sign-off run.
+
+All six partition views, functional and shift, pass at every corner. The largest misses are at
+the inside point, where the timer interpolates between grid points: 0.26 ps at slow, 0.25 ps at
+typical, 0.21 ps at fast. The fast views' transitions are 0.59 ps slower than the early path at
+1.44 fF, as before.
+
+The top's views hold every arc as well: the worst margins over all six are -0.56 ps (hold of
+``s_axi_wdata[15]`` at slow, inside point), -0.51 ps on the clock-tree arcs of ``axi_clk`` and
+-0.00 ps on clock-to-output, setup and the late transitions. The check of the top still fails,
+because the top's tree reaches the partitions' clock pins with slower edges than the partition's
+views allow::
+
+   check_views: cgh_top func slow: u_part2/core_clk sees up to 46.1 ps (at 5 ps on the clock pin), beyond the 30 ps that the view of cgh_partition allows
+   check_views: cgh_top func slow: u_part3/core_clk sees up to 131.5 ps (at 5 ps on the clock pin), beyond the 30 ps that the view of cgh_partition allows
+   check_views: cgh_top func slow: u_part7/core_clk sees up to 131.8 ps (at 5 ps on the clock pin), beyond the 30 ps that the view of cgh_partition allows
+   VIEWS CHECK FAIL
+
+Every partition pin is beyond 30 ps at every corner and in both modes, from 31.8 ps (``u_part6``
+at fast) to 131.8 ps (``u_part7`` at slow), whatever the edge at the top's own clock pin. The
+check then carries the partition's clock-tree table on from its last two points, as the timer
+that wrote the top's views does, and compares the rest (9 min 0 s with two sessions side by side).
+
+The top feeds each pair of partitions on one column (``u_part0`` and ``u_part4``, and so on) from
+one buffer through a long wire. Timed with ``sta`` on the top's sign-off netlist and SPEF and the
+new slow partition view, ``wire8578`` (``BUFx16f``) drives its net at 17.1 ps, and ``u_part3`` and
+``u_part7`` at its ends see 131.5 and 131.8 ps, also in the functional mode with the constraints'
+driving cell. The partition's views allowed 320 ps at ``core_clk`` until now, so no slew limit at
+these pins was below what they see. With the new views the top's flow and sign-off will hold each
+partition clock pin to 30 ps, and the top's clock tree must be built to it.
+
+The hand-off collection fails, as it must: the partition's functional views are no longer those
+with which top-route-18 was built and signed off::
+
+   handoff: .../handoff/cgh_partition/cgh_partition_slow.lib differs from the view that the top's sign-off run timed the top with
+   HANDOFF FAIL
+
+Not checked
+~~~~~~~~~~~
+
+- The top was not built again on the new partition views, and sign-off did not run on them.
+- Beyond its grid a table is extrapolated by the chip's timer. The check compares at the bounds
+  and one inside point only, not at every point between grid points.
+- The check measures the input checks with the same formula as the writer (data delay, capture
+  clock delay, the register's check), so it confirms the tables, not the formula.
+- The shift views carry arcs on the functional data inputs too (278 of the partition's 290 input
+  checks), because a scan multiplexer in the ASAP7 cells has no condition on its arcs, so case
+  analysis on ``scan_en`` does not remove the data path. Sign-off's shift timing has the same
+  paths.

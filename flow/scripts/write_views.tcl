@@ -28,7 +28,9 @@ read_parasitics $spef
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 
 # Read the constraints of the mode without driving cells
-# write_timing_model counts a clock port's driving cell into every arc.
+# write_timing_model counts a clock port's driving cell into every arc. The
+# constraints set their own variable mode in this scope, so the view's mode
+# is kept under another name.
 set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 if {$view_mode ni {func shift}} {
   error "write_views: unknown view mode $view_mode"
