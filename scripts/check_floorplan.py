@@ -178,9 +178,12 @@ for bterm in block.getBTerms():
         if best is None or distance < best[0]:
             best = (distance, iterm.getInst())
     direction = "in" if is_input else "out"
+    if best is None and is_input:
+        port_rows.append((name, direction, "", "", "unconnected"))
+        continue
     if best is None:
-        port_rows.append((name, direction, "", "", "no cell"))
-        far_ports.append(f"{name} has no cell")
+        port_rows.append((name, direction, "", "", "no driver"))
+        far_ports.append(f"{name} has no driver")
         continue
     distance, inst = best
     port_rows.append((name, direction, inst.getName(), inst.getMaster().getName(), f"{distance:.2f}"))
@@ -195,7 +198,7 @@ if arguments.ports:
     print(f"check_floorplan: port list in {arguments.ports}", flush=True)
 unconnected = [row[0] for row in port_rows if row[4] == "unconnected"]
 if unconnected:
-    print(f"check_floorplan: note {len(unconnected)} input ports unconnected, such as {unconnected[0]}", flush=True)
+    print(f"check_floorplan: note {len(unconnected)} input ports reach no cell, such as {unconnected[0]}", flush=True)
 waiting = [row[0] for row in port_rows if row[4] == "before the tree"]
 if waiting:
     print(f"check_floorplan: note clock ports {' '.join(waiting)} not judged, the tree is not built yet", flush=True)

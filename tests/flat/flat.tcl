@@ -151,8 +151,10 @@ foreach inst [get_cells -filter "ref_name == cgh_partition" *] {
   set least ""
   set most ""
   foreach pin [dict get $register_pins $slot] {
+    # In shift mode OpenSTA passes no edge through a clock gate whose
+    # enable is held, and those registers read an infinite arrival
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} continue
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
     set delay [expr {$arrival - $entry}]
     set sum [expr {$sum + $delay}]
     incr count
