@@ -108,8 +108,8 @@ partition-abstract: partition-eco
 	$(MAKE) --no-print-directory partition-views
 
 partition-views:
-	for mode in func shift; do \
-	  for corner in slow typical fast; do \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
 	    $(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner \
 	      CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(BUILD))/cgh_partition) || exit 1; \
 	  done; \
