@@ -148,6 +148,15 @@ foreach inst [$block getInsts] {
 if {[llength $pin_buffers]} {
   global_connect
   detailed_placement
+
+  # Time the new clock nets afresh
+  # The timer kept the old pin slews at four of the eight slots (88 ps at
+  # u_part1 where a fresh session reads 21 ps), and the hold repair that
+  # follows then worked against partitions' outputs that it saw too early:
+  # it ended at -43 ps and left the work to the repair at global route.
+  sta::network_changed
+  set_propagated_clock [all_clocks]
+  sta::delays_invalid
   foreach entry $pin_buffers {
     lassign $entry buffer x y pin_name
     $buffer setPlacementStatus FIRM
