@@ -238,13 +238,22 @@ module cgh_partition_ctrl #(
   end
 
   // Start the checks once a reset has acted
-  // From a random start the reset reads released before any reset has
-  // reached the logic, so the checks wait until it has been low. Only the
-  // checks read this flag, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // From a random start the reset pipeline holds random values, which can
+  // read low for a few cycles before any reset has reached the logic, while
+  // the inputs are still random too. The checks therefore wait for a reset
+  // of 12 cycles, the sum of the minimum reset lengths, which the eight
+  // stages of the reset tree cannot give by chance. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [3:0] reset_age = 4'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_age <= 4'd0;
+    end else if (reset_age != 4'd12) begin
+      reset_age <= reset_age + 4'd1;
+    end
+    if (!rst_n && reset_age == 4'd11) begin
       reset_seen <= 1'b1;
     end
   end
