@@ -156,6 +156,26 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Give a clock port with several loads one buffer of its own
+  # The partition's core_clk pin fed a delay buffer beside it and the tree's
+  # root 71 um inside, and that wire slowed the edge at the pin to 32 ps at
+  # SS against the 30 ps of the views (partition-route-19 in flat timing).
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$is_clock && $loads > 1 && [$bterm getIoType] eq "INPUT"} {
+    estimate_parasitics -placement
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_port_$name
+    foreach iterm [[$bterm getNet] getITerms] {
+      [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
+    }
+  }
+
   lassign [port_cell $bterm $x $y] inst distance
   if {$inst eq "" || [[$inst getMaster] isBlock]} {
     continue

@@ -625,6 +625,9 @@ set ::port_cell_clocks 1
 source $::env(FLOW_SCRIPTS)/port_cells.tcl
 set ::port_cell_clocks 0
 detailed_placement
+sta::network_changed
+set_propagated_clock [all_clocks]
+sta::delays_invalid
 estimate_parasitics -placement
 
 # Report the built tree's timing before repair
