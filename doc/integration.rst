@@ -116,11 +116,12 @@ hand-off's check holds both too: a transition may not be more than 1 ps faster t
 slow and typical views or slower in the fast view, and a clock-tree arc must match within 1 ps
 either way. Release 1.1's views predate this: see Open items.
 
-Every table lumps its load at the pin. Where a weak cell drives a pin through a long wire inside
-the level, the pin with your wire behind it switches earlier than the table says, so the fast view
-is optimistic for hold there: the partition's ``scan_out[7]`` (a ``BUFx3`` 141.7 um from its pin)
-timed 18.1 ps later in the top's view-based timing than in flat timing of the same databases.
-Time hold on the scan outputs with the netlists and SPEF.
+Every table lumps its load at the pin, which describes a port only when the cell behind it stands
+at the pin. At both levels the cell that drives an output port, and the first cell that an input
+port reaches, stands within 10 um of the pin, scan ports included, and the floorplan check lists
+every port and fails beyond that (``build/floorplan/*_ports.csv``). Before this rule the
+partition's ``scan_out[7]`` was driven by a ``BUFx3`` 141.7 um from its pin, and the top's
+view-based timing read that path 18.1 ps later than flat timing of the same databases.
 
 The partition's LEF and Liberty of the hand-off are the views with which the top was built and
 signed off, byte for byte, and the top's own Liberty is made through them. The partition's views of
@@ -436,24 +437,22 @@ and pins and their own corner views, and time and solve the grid again.
 Open items
 ==========
 
-This list is taken from the README of this hand-off. Nothing is pending at release 1.1: both
-levels end in SIGNOFF PASS in their sign-off and release runs, and every own check passes on the
-same databases. What the chip team should know:
+This list is taken from the README of this hand-off. Release 1.1 signed off at both levels, and
+the checks that have been extended since fail on it: its views (transitions, clock-tree arcs,
+checks at an ideal edge), flat timing's slew limit at two ``scan_out[7]`` repeaters, the port
+reach and the partition clock pins' transition. The current main fixes these, and its working
+build (partition-route-19 and top-route-19) passes everything except the transition at the
+partition clock pins at SS (31.9 to 32.4 ps against 30 ps, runs/ports.rst). Release 1.2 is
+still to be made. What the chip team should know:
 
 - The SRAM timing and power views are typical only, so every figure on a path through a macro and
   every power and IR figure is an estimate (SRAM macros, above).
-- The top's setup margin is thin: +7.1 ps inside the top, and +7.6 ps on the worst port path,
-  ``phase_ready`` (``target_valid`` has +26.7 ps). Sign-off derates both clock arrivals of a port
-  path and credits no reconvergence pessimism, which takes about 93 ps of each input budget.
-- Release 1.0's Liberty views of both levels had output tables that were optimistic at some loads,
-  and its top fast view kept the late path on ``s_axi_awready``. Release 1.1's views pass the
-  hand-off's view check of clock-to-output and input constraints at every corner of both levels.
+- The top's setup margin is thin: +9.2 ps inside the top on the working build, and +12.9 ps on
+  ``s_axi_arready``, whose output buffer now stands at its west pin, far from the register file.
+  Sign-off derates both clock arrivals of a port path and credits no reconvergence pessimism,
+  which takes about 93 ps of each input budget.
 - Release 1.1's output transition tables came from the model writer, from the output cell without
   its wire to the pin, and are low at every load point of both levels' slow and typical views:
   up to 846 ps on the partition's ``scan_out[7]`` at 92 fF and 4.7 ns on the top's
-  ``s_axi_rdata[6]`` at 737 fF. Its top clock-tree arcs stop at the partitions' clock pins, so
-  ``core_clk`` reads 398.5 to 440.6 ps at SS (rise) where the registers sit at 658.4 to 798.5 ps.
-  The top of release 1.1 was built and signed off on the partition's low transitions, and flat
-  timing of its two netlists finds two repeaters on ``scan_out[7]`` nets over the 320 ps limit at
-  SS (345.7 and 341.1 ps), in scan shift and functional mode alike. Later commits measure both
-  kinds of table, check them, and build the top on them (Timing views, above; runs/handoff.rst).
+  ``s_axi_rdata[6]`` at 737 fF. Its top clock-tree arcs stop at the partitions' clock pins, and
+  its input checks are scalars measured at an ideal edge. Use the views of a later release.

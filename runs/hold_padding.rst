@@ -202,3 +202,88 @@ fault, but it leaves about 93 ps of each input budget to variation.
 
 The tables come from sessions that read sign-off's libraries, SPEF and SDC as its timing step does
 and reproduce its slack (+5.75 ps on top-12, +7.56 ps on top-13).
+
+Top-route-19
+------------
+
+Top-route-19 (runs/ports.rst) has its port cells beside the pins and a clock buffer at each
+partition's clock pin. Hold buffers in the databases of each stage (``hold*`` from the flow's
+repair, ``eco_hold_*`` from the hold ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - top-route-18
+     - top-route-19
+   * - after the tree and its repair (4_1_cts)
+     - 5,254
+     - 5,658
+   * - after global route and its repair (5_1_grt)
+     - 6,262
+     - 7,111
+   * - final, repair buffers and ECO buffers
+     - 6,199 and 98
+     - 6,892 and 56
+
+On top-route-19 the tree stage's repair ended at -43.3 ps of hold (against +15.0 ps on
+top-route-18), on ``g_slot_up[1].u_bist_fail/stage[21]``, a register fed from a partition's output.
+Its timer had kept the old slews at four partitions' clock pins after their buffers went in, so it
+saw those partitions' outputs too early and padded their paths, and the repair at global route
+ended at +13.3 ps with 1,453 more buffers. Commit d44a437 times the new clock nets afresh before
+the repair; the next build shows what the repair then inserts. The hold ECO took out 219 of the
+repair's buffers on port paths and added 56 before pins short of their margin.
+
+Port paths, worst setup at SS and hold at FF from ``scripts/port_slack.py``, in ps (top-16 on
+top-route-18, top-17 on top-route-19, the same netlist and parasitics as top-19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup, top-16
+     - setup, top-17
+     - hold, top-16
+     - hold, top-17
+   * - ``target_*`` in
+     - +25.6
+     - +62.9
+     - +15.5
+     - +16.6
+   * - ``target_ready`` out
+     - +191.2
+     - +214.8
+     - +113.0
+     - +95.7
+   * - ``phase_ready`` in
+     - +16.4
+     - +16.3
+     - +18.7
+     - +14.0
+   * - ``phase_*`` out
+     - +221.8
+     - +223.4
+     - +64.6
+     - +70.3
+   * - ``s_axi_*`` in
+     - +317.7
+     - +191.9
+     - +16.2
+     - +15.3
+   * - ``s_axi_*`` out
+     - +350.8
+     - +12.9
+     - +58.8
+     - +76.3
+   * - ports to partition pins
+     - +287.8
+     - +268.8
+     - +37.3
+     - +37.8
+
+The ``target_*`` inputs gained 37 ps of setup. The AXI4-Lite ports lost the most: their input
+and output buffers now stand at the west pins, and ``s_axi_arready``'s path from
+``u_regs/slave_up`` runs through ten repeaters, two gates and one hold buffer to the buffer at its
+pin (+12.9 ps, 997 ps from the register's clock pin to the port at SS). Where the register file's
+cells stand against the pins was not read. The idle padding on the
+port paths is not the binding cost on this build; the AXI outputs' wire is.

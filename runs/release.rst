@@ -1,6 +1,32 @@
 Releases
 ========
 
+Changes after release 1.1
+-------------------------
+
+Release 1.2 is still to be made. These changes are on main since release 1.1, and the working
+build on them is recorded in runs/ports.rst and runs/handoff.rst.
+
+- The view check also compares each output's transition tables and each clock's clock-tree arcs,
+  and flat timing holds every pin to its slew and load limits. Both fail on release 1.1: its slow
+  and typical views give every output a transition that is too fast, since the model writer leaves
+  out the wire between the output cell and the pin (up to 846 ps on the partition's
+  ``scan_out[7]`` at 92 fF, 4.7 ns on the top's ``s_axi_rdata[6]`` at 737 fF), its top clock-tree
+  arcs stop at the partitions' clock pins (``core_clk`` 398.5 to 440.6 ps at SS for 658.4 to
+  798.5 ps), and flat timing of its two netlists finds two repeaters on ``scan_out[7]`` nets over
+  the 320 ps slew limit at SS (345.7 and 341.1 ps).
+- The slow and typical views take their output transitions from the level's own timing, and the
+  clock-tree arcs the timer's clock latency with the blocks' own trees. The hold and slew ECO splits
+  the listed pin's net (it had split a partition's first output, ``bist_fail``) and puts a leaf
+  buffer beside any register clock pin near the 60 ps clock slew limit.
+- The views are tables over the transitions that the pins allow (5 to 30 ps at the partition's
+  clock pin, 5 to 60 ps at the top's, 5 to 320 ps at data inputs), and both levels have shift-mode
+  views (runs/handoff.rst).
+- Every port's driver or first load stands within 10 um of its pin at both levels, the top drives
+  each partition's clock pin from a buffer beside it, the floorplan check holds every port to that
+  reach, in CI too, and flat timing holds each partition clock pin to the views' range
+  (runs/ports.rst).
+
 Release 1.1
 -----------
 
@@ -160,6 +186,27 @@ CI
 CI (``.ci/run``) ran on a clean clone of commit 53415cb, which differs from f9203da only in
 runs/ and the README, with an empty home folder beside the release run's top build, and passed in
 1,611 s.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Both levels' Liberty views hold output tables measured on the level's own netlist and SPEF,
+  the early path in the fast view. The model writer's tables were up to 223 ps low on the top's
+  outputs and 188 ps on the partition's, and the top's fast view kept ``s_axi_awready``'s late
+  path, 198.7 ps longer than its early one. ``make handoff`` ends with a check of every view of
+  both levels against its own netlist and SPEF, which fails at 1 ps of optimism
+  (runs/handoff.rst).
+- The hold and setup ECOs read their SPEF, at each corner, before the constraints, so the ports'
+  reference register is the one that sign-off picks. Read first, the constraints picked it on a
+  tree without wires, 14.6 ps early at SS, which was the setup ECO's unexplained gap. The setup
+  ECO's margin is back at 5 ps (runs/eco_extraction.rst).
+- The hold ECO takes out the delay buffers on port paths whose endpoints keep their margin
+  without them and speeds up others. The tree's repair had padded ``target_valid`` to 45.5 ps of
+  hold at FF, and it was the top's worst setup path at +5.8 ps; it has +26.7 ps
+  (runs/hold_padding.rst).
+- Three other DRC draws of each level and one other mutant draw of each level, all clean, and four
+  tests for mutants of the seed-2 draw (runs/draws.rst, runs/bench_release.rst).
+- ``make release`` stops before any build when the lock check does not pass from the checkout.
 
 Release 1.0
 -----------

@@ -921,3 +921,80 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `handoff <handoff.rst>`_
+   * - views of partition-route-18 as tables
+     - cgh_partition, cgh_top
+     - views over the allowed transitions and shift views of both levels on partition-route-18 and top-route-18: every arc within 0.56 ps at both bounds and a point inside; the top fails on its partition clock pins (31.8 to 131.8 ps against 30 ps)
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - not run
+     - 64,703
+     - not counted
+     - `handoff <handoff.rst>`_
+   * - port check on release 1.1
+     - both
+     - scripts/check_floorplan.py with the 10 um port reach: partition 7 ports beyond it placed and 9 routed (scan_out[7] 145.8 um), top 156 placed and 175 routed: FAIL
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `ports <ports.rst>`_
+   * - partition-route-19
+     - cgh_partition
+     - from partition-route-18's floorplan with the port cells beside their pins (farthest 3.71 um routed, 280 ports) and the views as tables; sign-off run 26 (no record): SIGNOFF PASS, IR 0.456% and 0.374%
+     - +0.043
+     - 0
+     - +0.009 (FF)
+     - 0
+     - passed
+     - 64,777
+     - not counted
+     - `ports <ports.rst>`_
+   * - sign-off run 27
+     - cgh_partition
+     - partition-route-19 again with the RTL of 5fcf990 (the checks armed after a 12-cycle reset): SIGNOFF PASS (29 passed), record compared 19 of 19
+     - +0.043
+     - 0
+     - +0.009 (FF)
+     - 0
+     - passed
+     - 64,777
+     - not counted
+     - `ports <ports.rst>`_
+   * - top-route-19, sign-off top-17
+     - cgh_top
+     - from top-route-18's floorplan on partition-route-19's table views (106 min with the ECOs): port cells beside their pins, a clock buffer at each partition pin; top-17 stopped after its gate-level runs failed pass_count_below_limit in slot 4 at 4 ns from a random start (the partition's checks armed on a reset glitch)
+     - +0.009
+     - 0
+     - +0.005 (FF)
+     - 0
+     - not run
+     - 27,686
+     - not counted
+     - `ports <ports.rst>`_
+   * - sign-off top-18
+     - cgh_top
+     - the RTL of 5fcf990: gate-level runs pass (24 of 24); power, IR and levels stopped because partition run 27 had emptied its folder, and the record failed on cell area (3,806.4 against 3,731.6 um2) and wire length (484,000 against 468,590 um) beyond 2%: SIGNOFF FAIL
+     - +0.009
+     - 0
+     - +0.005
+     - 0
+     - passed
+     - 27,686
+     - 3,806
+     - `ports <ports.rst>`_
+   * - checks on top-route-19
+     - both, flat
+     - tests/flat (setup +9.2 ps, hold +15.3 ps at SS and +4.9 ps at FF, no slew or load violation; partition clock pins 20.9 to 32.4 ps at SS: FLAT FAIL, 2 misses); tests/ir_top 1.22% and 1.67%; scan, MBIST, four-state and the floorplan check with the port reach pass
+     - +0.009
+     - 0
+     - +0.005 (FF, flat)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `ports <ports.rst>`_
