@@ -780,3 +780,28 @@ Not checked
   checks), because a scan multiplexer in the ASAP7 cells has no condition on its arcs, so case
   analysis on ``scan_en`` does not remove the data path. Sign-off's shift timing has the same
   paths.
+
+Hand-off of the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off steps ran on partition-route-19 and top-route-19 after sign-off runs 27 and top-19:
+``make -j3 handoff-views`` (14 min, one thread a session), then ``handoff.py check`` and
+``handoff.py collect`` and ``make handoff-check-views`` with three jobs (17 min). The partition's
+three functional views came out byte for byte those that the top was built and signed off on, so
+the collection passed::
+
+    HANDOFF INPUTS PASS
+    handoff: cgh_partition: 19 views checked
+    handoff: cgh_top: 19 views checked
+    HANDOFF PASS
+    check_views: comparing 12 views with their netlists in .../handoff
+    cgh_top        shift  slow     hold                       1140      -0.70 ps  s_axi_rready fall to axi_clk, clock 40 ps, data 240 ps: view 355.98, required 356.68 at u_regs/s_axi_rvalid$_SDFFE_PP0P_/D
+    cgh_top        shift  fast     transition early           3164      +0.86 ps  s_axi_arready fall 2.88 fF, clock 5 ps: view 11.04, early path 11.90
+    VIEWS CHECK PASS
+
+Every arc of the twelve views (both levels, functional and shift, three corners) holds within
+1 ps at both bounds of each transition range and at a point inside; the worst is -0.70 ps, at a
+point inside the top's shift view. The top's clock buffers at the partitions' pins keep those pins
+within the partition views' 30 ps in the top's own timing, which the check of top-route-18 had
+failed (31.8 to 131.8 ps). Flat timing, which sees the wire inside the partition behind the pin,
+still reads 32.4 ps at SS (runs/ports.rst).

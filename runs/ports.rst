@@ -94,8 +94,8 @@ build/floorplan/*_ports.csv):
      - 8.33 um (``target_data`` input buffers)
 
 CI now places the top as well, on the partition's views written from its placed database, and
-runs the check on both placed databases. The dry run on a clean clone of commit a7b9d9a passed in
-2,097 s.
+runs the check on both placed databases. Dry runs on clean clones passed in 2,097 s (commit
+a7b9d9a) and 2,834 s (commit a82cb04, beside the top's sign-off run).
 
 Partition clock pins
 --------------------
@@ -191,3 +191,25 @@ tree stage; top-route-19 was built before it.
 Flat timing of the two netlists otherwise passes: setup +9.2 ps and hold +15.3 ps at SS, hold
 +4.9 ps at FF in both modes, no slew or load violation. The hold miss of top-route-18 at FF
 (-0.2 ps from ``u_part7/scan_out[7]``) is gone, since that output's buffer now stands at its pin.
+
+Partition checks from a random start
+------------------------------------
+
+The top's first sign-off run on top-route-19 (top-17) failed its gate-level runs from one of the
+three random starts, in every test, at 4 ns::
+
+    %Error: cgh_partition_ctrl.sv:450: Assertion failed in cgh_tb.dut.u_u_part4.u_ctrl.pass_count_below_limit: 'assert' failed.
+
+The partition's checks armed once the reset had read low at one edge. From a random start the
+top's eight-stage reset tree holds random values, so a slot's reset can read low for an edge or two
+before any reset has reached it, while the sequencer buses into the slot still carry random
+starts. The netlist of top-route-19 gave slot 4 such a start; top-route-18's had passed. Commit
+5fcf990 arms the checks after a reset of 12 cycles, the sum of the minimum reset lengths, in the
+four partition modules that have them. Only the checks read those flops, and synthesis removes
+them. The rerun top-18 passed all 24 gate-level runs, as did top-19 and the partition's run 27.
+
+The top's run top-18 failed its record check, since cell area (3,806.4 against 3,731.6 um2) and
+wire length (484,000 against 468,590 um) had moved more than 2% from release 1.1's record: the
+port cells at the pins lengthen the AXI4-Lite and stream nets. Run top-19 was therefore made with
+``--record``, and runs/signoff.csv now holds top-19's figures for the top. The partition's figures
+there are still release 1.1's, which run 27 compared (19 of 19).

@@ -998,3 +998,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `ports <ports.rst>`_
+   * - sign-off top-19
+     - cgh_top
+     - top-route-19 with the RTL of 5fcf990 and partition run 27 in place, with --record: SIGNOFF PASS (29 passed), IR 0.400% and 0.356%, clock slew 31.7 ps at TT; runs/signoff.csv now holds these figures
+     - +0.009
+     - 0
+     - +0.005 (FF)
+     - 0
+     - passed
+     - 27,686
+     - 3,806
+     - `ports <ports.rst>`_
+   * - hand-off and flat IR on top-route-19
+     - both, flat
+     - views of both levels and modes by make handoff-views, collection (HANDOFF PASS) and the view check at the transitions' bounds (VIEWS CHECK PASS, worst -0.70 ps); tests/ir_flat 1.21% and 1.45% (1.51% and 1.81% at 1.25 times): IR FLAT PASS
+     - +0.009
+     - 0
+     - +0.005 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `handoff <handoff.rst>`_
