@@ -107,11 +107,14 @@ fi
 step checks $MAKE -k checks || status=1
 
 if [ -n "$top_release_pid" ]; then
+  # The views read the levels' databases and the --record runs' reports, not
+  # the --release runs' folders, so they are written beside the top's
+  # --release run once the own checks have freed the machine
+  step handoff $MAKE handoff || status=1
   wait $top_release_pid; rc=$?
   printf '%-28s rc=%d  %4d min  (from %d min)\n' release-cgh_top $rc $(( ($(date +%s) - top_release_begin) / 60 )) \
     $(( (top_release_begin - started) / 60 )) >> "$summary"
   [ $rc = 0 ] || status=1
-  step handoff $MAKE handoff || status=1
   step ir-maps $MAKE ir-maps || status=1
 fi
 
