@@ -19,6 +19,14 @@ proc tree_root {net} {
   }
 }
 
+# Stop when the timer holds no clock, since repair and the written SDC would
+# then go on without any timing
+proc check_clocks_defined {where} {
+  if {[llength [all_clocks]] == 0} {
+    error "post_cts: no clock defined $where"
+  }
+}
+
 # Hang each SRAM clock pin on the nearest leaf net of its own register tree
 # A macro behind a clock gate must stay behind it: in partition-route-14 the
 # 32x46 register file of the FFT, clocked by the gated datapath clock, was
@@ -154,7 +162,10 @@ if {[llength $pin_buffers]} {
   # u_part1 where a fresh session reads 21 ps), and the hold repair that
   # follows then worked against partitions' outputs that it saw too early:
   # it ended at -43 ps and left the work to the repair at global route.
+  # network_changed also drops the constraints, so they are read again
   sta::network_changed
+  source $::env(CGH_SDC)
+  check_clocks_defined "after the partition clock buffers"
   set_propagated_clock [all_clocks]
   sta::delays_invalid
   foreach entry $pin_buffers {
@@ -625,7 +636,11 @@ set ::port_cell_clocks 1
 source $::env(FLOW_SCRIPTS)/port_cells.tcl
 set ::port_cell_clocks 0
 detailed_placement
+# network_changed also drops the constraints: without reading them again the
+# repair below found no clock, and the stage wrote an SDC without one
 sta::network_changed
+source $::env(CGH_SDC)
+check_clocks_defined "after the clock port buffers"
 set_propagated_clock [all_clocks]
 sta::delays_invalid
 estimate_parasitics -placement
