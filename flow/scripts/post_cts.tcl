@@ -162,12 +162,12 @@ if {[llength $pin_buffers]} {
   # u_part1 where a fresh session reads 21 ps), and the hold repair that
   # follows then worked against partitions' outputs that it saw too early:
   # it ended at -43 ps and left the work to the repair at global route.
-  # network_changed also drops the constraints, so they are read again
-  sta::network_changed
-  source $::env(CGH_SDC)
-  check_clocks_defined "after the partition clock buffers"
+  # sta::network_changed is not used here: it drops the clocks, and the
+  # constraints' port budgets then refuse to be read again
   set_propagated_clock [all_clocks]
   sta::delays_invalid
+  estimate_parasitics -placement
+  check_clocks_defined "after the partition clock buffers"
   foreach entry $pin_buffers {
     lassign $entry buffer x y pin_name
     $buffer setPlacementStatus FIRM
@@ -636,14 +636,13 @@ set ::port_cell_clocks 1
 source $::env(FLOW_SCRIPTS)/port_cells.tcl
 set ::port_cell_clocks 0
 detailed_placement
-# network_changed also drops the constraints: without reading them again the
-# repair below found no clock, and the stage wrote an SDC without one
-sta::network_changed
-source $::env(CGH_SDC)
-check_clocks_defined "after the clock port buffers"
+# sta::network_changed dropped the clocks here: the repair below found none
+# and the stage wrote an SDC without one. Reading the constraints again after
+# it is refused, since their port budgets hold reference pins.
 set_propagated_clock [all_clocks]
 sta::delays_invalid
 estimate_parasitics -placement
+check_clocks_defined "after the clock port buffers"
 
 # Report the built tree's timing before repair
 report_worst_slack -max
