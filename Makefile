@@ -89,12 +89,16 @@ partition-route: partition-cts
 partition-finish: partition-route
 	$(call orfs_stage,cgh_partition,finish)
 
-# Slew ECO on the filled database, the supply pins cut at the top's M7
-# crossings, then the final report, GDS and views from that database
+# Slew ECO on the filled database: SLVT drivers from the slow corner, then
+# a buffer inside each net still near the slew limit at the slow or fast
+# corner, placed and routed; the supply pins cut at the top's M7 crossings,
+# then the final report, GDS and views from that database
 partition-eco: partition-route
 	$(call orfs_stage,cgh_partition,finish)
 	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_find CORNERS=slow ECO_STEP=find)
 	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_apply CORNERS=slow ECO_STEP=apply)
+	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_find CORNERS="slow fast" ECO_STEP=find ECO_FIX_SLEW_ONLY=1)
+	$(call orfs,cgh_partition,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_apply CORNERS="slow fast" ECO_STEP=apply ECO_FIX_SLEW_ONLY=1)
 	openroad -python -no_splash -exit flow/scripts/pin_cut.py $(call results,cgh_partition)/6_1_fill.odb signoff/cgh_partition.toml \
 	  2>&1 | tee $(BUILD)/cgh_partition/logs/asap7/cgh_partition/base/6_0_pin_cut.log; exit $${PIPESTATUS[0]}
 	$(call orfs,cgh_partition,do-6_report)

@@ -129,6 +129,14 @@ if {$::env(ECO_STEP) eq "find"} {
     }
   }
 
+  # A level without partitions lists only its slew nets (ECO_FIX_SLEW_ONLY),
+  # since the hold part below works on the top's ports and partition pins
+  if {[info exists ::env(ECO_FIX_SLEW_ONLY)] && $::env(ECO_FIX_SLEW_ONLY)} {
+    close $channel
+    puts "eco_fix: [llength $drivers] drivers near the slew limit"
+    exit 0
+  }
+
   # Register clock pins near sign-off's clock slew limit
   # Sign-off holds every register clock pin to 60 ps at TT. This session
   # times SS and FF, and SS's edges are the slower (u_regs/write_data[8]
