@@ -74,3 +74,10 @@ export PDN_M5_PITCH = 2.16
 export PDN_M5_OFFSET = 1.5
 export PDN_M6_PITCH = 2.16
 export PDN_M6_OFFSET = 1.504
+
+# ECO
+# The slew ECO's detailed route stopped on this flop's scan input pin
+# without an access point (DRT-1231), 25 minutes in, on a net that the ECO
+# had not touched (build of commit 1bfcebc), until the net's wires were
+# taken off and routed again (eco_fix.tcl).
+export ECO_REROUTE_PINS = u_fft/u_line16/stage[450]$$_DFF_P_/SI

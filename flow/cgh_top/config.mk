@@ -107,6 +107,16 @@ export PORT_REGISTER_ROWS = 12
 export PORT_REGISTER_GATES = 3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
+# Global route
+# The south pocket's gcells run at their capacity, and the stock 30
+# congestion iterations left 1 track of overflow in 15 of them after the
+# repair at global route (GRT-0232, build of commit 1bfcebc), where 100
+# ended with none. The held cells may move during the stage
+# (pre_global_route.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
 # Clock tree
 export SYNC_FIRST_STAGES = *u_core_sync/meta* *u_axi_sync/meta*
 # The core_clk register tree is delayed to the partitions' insertion, so the

@@ -1,0 +1,16 @@
+# Hold again the cells that pre_global_route.tcl let legalisation move
+if {![info exists ::held_cells]} {
+  error "post_global_route: no list of held cells; pre_global_route.tcl did not run"
+}
+set block [ord::get_db_block]
+set held 0
+foreach name $::held_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "post_global_route: $name is gone"
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  incr held
+}
+puts "post_global_route: $held cells held again"
