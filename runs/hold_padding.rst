@@ -230,8 +230,10 @@ On top-route-19 the tree stage's repair ended at -43.3 ps of hold (against +15.0
 top-route-18), on ``g_slot_up[1].u_bist_fail/stage[21]``, a register fed from a partition's output.
 Its timer had kept the old slews at four partitions' clock pins after their buffers went in, so it
 saw those partitions' outputs too early and padded their paths, and the repair at global route
-ended at +13.3 ps with 1,453 more buffers. Commit d44a437 times the new clock nets afresh before
-the repair; the next build shows what the repair then inserts. The hold ECO took out 219 of the
+ended at +13.3 ps with 1,453 more buffers. Commit d44a437 was to time the new clock nets afresh
+before the repair, but its ``sta::network_changed`` dropped the clocks, and commit 1bfcebc took it
+out again; the tree stage of the run of commit 1bfcebc ended with 3,033 endpoints short of hold
+and 26 buffers from the repair (runs/release.rst). The hold ECO took out 219 of the
 repair's buffers on port paths and added 56 before pins short of their margin.
 
 Port paths, worst setup at SS and hold at FF from ``scripts/port_slack.py``, in ps (top-16 on

@@ -185,8 +185,9 @@ session did not make.
 The tree stage's own timer kept the old pin slews at four slots after the buffers went in (88 ps
 at ``u_part1``, where a fresh session reads 21 ps), and its hold repair, seeing those partitions'
 outputs too early, stopped at -43.3 ps with 35 buffers; the repair at global route then inserted
-the hold buffers and ended at +13.3 ps. Commit d44a437 times the changed clock nets afresh in the
-tree stage; top-route-19 was built before it.
+the hold buffers and ended at +13.3 ps. Commit d44a437 was to time the changed clock nets afresh in
+the tree stage; top-route-19 was built before it. Its ``sta::network_changed`` dropped the
+clocks, and commit 1bfcebc took it out again; the stale slews remain (runs/release.rst).
 
 Flat timing of the two netlists otherwise passes: setup +9.2 ps and hold +15.3 ps at SS, hold
 +4.9 ps at FF in both modes, no slew or load violation. The hold miss of top-route-18 at FF

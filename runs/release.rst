@@ -4,8 +4,9 @@ Releases
 Changes after release 1.1
 -------------------------
 
-Release 1.2 is still to be made. These changes are on main since release 1.1, and the working
-build on them is recorded in runs/ports.rst and runs/handoff.rst.
+Release 1.2 is still to be made: its run at commit 1bfcebc stopped on two faults, recorded below
+with their fixes. These changes are on main since release 1.1, and the working build on them is
+recorded in runs/ports.rst and runs/handoff.rst.
 
 - The view check also compares each output's transition tables and each clock's clock-tree arcs,
   and flat timing holds every pin to its slew and load limits. Both fail on release 1.1: its slow
@@ -26,6 +27,100 @@ build on them is recorded in runs/ports.rst and runs/handoff.rst.
   each partition's clock pin from a buffer beside it, the floorplan check holds every port to that
   reach, in CI too, and flat timing holds each partition clock pin to the views' range
   (runs/ports.rst).
+
+Release 1.2 run at commit 1bfcebc
+---------------------------------
+
+``make release`` ran on a clean clone of commit 1bfcebc with an empty build folder and the locked
+limits within reach (``LOCK PASS``), at 8 threads, from 01:53:44 UTC. It did not make a release:
+the partition's sign-off run failed one check and the top's build stopped in global routing. The
+run was stopped after 2 h 16 min, with the partition's ``--release`` run still going. Its list::
+
+    commit 1bfcebcb314e0cf211fa14870d7cc1924674db7b
+    started 2026-12-27 01:53:44 UTC
+    mode release
+    make-partition               rc=0    85 min  (from 0 min)
+    signoff-cgh_partition        rc=1    31 min  (from 85 min)
+    make-top                     rc=2    44 min  (from 85 min)
+
+Two earlier starts on this day stopped in the tree stage, each on a fault of the clock buffers'
+re-timing that commit d44a437 had added and that no build had run: ``sta::network_changed``
+drops the clocks, so the top's tree stage (on a copy of top-route-19's placement, commit 7278767
+with d44a437) found no clock (``worst slack max INF``), skipped its repair and wrote an SDC
+without ``create_clock``; reading the constraints again after it (commit 9d8cb29) is refused by
+the port budgets, whose input delays hold reference pins, and the partition's tree stage stopped
+on ``rst_n``. Commit 1bfcebc takes ``sta::network_changed`` out, propagates the clocks again,
+invalidates the delays, estimates the parasitics and stops the stage when no clock is defined.
+The top's tree stage on that copy then gave the figures of top-route-19 (3,110 endpoints short of
+hold, 35 buffers from the repair, ``RSZ-0064``), so the stale slews at the partitions' clock pins
+that d44a437 was to remove are still there (runs/hold_padding.rst).
+
+Partition
+~~~~~~~~~
+
+The partition was built from synthesis in 85 min (the six view sessions of both modes are in
+this time). Its clock port now drives one ``BUFx12`` 2.8 um from the pin, which drives the tree's
+two first loads, where partition-route-19's pin net ran 71 um to the tree's root. Sign-off run
+(31 min at 6 cores)::
+
+    FAIL  electrical   7 of 13 items passed, 217 s
+            fail slew/func/FF: 30 pins over; worst u_target/_2089_/B 0.3366 ns (at most 0.32)
+    SIGNOFF FAIL cgh_partition (not signed off): 27 passed; failed: electrical; not applicable:
+      frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +37.5 ps, hold +17.2 ps at SS and +8.9 ps at FF, IR 0.456%,
+clock slew 17.4 ps, 64,756 cells, coverage 99.8% and 99.35%, mutants 93.3% and 95.0%. The 30
+pins are the loads of one net in ``u_target``, ``u_target/net5317``: a ``BUFx10`` drives 104
+loads within 3.7 by 15.4 um through 76 um of wire. The slew ECO had found it near the limit at SS
+and swapped the driver to SLVT. An ``sta`` session on the final netlist and SPEF read the
+driver's own edge at 24.5 ps and the far pins at 336.6 ps at FF, and a ``BUFx16f`` there still
+left 328.0 ps: the wire, not the driver, sets the edge, and the fast corner's larger pin
+capacitance makes FF the worst corner. Commit 1ba1520 adds a second step to the partition's
+ECO: a buffer inside each net still within 3% of the limit at SS or FF, placed between the
+driver and the loads' centre and routed (the top's ``eco_fix.tcl``, slew part only). On a copy
+of this partition the step split that net and its route stopped on a flop's scan input without
+an access point (``DRT-1231``), a net it had not touched; commit 59eabfc routes that net afresh,
+as the top does for its own such pin. With that, on the copy (4 threads): the step split
+``u_target/net5317`` by ``eco_split_0`` at (22.0, 103.3) um, the route ended with no violation,
+and a whole sign-off run of the copy (31 min at 6 cores, without ``--record``, views not written
+again) ended in ``SIGNOFF PASS cgh_partition: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``: electrical 13 of 13, setup +37.5 ps, hold +16.1 ps at SS and +8.8 ps at FF, IR
+0.456%, 64,757 cells, DRC and gate-level runs pass.
+
+Top
+~~~
+
+The top was built from synthesis on that partition's views. Its floorplan equals top-route-18's
+in die, core, macros and pins. The tree stage ended as on top-route-19. Global routing ended its
+first pass with no overflow, but after the repair at global route (1,319 buffers in 693 nets) the
+incremental pass stopped with 1 track of overflow in 15 gcells at the south pocket
+(x 398 to 412 um, y 11 to 14 um), where the port cells, the stream wires and 733 hold buffers
+meet (``GRT-0232``); top-route-19 had the same cells there (1,914 against 1,883) and passed.
+On a copy of this build's tree database:
+
+- with 100 congestion iterations the incremental pass ended with no overflow, and the stage then
+  stopped in legalisation: the repair had made the held port buffer ``input140`` a ``BUFx12f``,
+  which overlapped three held neighbours (``DPL-0033``);
+- with 100 iterations and the held cells free to legalise during the stage (held again at its
+  end, commit 59eabfc), the stage ended with no overflow in any pass, setup -16.3 ps and hold
+  -4.5 ps (top-route-19 at the same stage: -77.0 and -5.9 ps).
+
+Detailed routing of that copy (8 threads) ended with no violation in 45 min. The flow's report on
+the routed database, before the ECOs, read setup -28.0 ps and hold -29.7 ps. Of its ECO stages,
+the slew ECO swapped 4 drivers and 362 leaf clock buffers to SLVT, and the hold and slew ECO
+listed 2 nets to split, 193 delay buffers to add, 1 leaf buffer and 76 delay buffers to take out;
+the setup ECO swapped 83 cells to SLVT. The ECOs ended at 07:00 UTC. A sign-off run of the final
+database with ``--only slack,electrical`` (on the partition views of the release run, without the
+partition's ECO)::
+
+    PASS  electrical   13 of 13 items passed, 102 s
+    FAIL  slack        28 of 30 items passed, 102 s
+            fail hold/func/FF: -0.001603 ns (at least 0), u_xchg/g_source[5].u_data/stage[61]$_DFF_P_/QN
+              to u_xchg/g_source[5].u_data/stage[62]$_DFF_P_/SI; 1 of 9985 endpoints miss
+
+Setup +7.3 ps at SS, hold +17.2 ps at SS, +10.1 ps at TT and -1.6 ps at FF on one scan shift
+hop inside the top, which the hold ECO's 5 ps margin had not listed. The other checks were not
+run on this copy.
 
 Release 1.1
 -----------

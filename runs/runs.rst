@@ -1020,3 +1020,58 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `handoff <handoff.rst>`_
+   * - tree-stage trial on top-route-19's placement
+     - cgh_top
+     - tree stage with commits 7278767 and d44a437: no clock after ``sta::network_changed`` (worst slack INF, SDC without create_clock); with 1bfcebc the figures of top-route-19 (3,110 endpoints short of hold, 35 buffers, RSZ-0064)
+     - -0.058
+     - not read
+     - -0.115
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - `release <release.rst>`_
+   * - release run of 1bfcebc
+     - both
+     - make release on a clean clone: partition built (85 min), its sign-off SIGNOFF FAIL on electrical only (30 pins over 320 ps at FF on ``u_target/net5317``; setup +37.5 ps, hold +17.2 ps at SS and +8.9 ps at FF, IR 0.456%); top stopped in global route (GRT-0232 after the repair); stopped at 2 h 16 min
+     - +0.037 (partition)
+     - 0
+     - +0.009 (partition, FF)
+     - 1 track in 15 gcells (top)
+     - partition 0
+     - partition 64,756
+     - not counted
+     - `release <release.rst>`_
+   * - global-route trials on the release run's top
+     - cgh_top
+     - from its tree database: 100 congestion iterations passed the incremental pass and stopped in legalisation (DPL-0033, a resized held port buffer); with the held cells free during the stage it ended with no overflow
+     - -0.016
+     - -0.022
+     - -0.004
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `release <release.rst>`_
+   * - slew ECO trial on the release run's partition
+     - cgh_partition
+     - eco_fix.tcl slew part after the SLVT swaps (commits 1ba1520, 59eabfc), 4 threads: one net split, route with no violation; whole sign-off run without --record: SIGNOFF PASS (29 passed), electrical 13 of 13
+     - +0.037
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 64,757
+     - 8,899
+     - `release <release.rst>`_
+   * - route trial on the release run's top
+     - cgh_top
+     - from the global-route trial's database: detailed route with no violation (45 min), the three ECOs; sign-off --only slack,electrical: electrical passes, setup +7.3 ps, hold -1.6 ps at FF on one scan hop in u_xchg (SIGNOFF FAIL on slack)
+     - +0.007
+     - 0
+     - -0.002 (FF)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+     - `release <release.rst>`_

@@ -26,8 +26,19 @@ partitions' clock pins (46 to 149 ps at SS on top-route-18, against 5 to 30 ps).
 fixes. Its working build starts from the floorplans of partition-route-18 and top-route-18:
 partition-route-19 was placed and routed with the flow of commit 4e0a182 and its views written at
 commit 118ada7, top-route-19 was built at commit 118ada7, and both were signed off with the RTL of
-commit 5fcf990 (runs/ports.rst, runs/handoff.rst). The flow changes after 118ada7 (d44a437,
-7278767) were not in that build.
+commit 5fcf990 (runs/ports.rst, runs/handoff.rst). The flow changes after 118ada7 are not in
+that build.
+
+A `make release` run of commit 1bfcebc, the first build of both levels with the clock port buffers
+of commit 7278767, did not make release 1.2 (runs/release.rst): the partition's sign-off failed
+its slew limit at FF on the 104 loads of one net in `u_target` (336.6 ps against 320), and the
+top's global routing stopped on 1 track of overflow in 15 gcells of the south pocket after its
+repair. Commits 1ba1520 and 59eabfc add a partition ECO that splits such nets and give the top's
+global routing 100 congestion iterations with the held cells free to legalise. Each was tried on
+a copy of that run's databases (runs/release.rst): the partition with the ECO ended in SIGNOFF
+PASS, and the top's global routing ended with no overflow and its detailed routing with no
+violation; after its ECOs, sign-off's slack and electrical checks (the only ones run on it) read
+setup +7.3 ps and one scan shift hop 1.6 ps short of hold at FF.
 
 ## Closed and open
 
@@ -40,9 +51,11 @@ Open, in signoff/pending:
 
 - `flat`: on the working build every partition's `core_clk` pin sees 31.9 to 32.4 ps at SS
   against the 30 ps that the partition's views allow. The pin's net runs 71 um inside to the
-  tree's root. Commit 7278767 gives that port one buffer beside the pin, and the partition and the
-  top are still to be built with it.
-- Release 1.2, by `make release` from a clean checkout, once both levels are built on HEAD.
+  tree's root. Commit 7278767 gives that port one buffer beside the pin: in the partition of the
+  run of commit 1bfcebc the pin drives only a `BUFx12` 2.8 um away, but no top was routed on it,
+  so flat timing has not been run on it.
+- Release 1.2, by `make release` from a clean checkout, with the fixes of commits 1ba1520 and
+  59eabfc.
 
 Known weaknesses, each with its record:
 
@@ -52,8 +65,13 @@ Known weaknesses, each with its record:
   about 93 ps of each input budget (runs/hold_padding.rst).
 - The tree stage's hold repair on top-route-19 ended at -43.3 ps after 5,658 buffers, since its
   timer kept stale slews at four partition clock pins after their buffers went in, and the repair
-  at global route added 1,453 more (+13.3 ps). Commit d44a437 times those nets afresh; on earlier builds the same
-  repair overshot its 15 ps margin by 13 to 29 ps (runs/hold_padding.rst).
+  at global route added 1,453 more (+13.3 ps). Commit d44a437 tried to time those nets afresh with
+  `sta::network_changed`, which drops the clocks; it is taken out again (commit 1bfcebc), and the
+  stale slews remain (runs/release.rst). On earlier builds the same repair overshot its 15 ps
+  margin by 13 to 29 ps (runs/hold_padding.rst).
+- The south pocket's gcells run at their capacity: on the build of commit 1bfcebc the top's global
+  routing left 1 track of overflow in 15 of them with the stock 30 congestion iterations, and
+  ended with none at 100 (runs/release.rst).
 - At a release the partition's mutants count by the top bench alone: 86.7% of the draw and 90.0%
   in control at release 1.1. Of the mutants that only the partition's own bench catches, some show
   only at the partition's pins (runs/bench_release.rst).
