@@ -330,7 +330,12 @@ The peak of a pass is ``M``, the OR over all samples of the pass of the low 22 b
 thus taken as its one's complement. ``stat_peak`` is the number of leading zeros of ``M`` in 22 bits, or 22 when ``M`` is zero.
 
 The sequencer sets the shift of each pass before it starts. In the first iteration of a sub-frame
-every pass uses shift 8, which no 23-bit value can overflow. In later iterations P1 and P3 use
+P1 and P3 use shift 8, which no 23-bit value can overflow. P2 and P4 start only after all eight
+partitions have reported the pass that feeds them, so in the first iteration they use ``7 - P``,
+where ``P`` is the smallest ``stat_peak`` of the P1 (for P2) or P3 (for P4) just reported. After
+shift 8 the parts of that pass are at most about ``2^(14-P)``, a 128-point transform of them stays
+below ``2^(21.5-P)``, and shift ``7 - P`` (clamped to 0 to 8) keeps the result within 16 bits, so a dim
+or sparse field keeps its angles instead of rounding to zero. In later iterations P1 and P3 use
 ``8 - P``, where ``P`` is the smallest ``stat_peak`` that the eight partitions reported for the same
 pass kind in the previous iteration. This keeps one bit of headroom above the last peak. The inputs
 of P1 and P3 come from the rotation CORDIC at a fixed scale, but the inputs of P2 and P4 are the

@@ -220,6 +220,15 @@ def next_shift(peaks, upstream_drop=0):
     return max(0, min(8, 8 - min(peaks) + upstream_drop))
 
 
+def first_shift(upstream_peaks):
+    """Output shift of P2 or P4 in a sub-frame's first iteration.
+
+    upstream_peaks are the peaks that P1 (for P2) or P3 (for P4) has just reported. A 128-point
+    transform grows by at most 7 bits, so 7 - P keeps the output within 16 bits.
+    """
+    return max(0, min(8, 7 - min(upstream_peaks)))
+
+
 def next_shifts(peaks, shifts):
     """Shifts of P1 to P4 for the next iteration from this iteration's peaks and shifts."""
     first = next_shift(peaks[0])

@@ -220,6 +220,8 @@ class Engine:
                     last=(kind == 3 and iteration == iterations - 1),
                     tbuf=tbuf)
                 peaks_now[kind] = peaks
+                if iteration == 0 and kind in (0, 2):
+                    shifts[kind + 1] = arith.first_shift(peaks)
                 sat_total += sum(sats)
                 if kind == 2 and all(p == 22 for p in peaks):
                     zero_p3 = True

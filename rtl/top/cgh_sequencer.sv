@@ -297,6 +297,8 @@ module cgh_sequencer
   end
 
   // P2 and P4 inputs grow by the drop of the upstream shift
+  // In the first iteration P1 and P3 take shift 8, and P2 and P4 take
+  // 7 - P from the peak of the pass that feeds them.
   always_comb begin
     shift_wanted = 7'sd8 - 7'($signed({2'b00, peak_minimum[start_pass]}));
     if (start_pass == PASS_P2) begin
@@ -306,7 +308,15 @@ module cgh_sequencer
       shift_wanted = shift_wanted + 7'(drop_column);
     end
     shift_first = start_first || (first_iteration && !start_next_row_forward);
-    shift_next = shift_first ? 4'd8 : clamp_shift(shift_wanted);
+    if (!shift_first) begin
+      shift_next = clamp_shift(shift_wanted);
+    end else if (start_column_forward || start_row_inverse) begin
+      // First iteration, P2 or P4: the peak that P1 or P3 has just reported
+      // bounds the input, and a 128-point transform grows by at most 7 bits
+      shift_next = clamp_shift(7'sd7 - 7'($signed({2'b00, report_peak})));
+    end else begin
+      shift_next = 4'd8;
+    end
   end
 
   always_ff @(posedge clk) begin

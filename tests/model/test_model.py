@@ -131,8 +131,10 @@ def test_sequencer_applies_shift_rule():
         shifts[subframe, iteration, kind] = shift
         peaks[subframe, iteration, kind] = pass_peaks
     for (subframe, iteration, kind), shift in shifts.items():
-        if iteration == 0:
+        if iteration == 0 and kind in (0, 2):
             assert shift == 8
+        elif iteration == 0:
+            assert shift == max(0, min(8, 7 - min(peaks[subframe, 0, kind - 1])))
         else:
             previous = peaks[subframe, iteration - 1, kind]
             drop = 0
@@ -276,13 +278,18 @@ def reference_subframe(target, iterations, field=None):
         trace.append(peaks)
         return out_re, out_im, peaks
 
-    for _ in range(iterations):
+    for iteration in range(iterations):
         peaks = []
         row_re, row_im, p1 = transform(re, im, False, shifts[0], 0)
+        if iteration == 0:
+            # P2 and P4 of the first iteration: 7 - P from the pass just done
+            shifts[1] = max(0, min(8, 7 - min(p1)))
         col_re, col_im, p2 = transform(row_re.T, row_im.T, False, shifts[1], 1)
         phi = arith.cordic_vector(col_re, col_im)
         far_re, far_im = arith.cordic_rotate(target.T, phi)
         col_re, col_im, p3 = transform(far_re, far_im, True, shifts[2], 2)
+        if iteration == 0:
+            shifts[3] = max(0, min(8, 7 - min(p3)))
         row_re, row_im, p4 = transform(col_re.T, col_im.T, True, shifts[3], 3)
         phases = arith.phase8(arith.cordic_vector(row_re, row_im))
         re, im = arith.cordic_rotate(np.full(phases.shape, 256), phases << 8)
