@@ -266,12 +266,14 @@ and 94.3 ps (sign-off top-14).
 Streams and interrupt
 ---------------------
 
-The target stream may run at one beat a cycle. The phase stream gives one beat every eight cycles
-on average and may give beats back to back after a stall. A phase tile takes about 16,500 cycles
-and a target at least 2,048. The panel driver must take phases without waiting for the video
-pipeline, because the block accepts the target after next only after the phase tile has left. At
-25 iterations the two streams together may stall for up to about 186,250 cycles in each sub-frame
-without delaying the iterations (the interface specification derives this bound).
+The target stream may run at one beat a cycle within a target, with a pause of a few cycles after
+each beat with ``target_last`` (the interface specification, Target loading and discard rules). The
+phase stream gives one beat every eight cycles on average and may give beats back to back after a
+stall. A phase tile takes about 16,500 cycles and a target at least 2,048. The panel driver must
+take phases without waiting for the video pipeline, because the block accepts the target after next
+only after the phase tile has left. At 25 iterations the two streams together may stall for up to
+about 186,250 cycles in each sub-frame without delaying the iterations (the interface specification
+derives this bound).
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``,
 and you clear it by writing 1 to the status bits. Two events of one kind a few cycles apart may set
@@ -391,10 +393,10 @@ and ``test_mode`` must be 0, and ``scan_out`` then follows the last register of 
 Memory BIST
 ===========
 
-The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. A run takes
-5,169 core cycles (4.9 us), as the bench measured it on the RTL (sign-off top-14) and on the final
-netlists of both levels (``make check-mbist`` on top-route-17 and partition-route-18). You run it as
-follows:
+The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. The interface
+specification gives the length of a run at the ports (Memory BIST). A run takes the same number of
+cycles on the RTL (the bench in sign-off top-14) and on the final netlists of both levels
+(``make check-mbist`` on top-route-17 and partition-route-18). You run it as follows:
 
 #. Stop the target stream or let it finish, because every target taken before the end of the run
    is discarded, also one taken while the run waits.

@@ -207,7 +207,8 @@ its load pointer, and ``target_ready`` is high when all of the following hold:
 - the core's reset-done flag is set,
 - that buffer is EMPTY,
 - the input skid buffer has room,
-- no memory BIST run is executing (see Memory BIST for its first cycle).
+- no memory BIST run is executing (see Memory BIST for its first cycle),
+- the block has finished taking in the last beat with ``target_last`` (below).
 
 The block counts the beats it accepts from 0. Beat ``k`` goes to partition ``(k mod 16) / 2``. The
 following rules decide whether a target is complete:
@@ -224,6 +225,10 @@ A discard leaves the buffer EMPTY, clears the partitions' load counters, adds on
 ``TARGET_ERRORS`` and raises the TARGET_ERROR event, once for each discarded target. A video pipeline
 that was not reset with the core, and continues a tile after a core reset, therefore loses that tile
 with one target error and the next tile loads correctly.
+
+``target_ready`` is low for up to three cycles after a beat with ``target_last`` has been taken, even
+when the next buffer is EMPTY. A beat that completes a target holds it low for all three cycles, and
+one that discards a target or ends a drop holds it low for two.
 
 Phase readout
 -------------
@@ -244,7 +249,8 @@ the other. When sub-frame ``k`` ends, its buffer holds the phase tile ``k``, and
 takes the target of sub-frame ``k+2``. Because the 16 beats of a target row go to all eight partitions,
 that target is accepted only after the whole of phase tile ``k`` has left. The order at the ports is
 therefore phase tile ``k``, then target ``k+2``, both while sub-frame ``k+1`` runs. The first two
-targets after a reset or a BIST run load back to back into the two empty buffers.
+targets after a reset or a BIST run load one after the other into the two empty buffers, with only
+the pause after a beat with ``target_last`` between them.
 
 Sub-frame ``k+1`` runs ``ITERATIONS`` iterations, and no iteration can be shorter than its four reads of
 2,048 cycles, so the sub-frame runs at least ``ITERATIONS x 8,192`` cycles, 204,800 cycles at 25
@@ -255,8 +261,8 @@ cycles, so at 25 iterations the panel driver and the video pipeline may stall fo
 204,800 - 18,550 = 186,250 cycles in all. If tile ``k`` has still not left when sub-frame ``k+1``
 has run its iterations, the end of sub-frame ``k+1`` waits for it, and so does its SUBFRAME_DONE.
 The sub-frame period at 4,320 sub-frames a second is 245,370 cycles, longer than 25 iterations take
-(about 215,150 cycles at 8,606 cycles an iteration), so at the panel rate the block finishes each
-sub-frame early and waits for its next target.
+(specification, Cycle budget), so at the panel rate the block finishes each sub-frame early and
+waits for its next target.
 
 Registers
 =========
@@ -444,7 +450,8 @@ Register map
    * - 0
      - ``START``
      - write 1 to request a run, cleared by the block when the run has completed. A write of 0
-       withdraws a request whose run has not begun, and a run that has begun always completes
+       withdraws a request whose run has not begun, and a run that has begun always completes. A 1
+       written while the run executes requests no further run
    * - 1
      - ``INJECT``
      - 1 flips write-data bit 0 of the selected macro during the BIST writes of a run
@@ -462,12 +469,19 @@ delay 32 (32x46).
 Events and interrupt
 --------------------
 
-Each event travels from the core to the register file on its own four-phase handshake, which takes a
-few cycles. The event sets its ``IRQ_STATUS`` bit. A second event of one kind that comes before the
-register file has seen the first merges with it and is reported once. One that comes after the
-register file has seen the first is held in the core and reported when the handshake is idle again,
-so it sets the status bit again even if you cleared the bit in between. ``TARGET_ERRORS`` and
-``SUBFRAME_COUNT`` count every event, merged or not.
+Each event travels from the core to the register file on its own four-phase handshake and sets its
+``IRQ_STATUS`` bit. A second event of one kind that comes before the register file has seen the
+first merges with it and is reported once. One that comes after the register file has seen the
+first is held in the core and reported when the handshake is idle again, so it sets the status bit
+again even if you cleared the bit in between. ``TARGET_ERRORS`` and ``SUBFRAME_COUNT`` count every
+event, merged or not.
+
+The time to the status bit is counted in core cycles from the event as you see it. For TARGET_ERROR
+that is the beat that discards a target, for TILE_SENT beat 2,047 of a phase tile taken by the panel
+driver, for SUBFRAME_DONE the edge at which ``STATUS.BUSY`` falls, and for BIST_DONE the edge at
+which ``STATUS.BIST_DONE`` rises. With the handshake idle, the bit is set within 4 core cycles. An
+event held behind a busy handshake sets it within 24 core cycles.
+
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` from a register, so it follows a change of either register
 one ``axi_clk`` cycle later. It stays high until you clear the bits or the enables.
 
@@ -480,22 +494,30 @@ and ``BIST_FAIL_HI``. ``INJECT`` and ``INJECT_MACRO`` are sampled when the run b
 write applies to the next run.
 
 From the cycle in which the core sees ``START`` until the run has completed, no sub-frame starts. The
-run begins when no sub-frame runs and neither target buffer is in state PHASES, so a running
-sub-frame finishes and its tile is read out first. While the run waits, target loading goes on as
-usual. The run clears the fail flags, sets ``BIST_BUSY`` and clears ``BIST_DONE`` and
-``FIELD_VALID``. It takes about 5,200 core cycles. ``target_ready`` falls one cycle after the run
-begins, so it can still be high in the run's first cycle, and it stays low until the run ends.
+run begins when ``START`` is 1, the core is out of reset, no sub-frame runs and neither target buffer
+is in state PHASES, so a running sub-frame finishes and its tile is read out first. It begins within
+24 core cycles after the last of these conditions holds. While the run waits, target loading goes on
+as usual. The run clears the fail flags, sets ``BIST_BUSY`` and clears ``BIST_DONE`` and
+``FIELD_VALID``. The fail flags read clear within 16 core cycles after the run begins, so read them
+after ``BIST_DONE``. ``target_ready`` falls one cycle after the run begins, so it can still be high
+in the run's first cycle, and it stays low until the run ends.
+
+On an idle block with both target buffers EMPTY, a run holds ``target_ready`` low for 5,156 core
+cycles. With the BIST_DONE event enabled, ``irq`` rises 5,162 core cycles (4.87 us) after the edge at
+which ``s_axi_bvalid`` of the ``START`` write rises.
 
 At the end of the run both target buffers are EMPTY and the load, sub-frame and readout pointers are
-back at 0. Every target taken before the end of the run is discarded without a target error and
-without an event, whether it was complete or partial, and so is a beat taken in the run's first
-cycle. The beats held in the input skid buffer are dropped and the partitions' load counters are
+back at 0. Every target that is complete or partly loaded at the end of the run is discarded without
+a target error and without an event, and so is a beat taken in the run's first cycle. A target that
+the discard rules end while the run waits counts in ``TARGET_ERRORS`` and raises TARGET_ERROR as
+usual. The beats held in the input skid buffer are dropped and the partitions' load counters are
 cleared, so the next beat offered after the run is beat 0 of a new target. ``START`` and
 ``BIST_BUSY`` then clear, and ``BIST_DONE`` and the BIST_DONE event are set.
 
 ``START`` is cleared by the block in the few cycles after the run completes. A 1 written in that
 time is held, ``START`` reads 1, and the next run is requested as soon as the clearing is over.
-A 0 written while a run waits withdraws the request. A 0 written during a run does not stop it.
+A 0 written while a run waits withdraws the request. A 0 written during a run does not stop it, and
+a 1 written while the run executes requests no further run.
 
 Where requests meet
 ===================
@@ -527,12 +549,14 @@ Where requests meet
    * - ``BIST_CTRL.START`` written 0 while a run waits
      - the request is withdrawn and no run begins
    * - ``BIST_CTRL`` written during a run
-     - the run completes, and ``INJECT`` and ``INJECT_MACRO`` apply to the next run
+     - the run completes, ``INJECT`` and ``INJECT_MACRO`` apply to the next run, and a 1 in
+       ``START`` requests no further run
    * - ``BIST_CTRL.START`` written 1 while the block clears it after a run
      - the 1 is held and reads back, and the next run is requested once the clearing is over
    * - target beats while a BIST run waits
-     - they are taken as usual, and the target is discarded at the end of the run without a target
-       error
+     - they are taken as usual. A target that the discard rules end counts in ``TARGET_ERRORS`` and
+       raises TARGET_ERROR as usual, and the target that is loading or complete at the end of the run
+       is discarded without a target error
    * - target beats during a BIST run
      - a beat can be taken in the run's first cycle and is discarded, and none are taken after it
        because ``target_ready`` is low
@@ -564,7 +588,8 @@ Where requests meet
    * - AXI reset while a BIST run waits to begin
      - the request is withdrawn
    * - event raised while the register file is in reset
-     - it is reported after the reset
+     - an event raised in the first 4 axi cycles after ``axi_rst_n`` falls may be cleared by the
+       reset, and a later one is reported after the reset
    * - both resets together, released in any order
      - each has its own effect, and the order of release is free
 
@@ -643,8 +668,8 @@ has the rest.
    * - ``seq_start``
      - in
      - 1
-     - one-cycle pulse that starts a pass, whose first sample enters the FFT 19 + ``slot_id`` cycles
-       later
+     - one-cycle pulse that starts a pass, whose first sample enters the FFT N + 9 + ``slot_id``
+       cycles later, N being ``CORDIC_ITERATIONS``
    * - ``seq_pass``
      - in
      - 2
@@ -774,15 +799,16 @@ is high at the partition's pin.
    * - event
      - cycle
    * - ``xchg_out_valid`` first high at the pin (P1, P3)
-     - 183 + ``slot_id``
+     - N + 173 + ``slot_id``
    * - ``stat_done`` high at the pin (P2, P4)
      - 2 after the last constraint output
    * - ``stat_done`` high at the pin (P1, P3)
      - 2 after the later of the last exchange arrival at the input register and the output stage's
        end of pass, one cycle after its last sample
 
-Of the 183 cycles to the first exchange output, the FFT takes 160 and the output stage 4. A cold P1 asks its generator early enough for its samples to enter the FFT in
-the same cycle as the reads of a warm pass would.
+Of the cycles to the first exchange output, the FFT takes 160 and the output stage 4, and every pass
+starts its reads after the lead that the specification gives (Cycle budget). A cold P1 starts its
+generator at the beginning of the lead, so a cold and a warm pass have the same timing at the pins.
 
 Exchange
 --------

@@ -41,8 +41,9 @@ streams and the memory BIST controller. The interface specification gives every 
      - 64, eight in each partition
      -
    * - iteration
-     - 8,606 cycles
-     - from the RTL's pipeline depths, measured by the bench, goal at most 8,800
+     - 8,606 + 2 x (N - 10) cycles, 8,606 at N = 10
+     - N is ``CORDIC_ITERATIONS``, from the RTL's pipeline depths, measured by the bench, goal at
+       most 8,800
    * - sub-frame
      - 245,370 cycles
      - 4,320 sub-frames a second
@@ -143,8 +144,10 @@ first P1 of a sub-frame when all of the following hold:
 - no memory BIST run is pending or running,
 - the previous sub-frame has ended.
 
-The last condition matters because the last P4 of the previous sub-frame still uses the rotation
-CORDIC and still writes phase words into its target buffer. It costs about 230 cycles a sub-frame.
+The first P1 starts, and ``STATUS.BUSY`` rises, within 24 core cycles after the last of these
+conditions holds. The last condition matters because the last P4 of the previous sub-frame still
+uses the rotation CORDIC and still writes phase words into its target buffer. It costs about 230
+cycles a sub-frame at N = 10.
 ``CTRL.ITERATIONS`` and ``CTRL.WARM`` are sampled in the cycle in which the sequencer issues this
 first P1 and hold for the whole sub-frame.
 
@@ -155,10 +158,11 @@ cycles after P2 starts, P4 starts when all have reported P3 done, and the next P
 The sub-frame ends when every partition has reported ``stat_done`` for its last P4 and the phase
 tile of the sub-frame before has left the block. That tile has normally left long before. It can
 still be leaving when the panel driver has stalled or when a sub-frame runs only a few iterations,
-because a tile takes about 16,500 cycles to read out and an iteration 8,606. The end of the
-sub-frame then waits for it. Only then does the target buffer move to PHASES. The pointers,
-``SUBFRAME_DONE`` and ``SUBFRAME_COUNT`` change at the same time, and ``STATUS.BUSY`` stays 1 until
-then. The phase readout of the new tile begins after that.
+because a tile takes about 16,500 cycles to read out and an iteration about half that. The end of
+the sub-frame then waits for it and comes within 64 core cycles after the panel driver has taken the
+tile's last beat. Only then does the target buffer move to PHASES. The pointers, ``SUBFRAME_DONE``
+and ``SUBFRAME_COUNT`` change at the same time, and ``STATUS.BUSY`` stays 1 until then. The phase
+readout of the new tile begins after that.
 
 Cold and warm start
 -------------------
@@ -193,9 +197,9 @@ which ``seq_start`` is high at the partition pins to the cycle in which the next
 
    * - part
      - cycles
-   * - ``seq_start`` at the pin to the first exchange output of slot 0, with the FFT's 160 and the
-       output stage's 4
-     - 183
+   * - ``seq_start`` at the pin to the first exchange output of slot 0, with the lead of N + 1
+       cycles before the reads, the FFT's 160 and the output stage's 4
+     - 172 + N + 1
    * - stagger of slot 7
      - 7
    * - read side to its last sample
@@ -211,16 +215,19 @@ which ``seq_start`` is high at the partition pins to the cycle in which the next
    * - spine to the partition pins
      - 3
    * - total
-     - 2,255
+     - 2,244 + N + 1
 
-One iteration then takes 2 x 2,048 + 2 x 2,255 = 8,606 cycles, against a goal of 8,800. The bench
-measures it (figure ``iteration_cycles``), and the register ``ITERATION_CYCLES`` reports it. A
-sub-frame at 4,320 sub-frames a second lasts 1.06 GHz / 4,320 = 245,370 cycles. At the goal,
+Every pass, warm or cold, starts its reads after a lead of N + 1 cycles. A cold P1 starts its
+generator at the beginning of the lead, so its first sample reaches the FFT in the cycle in which the
+first read of a warm pass would. One iteration then takes 2 x 2,048 + 2 x (2,244 + N + 1) =
+8,606 + 2 x (N - 10) cycles, 8,606 at the chosen N = 10, against a goal of 8,800. The bench
+measures it (figure ``iteration_cycles``), and the register ``ITERATION_CYCLES`` reports it.
+
+A sub-frame at 4,320 sub-frames a second lasts 1.06 GHz / 4,320 = 245,370 cycles. At the goal,
 25 iterations take 25 x 8,800 = 220,000 cycles and leave 25,370 cycles for the sub-frame's own
-overhead. That overhead is the wait for the last P4 to leave the constraint unit and report, about
-230 cycles. The cold-start field costs no time, because the generator is started early enough for
-its samples to reach the FFT in the same cycle as a warm pass's reads. At 8,606 cycles the block
-could run 28 iterations a sub-frame. The largest count that fits at the panel rate is
+overhead, which is the wait for the last P4 (see Sub-frame start and end). Every N from 10 to 14
+keeps an iteration within the goal, and at each of them the block could run 28 iterations a
+sub-frame. The largest count that fits at the panel rate is
 ``floor((245,370 - overhead) / ITERATION_CYCLES)``.
 
 Arithmetic
@@ -426,13 +433,15 @@ the cold sample would win and the P2 or P4 sample would be lost.
 CORDIC_ITERATIONS
 -----------------
 
-``CORDIC_ITERATIONS`` is a package parameter from 10 to 14. It changes the latency of the
-constraint unit, not its throughput, and the model reads the same value from the package. Each
-iteration adds one stage to both CORDICs. The parameter is set to bring the placed partition nearest
-25,000 cells. At 12 iterations the flow's first synthesis gave 57,784 cells and the first trial
-placement 56,964, of which the FFT alone is about 23,900. No value in the range reaches the planned
-size, so the parameter is set to 10, the value nearest it, which gave 55,590 cells at synthesis. The
-sizes in this specification are the measured ones. Nothing is padded or removed to reach a size.
+``CORDIC_ITERATIONS`` is a package parameter from 10 to 14, and the model reads the same value from
+the package. Each CORDIC iteration adds one stage to both CORDICs, and the constraint unit keeps one
+sample a cycle at every value. Each CORDIC iteration above 10 adds 2 cycles to an iteration of the
+four passes, because it lengthens the lead before the reads in both transposing passes (see Cycle
+budget). The parameter is set to bring the placed partition nearest 25,000 cells. At 12 iterations
+the flow's first synthesis gave 57,784 cells and the first trial placement 56,964, of which the FFT
+alone is about 23,900. No value in the range reaches the planned size, so the parameter is set to
+10, the value nearest it, which gave 55,590 cells at synthesis. The sizes in this specification are
+the measured ones. Nothing is padded or removed to reach a size.
 
 Cold-start field
 ----------------
@@ -1026,7 +1035,8 @@ write at one address take two cycles. A macro ignores the addresses at or above 
 (256, 256, 64 and 32), neither writing nor comparing, because wrapping would revisit cells that the
 element has already written and fail every good two-port macro. The two-port macros write through
 the write port and read through the read port. A run takes 2 backgrounds x 10 operations x 256
-addresses = 5,120 cycles plus the start, spine and compare latency, about 5,200 cycles or 4.9 us.
+addresses = 5,120 cycles of operations, plus its start and a drain of 32 cycles for the last
+compares. The interface specification gives the length of a run at the ports (Memory BIST).
 
 Each macro has a sticky fail flag, cleared at the start of a run and by a core reset. The registers
 start a run and read the 64 flags. For a test of the test, the inject setting flips write-data bit 0
