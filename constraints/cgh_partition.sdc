@@ -46,21 +46,30 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # ---------------------------------------------------------------- test mode
 
-# Hold the scan controls off in the functional mode and on while shifting.
+# Hold the scan controls off in the functional mode
 # The flow leaves them free so that hold repair covers the shift paths.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Hold the scan flops in shift at their own SE pins
+# Both scan controls also drive the clock gate's SE, and OpenSTA passes no
+# rising edge through an ICG whose SE is held at 1, so case analysis on the
+# ports left every register behind the gate without a clock. The ports stay
+# free here, so the gate passes the clock and its test enable is checked
+# against it. test_mode reaches nothing else, so it needs no value of its own.
 if {$mode in {shift shift_views}} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  }
 }
 
 # Give the free scan controls the shift period in the flow
-# Both sign-off modes hold them by case analysis, so their setup is never
-# judged. At the functional period repair would chase scan_en to every
-# flop and clock gate in one cycle.
+# The functional sign-off mode holds them by case analysis, and shift times
+# them at its own period. At the functional period repair would chase
+# scan_en to every flop and clock gate in one cycle.
 if {$mode in {flow views}} {
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]

@@ -68,21 +68,31 @@ set_timing_derate -late -net_delay 1.05
 
 # ---------------------------------------------------------------- test mode
 
-# Hold the scan controls off in the functional mode and on while shifting.
+# Hold the scan controls off in the functional mode
 # The flow leaves them free so that hold repair covers the shift paths.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Hold the scan flops in shift at their own SE pins
+# Both scan controls also drive the SE of the BIST sequencer's clock gate and
+# of the partitions' gates, and OpenSTA passes no rising edge through an ICG
+# whose SE is held at 1, so case analysis on the ports left every register
+# behind a gate without a clock. The ports stay free here, so the gates pass
+# the clock and their test enables are checked against it. test_mode reaches
+# nothing else, so it needs no value of its own.
 if {$mode in {shift shift_views}} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  }
 }
 
 # Give the free scan controls the shift period in the flow
-# Both sign-off modes hold them by case analysis, so their setup is never
-# judged. At the functional period repair would chase scan_en to every
-# flop and clock gate in one cycle.
+# The functional sign-off mode holds them by case analysis, and shift times
+# them at its own period. At the functional period repair would chase
+# scan_en to every flop and clock gate in one cycle.
 # axi_clk has twice the period, so its registers take half the cycles. Both
 # counts are of the capturing clock.
 if {$mode in {flow views}} {

@@ -134,9 +134,13 @@ Both levels' timing models are written from the constraints without driving cell
 because the model writer would count a driving cell into every arc (25 ps on ASAP7). The functional
 views are made at the functional periods, with ``scan_en`` and ``test_mode`` free and given ten
 core cycles. The shift views are made from the shift constraints, a 10 ns period on both clocks
-with ``scan_en`` and ``test_mode`` held at 1, and you use them in place of the functional views
-when you time scan shift at the chip. The top's shift views are made through the partition's
-shift views, and the top's own flow reads only the functional ones.
+with the ``SE`` pin of every scan flop held at 1, and you use them in place of the functional views
+when you time scan shift at the chip. ``scan_en`` and ``test_mode`` stay free in the shift
+constraints, because both also drive the test enable of every clock gate, and OpenSTA passes no
+rising edge through an ASAP7 clock gate whose ``SE`` is held at 1. The shift views therefore carry
+the clock gates' checks on both pins. A view contains no clock gate, so you can hold the two pins
+at 1 at the chip. The top's shift views are made through the partition's shift views, and the
+top's own flow reads only the functional ones.
 
 ASAP7 has one set of interconnect parameters, so the three SPEF files of a level hold one
 extraction (OpenRCX with the platform's rules and sign-off's via resistances) and have the same

@@ -5,12 +5,18 @@
 CHECK_PARTITION_ODB ?= $(BUILD)/cgh_partition/results/asap7/cgh_partition/base/6_final.odb
 CHECK_TOP_ODB ?= $(BUILD)/cgh_top/results/asap7/cgh_top/base/6_final.odb
 
-.PHONY: checks check-fourstate check-scan check-mbist check-flat check-ir-top check-ir-flat ir-maps
+.PHONY: checks check-fourstate check-clocked check-scan check-mbist check-flat check-ir-top check-ir-flat ir-maps
 
-checks: check-fourstate check-scan check-mbist check-flat check-ir-top check-ir-flat check-floorplan
+checks: check-fourstate check-clocked check-scan check-mbist check-flat check-ir-top check-ir-flat check-floorplan
 
 check-fourstate:
 	BUILD=$(BUILD) tests/fourstate/run.sh
+
+# A clock edge at every register in every mode of each level's constraints
+# The top is read with the partition's slow view.
+check-clocked:
+	BUILD=$(BUILD) tests/clocked/run.sh cgh_partition $(CHECK_PARTITION_ODB)
+	$(if $(CHECK_TOP_ODB),BUILD=$(BUILD) tests/clocked/run.sh cgh_top $(CHECK_TOP_ODB))
 
 check-scan:
 	BUILD=$(BUILD) tests/scan/run.sh $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB)

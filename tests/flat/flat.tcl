@@ -31,6 +31,23 @@ read_sdc $::env(FLAT_SDC)
 set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 
+# Hold the partitions' scan flops in shift as their own sign-off does
+# The top's constraints as written name only the top's own SE pins.
+if {$::env(FLAT_MODE) eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
+
+# Count the clock pins without a clock edge
+# Every register must be timed in every mode, so one without an edge is a
+# miss, not a pin to skip.
+source [file join [file dirname [info script]] ../clocked/edges.tcl]
+lassign [registers_without_edge] clock_pins unclocked
+foreach pin [lrange $unclocked 0 4] {
+  puts "flat: no clock edge at [get_full_name $pin]"
+}
+puts "flat: [llength $unclocked] of $clock_pins clock pins without a clock edge"
+
 # Report the worst paths and the slack
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).hold
@@ -151,8 +168,7 @@ foreach inst [get_cells -filter "ref_name == cgh_partition" *] {
   set least ""
   set most ""
   foreach pin [dict get $register_pins $slot] {
-    # In shift mode OpenSTA passes no edge through a clock gate whose
-    # enable is held, and those registers read an infinite arrival
+    # Leave out the registers without an edge, which are counted above
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
     set delay [expr {$arrival - $entry}]

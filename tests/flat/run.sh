@@ -84,6 +84,14 @@ for corner in slow fast; do
       grep 'VIOLATED' "$folder/$mode.$corner.limits" | head -5
       misses=$((misses + 1))
     fi
+    clocked=$(grep -E '^flat: [0-9]+ of [0-9]+ clock pins without a clock edge$' "$log")
+    [ -n "$clocked" ] || fail "no clock edge count in $log"
+    unclocked=$(echo "$clocked" | awk '{print $2}')
+    echo "$clocked ($mode, $corner)"
+    if [ "$unclocked" -ne 0 ]; then
+      grep '^flat: no clock edge at ' "$log"
+      misses=$((misses + 1))
+    fi
     edges=$(grep -E '^flat: [0-9]+ partition clock pin edges outside ' "$log")
     [ -n "$edges" ] || fail "no clock pin count in $log"
     grep -E '^flat: (clock pin|insertion) ' "$log" | sed 's/^flat: /flat:   /'
