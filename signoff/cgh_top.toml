@@ -83,6 +83,10 @@ input_ns = [0.0, 2.5]
 # pad, at five points on each. Written by scripts/power_sources.py from the
 # top floorplan (make sources).
 [power]
+# Take the power over the sustained iterations of the workload run, which
+# the bench marks with its busy window figures.
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 sources.VDD = [
   ["M9", 26.048, 28.190], ["M9", 26.048, 33.190], ["M9", 26.048, 38.190], ["M9", 26.048, 43.190],
   ["M9", 26.048, 48.190], ["M9", 32.048, 28.190], ["M9", 32.048, 33.190], ["M9", 32.048, 38.190],
