@@ -36,7 +36,7 @@ endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all test cases signoff release early ci-flow check-floorplan clean pictures \
+.PHONY: all test cases quality signoff release early ci-flow check-floorplan clean pictures \
   partition top \
   partition-synth partition-plan partition-floorplan partition-global-place partition-place partition-report partition-cts partition-route partition-finish partition-eco partition-abstract partition-views \
   top-synth top-netlist top-plan top-floorplan top-place top-report top-cts top-route top-finish top-eco sources
@@ -52,6 +52,11 @@ test:
 cases:
 	$(PYTHON) scripts/gen_cases.py
 	$(PYTHON) tests/cases/partition/generate.py
+
+# Bench runs of the quality cases, then their tiles against floating point
+quality:
+	scripts/run_bench.sh single uniform uniform_long uniform_two warm_uniform one_point three_points
+	$(PYTHON) scripts/check_quality.py
 
 
 # ---------------------------------------------------------------- partition

@@ -1054,3 +1054,55 @@ The self-checking top-level testbench prints these figures, and sign-off reads t
      - cycles of a sub-frame beyond its iterations, with the next target already loaded
    * - ``busy_start_ns``, ``busy_end_ns``
      - the window of sustained iterations that sets the peak power
+
+Hologram quality
+================
+
+The bench proves that the RTL's phase tiles equal the model's to the bit, and a second check holds
+those tiles to the quality of floating-point Gerchberg-Saxton. For a phase tile ``phi`` (0 to 255)
+and its target ``T``, the far field is ``F = |FFT2(exp(j 2 pi phi / 256))|`` and the correlation is
+``sum(F T) / sqrt(sum(F^2) sum(T^2))``. The reference starts from the field that the engine started
+from, which is the cold-start field or, in a warm sub-frame, the panel field that the last P4 of the
+previous sub-frame left in buffer A. It then runs the sub-frame's iterations in floating point. Each
+iteration takes the 2D FFT of the field, gives every far-field sample the target's amplitude at its
+own phase, takes the inverse 2D FFT and sets every panel sample to unit modulus. The reference
+holds both start fields as the phase tile is laid out, with sample ``i`` of local line ``l`` of
+partition ``p`` in row ``16p + l`` and column ``i``.
+
+A tile must reach a correlation at most 0.05 below that of the reference. After a single iteration
+the two tiles must also hold nearly the same phases. The magnitude of the mean of
+``exp(j (phi_tile - phi_reference))``, with both phases in radians, must be at least 0.95. A
+reference laid out differently from the tile, transposed for example, gives below 0.03 there.
+
+.. list-table:: Bench cases judged for quality
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - case
+     - sub-frames
+     - what it covers
+   * - ``single``
+     - rings, 1 iteration
+     - a bright target
+   * - ``uniform``
+     - every pixel 1, 4 iterations
+     - the dimmest lit target
+   * - ``uniform_long``
+     - every pixel 1, 25 iterations (the register default)
+     - the shifts of later iterations
+   * - ``uniform_two``
+     - every pixel 2, 4 iterations
+     - a dim target
+   * - ``warm_uniform``
+     - random amplitudes 128 to 255, 1 iteration, then every pixel 1, 4 iterations, warm
+     - a dim sub-frame that starts from a bright one's field
+   * - ``one_point``
+     - one lit pixel on black, 1 iteration
+     - a sparse target
+   * - ``three_points``
+     - three lit pixels on black, 1 iteration
+     - a sparse target
+
+Every case runs after both resets with ``CTRL.RUN`` at 1 and ``phase_ready`` held high. You run them
+on the RTL with ``make quality``, which runs the bench under each case's name and then the check,
+and ``make test`` runs the check alone on the expected tiles.

@@ -36,7 +36,51 @@ def black():
     return np.zeros((SIZE, SIZE), dtype=np.int64)
 
 
-TARGETS = {"rings": rings, "spots": spots, "dim": dim, "black": black}
+def uniform_one():
+    """Every pixel at amplitude 1, the dimmest lit scene."""
+    return np.ones((SIZE, SIZE), dtype=np.int64)
+
+
+def uniform_two():
+    """Every pixel at amplitude 2."""
+    return np.full((SIZE, SIZE), 2, dtype=np.int64)
+
+
+BRIGHT_NOISE_SEED = 1729
+
+
+def bright_noise():
+    """Random amplitudes from 128 to 255, the same on every call."""
+    generator = np.random.default_rng(BRIGHT_NOISE_SEED)
+    return generator.integers(128, 256, (SIZE, SIZE), dtype=np.int64)
+
+
+# Lit pixels of the point targets as (row, column, amplitude). None is in row 0 or column 0, so
+# the right panel phase varies along both axes and a flat phase tile cannot pass for it.
+LIT_POINTS = [(37, 90, 200), (70, 21, 255), (101, 64, 150)]
+
+
+def points(count):
+    """A black scene with the first `count` lit points."""
+    image = np.zeros((SIZE, SIZE), dtype=np.int64)
+    for row, column, amplitude in LIT_POINTS[:count]:
+        image[row, column] = amplitude
+    return image
+
+
+def one_point():
+    """One lit pixel on black."""
+    return points(1)
+
+
+def three_points():
+    """Three lit pixels on black."""
+    return points(3)
+
+
+TARGETS = {"rings": rings, "spots": spots, "dim": dim, "black": black,
+           "uniform_one": uniform_one, "uniform_two": uniform_two, "bright_noise": bright_noise,
+           "one_point": one_point, "three_points": three_points}
 
 
 def make(name):

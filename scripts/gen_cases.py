@@ -22,6 +22,12 @@ CASES = {
     "workload": [("rings", 3, 0), ("spots", 3, 1), ("rings", 4, 1)],
     "black_then_warm": [("black", 1, 0), ("rings", 1, 1), ("dim", 2, 0)],
     "single": [("rings", 1, 0)],
+    "uniform": [("uniform_one", 4, 0)],
+    "uniform_long": [("uniform_one", 25, 0)],
+    "uniform_two": [("uniform_two", 4, 0)],
+    "warm_uniform": [("bright_noise", 1, 0), ("uniform_one", 4, 1)],
+    "one_point": [("one_point", 1, 0)],
+    "three_points": [("three_points", 1, 0)],
 }
 
 

@@ -9,10 +9,11 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Gather the model tests and the unit benches
+# Gather the model tests, the tile quality check and the unit benches
 tests = []
 if glob.glob(os.path.join(ROOT, "tests", "model", "test_*.py")):
     tests.append(("model", [sys.executable, "-m", "pytest", "-q", "tests/model"]))
+tests.append(("quality", [sys.executable, "scripts/check_quality.py"]))
 for runner in sorted(glob.glob(os.path.join(ROOT, "tests", "unit", "*", "run*"))):
     name = "unit " + os.path.basename(os.path.dirname(runner))
     relative = os.path.relpath(runner, ROOT)

@@ -1669,6 +1669,55 @@ module cgh_tb;
     end
   endtask
 
+  // A case of tests/cases run as it stands: its sub-frames back to back with phase_ready held high,
+  // every tile checked against the model to the bit
+  task automatic run_case(input string name);
+    longint seen;
+    int cycles;
+    load_case(name, 0);
+    if (case_subframes == 0 || case_subframes > SLOTS) begin
+      fail($sformatf("case %s must have 1 to %0d sub-frames", name, SLOTS));
+      return;
+    end
+
+    // allow each sub-frame its iterations, its readout and its load
+    cycles = 20000;
+    for (int k = 0; k < case_subframes; k++) begin
+      cycles += 8800 * case_iterations[k] + 2 * BEATS + 20000;
+    end
+    watchdog_cycles = cycles;
+
+    write_register(REG_IRQ_ENABLE, IRQ_SUBFRAME_DONE);
+    for (int k = 0; k < case_subframes; k++) begin
+      send_target(k);
+      expect_tile(k);
+    end
+
+    // start the first sub-frame, then set up the second while it runs
+    wait_status(STATUS_TBUF0, STATE_TARGET << 2, 4 * BEATS, "target 0 loaded");
+    write_register(REG_CTRL, ctrl_value(1, case_warm[0], case_iterations[0]));
+    wait_status(STATUS_BUSY, STATUS_BUSY, 2000, "sub-frame 0 to start");
+    if (case_subframes > 1) begin
+      write_register(REG_CTRL, ctrl_value(1, case_warm[1], case_iterations[1]));
+    end
+
+    // check each sub-frame's end, then set up the one after next once the next runs
+    for (int k = 0; k < case_subframes; k++) begin
+      wait_irq(8800 * case_iterations[k] + 2 * BEATS + 20000, $sformatf("end of sub-frame %0d", k), seen);
+      take_irq(IRQ_SUBFRAME_DONE);
+      expect_register(REG_SUBFRAME_COUNT, k + 1);
+      expect_register(REG_SAT_COUNT, expect_saturated[k]);
+      expect_register(REG_STATUS, expect_field_valid[k] ? STATUS_FIELD_VALID : 0, STATUS_FIELD_VALID);
+      note($sformatf("sub-frame %0d of %0d ended, %0d iterations", k, case_subframes, case_iterations[k]));
+      if (k + 2 < case_subframes) begin
+        wait_status(STATUS_BUSY, STATUS_BUSY, 30000, $sformatf("sub-frame %0d to start", k + 1));
+        write_register(REG_CTRL, ctrl_value(1, case_warm[k + 2], case_iterations[k + 2]));
+      end
+    end
+    wait_tiles(case_subframes, 40000);
+    expect_register(REG_TARGET_ERRORS, 0);
+  endtask
+
   // targets that end early, end late, and are cut by a core reset
   task automatic run_target_errors();
     longint seen;
@@ -1988,8 +2037,10 @@ module cgh_tb;
       run_mbist_traffic();
     end else if (test_name == "ordering") begin
       run_ordering();
+    end else if (file_exists({"tests/cases/", test_name, "/case.txt"})) begin
+      run_case(test_name);
     end else begin
-      fail($sformatf("no run named %s", test_name));
+      fail($sformatf("no run or bench case named %s", test_name));
     end
     repeat (4) @(posedge core_clk);
     finish_bench();

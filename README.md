@@ -137,7 +137,12 @@ record of each run that decided something.
 
 ```
 make test
+make quality
 ```
+
+`make test` runs the model tests, the unit benches and the tile quality check on the bench cases'
+expected tiles. `make quality` runs the bench on the quality cases and then the same check, in
+about 30 s and 5 minutes more when the bench must be built again (runs/bench_quality.rst).
 
 CI (`.ci/run`) also runs the four-state check, the bench, mutants and coverage of both levels, the
 partition's flow through placement and the top's placement on the partition's placed views, the
