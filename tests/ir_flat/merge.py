@@ -8,6 +8,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "ir_top"))
+from window import busy_window  # noqa: E402
+
 SUPPLY_NETS = ("VDD", "VSS")
 MIRRORED_X = {"R0": "MX", "MX": "R0", "MY": "R180", "R180": "MY"}
 
@@ -92,6 +95,13 @@ for path in [top_run / "layout/final.odb", top_run / "power/instances.tsv", top_
              Path(arguments.macro_mw), Path(arguments.config), *map(Path, arguments.lef)]:
     if not path.is_file():
         fail(f"no {path}")
+
+# Power of both runs over the busy window
+for level, run in (("top", top_run), ("partition", partition_run)):
+    window, reason = busy_window(run / "report.json")
+    if window is None:
+        fail(reason)
+    print(f"ir_flat: the {level}'s run takes its power from {window[0]:g} to {window[1]:g} ns")
 
 # Instance power of both levels
 # Sign-off adds each macro's IR power to its own figure, and so does this.

@@ -9,6 +9,8 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+from window import busy_window
+
 # The solver puts a strap's nodes up to about 0.3 um from a crossing's centre,
 # so every node of the strap this close to a feed point belongs to it.
 FEED_RADIUS_UM = 0.35
@@ -106,7 +108,16 @@ size = plan.get("partition")
 if not slots or not size:
     fail(f"{arguments.plan} has no slots or partition size")
 
-# Partition's power from its run
+# Partition's power from its run, over the busy window
+window, reason = busy_window(report_path)
+if window is None:
+    fail(reason)
+print(f"ir_top: the partition's run takes its power from {window[0]:g} to {window[1]:g} ns")
+top_report = Path(arguments.instances).parent.parent / "report.json"
+window, reason = busy_window(top_report)
+if window is None:
+    fail(reason)
+print(f"ir_top: the top's run takes its power from {window[0]:g} to {window[1]:g} ns")
 report = json.loads(Path(report_path).read_text())
 partition_mw = report.get("figures", {}).get("power_mw")
 if isinstance(partition_mw, dict):
