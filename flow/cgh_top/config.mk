@@ -131,10 +131,11 @@ export PORT_LEAF_HOIST = core_clk 0
 export LEAF_SPLIT = axi_clk 30
 
 # ECO
-# The hold and slew ECO's detailed route stopped on these flops' scan enable
-# pins without an access point (DRT-1231) until the nets' wires were taken
+# The hold and slew ECO's detailed route stopped on these flop pins without
+# an access point (DRT-1231) until the nets' wires were taken
 # off and routed again (eco_fix.tcl).
-export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE u_seq/drop_row[3]$$_DFFE_PP_/SE
+export ECO_REROUTE_PINS = u_phase_out/fifo_data[149]$$_DFFE_PP_/SE u_seq/drop_row[3]$$_DFFE_PP_/SE \
+  u_xchg/g_destination[6].u_data/stage[58]$$_DFF_P_/D
 # Hold margin at the partitions' pins fed from the top's input ports
 # (eco_fix.tcl, where the reason is)
 export ECO_BLOCK_PORT_HOLD_MARGIN = 35
