@@ -58,7 +58,7 @@ own netlist and SPEF (Timing views, below).
      - the constraints as sign-off read them in each mode and corner
    * - IR maps
      - ``runs/ir_cgh_top_VDD.png`` and the three others
-     - static drop of each rail at 1.25 times the run's power, drawn by ``scripts/ir_map.py`` from
+     - static drop of each rail at 1.25 times peak power, drawn by ``scripts/ir_map.py`` from
        the partition's sign-off run, ``tests/ir_top`` (the top with every crossing loaded by the
        partition's own current) and ``tests/ir_flat`` (runs/ir_runs.rst)
 
@@ -324,31 +324,33 @@ IR drop
 
 The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
 sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
-between them. The run's power is 86.81 mW a partition and 715.1 mW for the whole block (sign-off
-runs 25 and top-14, the workload at TT).
+between them. Peak power is taken over the workload's busy window (``busy_start_ns`` to
+``busy_end_ns``), and reads 95.17 mW a partition and 783.6 mW for the whole block (sign-off runs 28
+and top-20, the workload at TT).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 16 16 54
 
    * - level
-     - at the run's power
+     - at peak
      - at 1.25 times
-     - measured at the run's power
+     - measured at peak
    * - partition
      - 0.6%
      - 0.75%
-     - VDD 0.456% and VSS 0.374% (sign-off run 25)
+     - VDD 0.529% and VSS 0.433% (sign-off run 28)
    * - top
      - 1.8%
      - 2.25%
-     - VDD 0.377% and VSS 0.402% by sign-off top-14. VDD 1.22% and VSS 1.67% by
-       ``tests/ir_top``, which loads every crossing with the partition's own current
+     - VDD 0.343% and VSS 0.349% by sign-off top-20. VDD 1.31% and VSS 1.88% by
+       ``tests/ir_top``, which loads every crossing with the partition's own current, so the
+       top's VSS misses its share
    * - flat
      - 2.4%
      - 3.0%
-     - VDD 1.21% and VSS 1.45% (1.51% and 1.81% at 1.25 times) by ``tests/ir_flat`` on
-       top-route-17 and eight copies of partition-route-18
+     - VDD 1.37% and VSS 1.64% (1.71% and 2.05% at 1.25 times) by ``tests/ir_flat`` on
+       top-route-20 and eight copies of partition-route-20
 
 Partition supply pins
 ---------------------

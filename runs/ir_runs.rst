@@ -191,3 +191,54 @@ V6 cuts at each partition crossing, and ran both checks on top-route-15 and part
 
 The maps in runs/ (``make ir-maps``, part of ``make release``) are drawn from these runs and the
 partition's sign-off run 23.
+
+Busy window (partition-route-20 and top-route-20)
+-------------------------------------------------
+
+Sign-off now takes power over the workload run's busy window, 26,835 to 83,556 ns, at both
+levels (runs/build_20.rst). Both checks refuse a run whose power check counted anything else, and
+read on sign-off runs 28 and top-20 as ``make checks`` calls them::
+
+    ir_top: the partition's run takes its power from 26835 to 83556 ns
+    ir_top: the top's run takes its power from 26835 to 83556 ns
+    ir_top: 26918 top instances draw 22.2 mW, 8 partitions 761.4 mW at their crossings
+    ir_top: VDD drops 9.19 mV, 1.31% at the run's power (limit 1.8%), 1.64% at 1.25 times
+    ir_top: VSS drops 13.20 mV, 1.88% at the run's power (limit 1.8%), 2.35% at 1.25 times
+    IR TOP FAIL
+    ir_flat: 545038 instances draw 783.6 mW
+    ir_flat: VDD drops 9.58 mV, 1.37% at the run's power, 1.71% at 1.25 times (limit 3.0%), solved in 509 s
+    ir_flat: VSS drops 11.50 mV, 1.64% at the run's power, 2.05% at 1.25 times (limit 3.0%), solved in 472 s
+    IR FLAT PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-15 (release 1.0), whole run
+     - top-route-20, busy window
+   * - partition power
+     - 86.81 mW
+     - 95.17 mW
+   * - top power
+     - 714.9 mW
+     - 783.6 mW
+   * - partition VDD, VSS at peak (limit 0.6%)
+     - 0.456%, 0.374% (partition-route-17)
+     - 0.529%, 0.433%
+   * - top VDD at peak (limit 1.8%)
+     - 1.22%
+     - 1.31%
+   * - top VSS at peak (limit 1.8%)
+     - 1.67%
+     - 1.88%, over
+   * - flat VDD at 1.25 times peak (limit 3%)
+     - 1.51%
+     - 1.71%
+   * - flat VSS at 1.25 times peak (limit 3%)
+     - 1.81%
+     - 2.05%
+
+The top's VSS misses its share by 0.08%. The worst loads stand at x 115.2 um in slots 0 and 4, on
+the M7 column over the 32x46 register file of the two west slots, where the partition's run draws
+up to 1.45 mA a crossing. The miss stands in signoff/pending as ``ir_top``. The maps in runs/ are
+drawn from these runs.

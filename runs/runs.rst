@@ -1075,3 +1075,36 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - not counted
      - not counted
      - `release <release.rst>`_
+   * - partition-route-20, sign-off run 28
+     - cgh_partition
+     - from an empty build folder (87 min at 8 threads), the slew ECO split one net; sign-off at commit 39ee1a8 with the power window and the shift constraints, with --record: SIGNOFF PASS (28 passed), power 95.17 mW, IR 0.529% and 0.433%
+     - +0.037
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 64,757
+     - 8,899
+     - `build_20 <build_20.rst>`_
+   * - top-route-20, global route
+     - cgh_top
+     - from an empty build folder at commit 0abcc65 on partition-route-20's views: 100 congestion iterations, no overflow
+     - -0.011
+     - not read
+     - not read
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `build_20 <build_20.rst>`_
+   * - top-route-20, sign-off top-20
+     - cgh_top
+     - detailed route with no violation; the hold and slew ECO stopped twice on DRT-1231 and routed with three nets taken off (commit 39ee1a8); sign-off with --record: SIGNOFF PASS (29 passed), power 783.6 mW, IR 0.343% and 0.349%; own checks: flat timing passes, tests/ir_top VSS 1.88% fails, 74 port cells beyond 10 um fail
+     - +0.008
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 26,918
+     - 3,760
+     - `build_20 <build_20.rst>`_

@@ -7,77 +7,85 @@ copies of one hardened partition `cgh_partition` and 64 SRAM macros.
 
 ![Routed top level](runs/cgh_top_routed.png)
 
-The routed top level of release 1.1 (top-route-17 after its ECOs): the eight partitions around the
-spine, which holds the top's logic, the centre channel of the south row with the streams' wires,
-and the pocket of port registers beside the south pins.
+The routed top level of the working build (top-route-20 after its ECOs): the eight partitions
+around the spine, which holds the top's logic, the centre channel of the south row with the
+streams' wires, and the pocket of port registers beside the south pins.
 
 ## Release
 
 The current release is 1.1, commit f9203da, made by `make release` from a clean checkout with the
-specification's locked limits within reach (5 h 35 min, record commit 2f65a87). Both levels ended in
-SIGNOFF PASS in their sign-off and `--release` runs, and every own check passed as the checks then
-stood. The release history and what changed in each release are in runs/release.rst.
+specification's locked limits within reach (5 h 35 min, record commit 2f65a87). The release
+history and what changed in each release are in runs/release.rst. Release 1.1 has the old block
+exponent (below), so its tiles of dim or sparse targets are flat, and it fails the checks added
+since.
 
-Release 1.2 is not made yet. The checks have grown since release 1.1, and release 1.1 fails them:
-its views' output transitions and the top's clock-tree arcs, its views' input checks measured at an
-ideal edge, flat timing's slew limit at two `scan_out[7]` repeaters, the port reach (9 partition
-ports and 175 top ports whose cell stands beyond 10 um of the pin) and the transition at the
-partitions' clock pins (46 to 149 ps at SS on top-route-18, against 5 to 30 ps). Main carries the
-fixes. Its working build starts from the floorplans of partition-route-18 and top-route-18:
-partition-route-19 was placed and routed with the flow of commit 4e0a182 and its views written at
-commit 118ada7, top-route-19 was built at commit 118ada7, and both were signed off with the RTL of
-commit 5fcf990 (runs/ports.rst, runs/handoff.rst). The flow changes after 118ada7 are not in
-that build.
+## Working build
 
-A `make release` run of commit 1bfcebc, the first build of both levels with the clock port buffers
-of commit 7278767, did not make release 1.2 (runs/release.rst): the partition's sign-off failed
-its slew limit at FF on the 104 loads of one net in `u_target` (336.6 ps against 320), and the
-top's global routing stopped on 1 track of overflow in 15 gcells of the south pocket after its
-repair. Commits 1ba1520 and 59eabfc add a partition ECO that splits such nets and give the top's
-global routing 100 congestion iterations with the held cells free to legalise. Each was tried on
-a copy of that run's databases (runs/release.rst): the partition with the ECO ended in SIGNOFF
-PASS, and the top's global routing ended with no overflow and its detailed routing with no
-violation; after its ECOs, sign-off's slack and electrical checks (the only ones run on it) read
-setup +7.3 ps and one scan shift hop 1.6 ps short of hold at FF.
+Main's working build is partition-route-20 and top-route-20 (runs/build_20.rst), built from an
+empty build folder: the partition with the flow of commit f595c0e, whose partition inputs are
+those of main (its RTL did not change, and its flow reads no shift constraints), and the top at
+commit 0abcc65 with its ECO pins of commit 39ee1a8. Both were signed off at commit 39ee1a8, and
+the figures below come from those runs unless a row says otherwise. Both levels end in SIGNOFF
+PASS, and flat timing, flat IR, the clock edge, scan, BIST and four-state checks pass. The top's IR
+with the partitions' currents and the port reach of 74 top ports fail (below). No `make release`
+has run on main.
+
+Three faults are mended in this build:
+
+- In a sub-frame's first iteration P2 and P4 now take `7 - P` from the peak that P1 or P3 has just
+  reported, where every pass took shift 8. With shift 8 a uniform target of amplitude 1 ended in a
+  flat panel field (far-field correlation 0.023) and one lit pixel after one iteration in a single
+  phase (0.00). The bench's seven quality cases now reach floating-point Gerchberg-Saxton within
+  0.05 (runs/bench_quality.rst).
+- Power at both levels is taken over the bench's busy window, 26,835 to 83,556 ns of the workload
+  run, where it was taken over the whole run: the partition draws 95.17 mW there, against 86.86 mW
+  over the run (runs/build_20.rst).
+- The shift mode holds the scan flops' `SE` pins, where it held `scan_en` and `test_mode`, which
+  also enable every clock gate. OpenSTA then passed no edge through the gates, so the flow's own
+  shift timing, the shift views and flat timing in shift left the gated registers untimed
+  (runs/shift_clocks.rst). Flat timing and `tests/clocked` now fail on any register without a
+  clock edge in any mode.
 
 ## Closed and open
 
 Closed: the specification, the reference model, the RTL of both levels (frozen at commit 8161072,
-two changes since, each for a failing test: runs/bench_mbist_test_mode.rst and, for the partition's
-checks from a random start, runs/ports.rst), the top's bench and the
-partition's own bench with the stated throughput, coverage and mutants, and release 1.1.
+with three changes since, each for a failing test: runs/bench_mbist_test_mode.rst, runs/ports.rst
+and runs/bench_quality.rst), the top's bench and the partition's own bench with the stated
+throughput, coverage and mutants, and release 1.1.
 
 Open, in signoff/pending:
 
-- `flat`: on the working build every partition's `core_clk` pin sees 31.9 to 32.4 ps at SS
-  against the 30 ps that the partition's views allow. The pin's net runs 71 um inside to the
-  tree's root. Commit 7278767 gives that port one buffer beside the pin: in the partition of the
-  run of commit 1bfcebc the pin drives only a `BUFx12` 2.8 um away, but no top was routed on it,
-  so flat timing has not been run on it.
-- Release 1.2, by `make release` from a clean checkout, with the fixes of commits 1ba1520 and
-  59eabfc.
+- `ir_top`: at the busy window's power `tests/ir_top` reads VSS 1.88% against the top's 1.8%
+  (VDD 1.31%). The worst nodes are the crossings over the 32x46 register files of slots 0 and 4,
+  the west slots, farthest from the bump columns. The same grid read 1.67% at the whole run's
+  power. The mend is a stronger top grid there, which needs the top laid out again.
+- `floorplan`: 74 of the top's south-pocket ports have their cell 11.8 to 25.0 um from the pin,
+  against 10 um. Global routing's repair frees the held port cells so that it can legalise them
+  (commit 59eabfc, which ended its overflow), and the legaliser moved them west by 14 to 17 um.
+  The mend is to keep the port cells held and bar the repair from resizing them, which needs the
+  top laid out again.
 
 Known weaknesses, each with its record:
 
-- The top's setup margin is thin: +9.2 ps inside the top and +12.9 ps on `s_axi_arready`, whose
-  output buffer now stands at its west pin (runs/hold_padding.rst). Sign-off
-  derates both clock arrivals of a port path and credits no reconvergence pessimism, which takes
-  about 93 ps of each input budget (runs/hold_padding.rst).
-- The tree stage's hold repair on top-route-19 ended at -43.3 ps after 5,658 buffers, since its
-  timer kept stale slews at four partition clock pins after their buffers went in, and the repair
-  at global route added 1,453 more (+13.3 ps). Commit d44a437 tried to time those nets afresh with
-  `sta::network_changed`, which drops the clocks; it is taken out again (commit 1bfcebc), and the
-  stale slews remain (runs/release.rst). On earlier builds the same repair overshot its 15 ps
-  margin by 13 to 29 ps (runs/hold_padding.rst).
-- The south pocket's gcells run at their capacity: on the build of commit 1bfcebc the top's global
-  routing left 1 track of overflow in 15 of them with the stock 30 congestion iterations, and
-  ended with none at 100 (runs/release.rst).
+- The top's margins are thin: setup +7.9 ps inside the exchange at SS and hold +5.4 ps at FF.
+  Sign-off derates both clock arrivals of a port path and credits no reconvergence pessimism,
+  which takes about 93 ps of each input budget (runs/hold_padding.rst).
+- The ECO stage's detailed route stops on pins without an access point (DRT-1231) that it has not
+  moved, and the nets of those pins are listed by hand in the top's configuration
+  (`ECO_REROUTE_PINS`). The list is that of this build: a build that differs can stop on other
+  pins (runs/build_20.rst).
+- The tree stage's hold repair keeps stale slews at the partitions' clock pins after their buffers
+  go in, and the repair at global route does the work (runs/release.rst).
+- The south pocket's gcells run at their capacity. The top's global routing needs 100 congestion
+  iterations to end with no overflow (runs/release.rst).
 - At a release the partition's mutants count by the top bench alone: 86.7% of the draw and 90.0%
   in control at release 1.1. Of the mutants that only the partition's own bench catches, some show
   only at the partition's pins (runs/bench_release.rst).
 - Sign-off's IR check takes each partition's current in at its pin pieces by its own rule, while
-  the partition's own run draws up to 1.25 mA at the crossings over its register files.
+  the partition's own run draws up to 1.45 mA at the crossings over its register files.
   `tests/ir_top` loads each crossing with that current and reads more (runs/ir_runs.rst).
+- The quality cases run in `make quality` and in CI, not in sign-off's bench, whose list of runs
+  is full (runs/bench_quality.rst).
 - The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900
   cells, so no value of CORDIC_ITERATIONS reaches the plan; the specification carries the
   corrected size.
@@ -88,34 +96,36 @@ Known weaknesses, each with its record:
 Figures from RTL simulation come from the bench at the commit of this README. The release column
 comes from the run of release 1.1 (partition-route-18 with sign-off run 25, top-route-17 with
 sign-off run top-14, and the own checks on them), with the checks added since run on the same
-databases. The main column comes from the working build: partition-route-19 with sign-off run 27
-and top-route-19 with sign-off run top-19, and the own checks on them. Paths through the SRAM
-macros are estimates, since their timing views are typical only.
+databases, all at the whole run's power. The main column comes from the working build:
+partition-route-20 with sign-off run 28 and top-route-20 with sign-off run top-20, both at
+commit 39ee1a8, and the own checks on them (runs/build_20.rst), at the busy window's power. Paths
+through the SRAM macros are estimates, since their timing views are typical only.
 
-| target | specification | release 1.1 (f9203da) | main, working build | run |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition setup +36.2 ps, hold +10.6 ps; top setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT, +4.9 ps at FF | partition setup +43.0 ps, hold +10.5 ps at SS and +8.8 ps at FF; top setup +9.2 ps, hold +15.7 ps at SS, +8.6 ps at TT and +4.9 ps at FF | release: 25, top-14; main: 27, top-19 |
-| scan shift clock | 10 ns | both levels pass in shift | both levels pass in shift | as above |
-| flat timing, both levels | setup and hold met, every pin within its slew and load limits | setup +7.1 ps, hold +4.9 ps at FF; 2 repeaters over 320 ps at SS (345.7 and 341.1 ps on `scan_out[7]` nets): fails | setup +9.2 ps, hold +15.3 ps at SS and +4.9 ps at FF, no slew or load violation: passes | tests/flat |
-| transition at each partition's core_clk pin | 5 to 30 ps at SS and FF | 46 to 149 ps at SS (top-route-18) | 12.1 to 26.4 ps at FF; 20.9 to 32.4 ps at SS: fails (pending `flat`) | tests/flat |
-| each port's driver or first load | within 10 um of the pin, both levels | partition 9 ports beyond (`scan_out[7]` 145.8 um), top 175: fails | partition at most 3.71 um, top 8.33 um: passes | make check-floorplan |
-| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | all 12 views of both levels (functional and shift, three corners) within 1 ps at every arc and at both bounds, worst -0.70 ps: passes | make handoff |
+| target | specification | release 1.1 (f9203da) | main (partition-route-20, top-route-20) | run |
+| --- | --- | --- | --- | --- |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition setup +36.2 ps, hold +10.6 ps; top setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT, +4.9 ps at FF | partition setup +37.5 ps, hold +16.1 ps at SS and +8.8 ps at FF; top setup +7.9 ps, hold +19.6 ps at SS, +14.3 ps at TT and +5.4 ps at FF | release: 25, top-14; main: 28, top-20 |
+| scan shift clock | 10 ns | both levels pass in shift | both levels pass in shift with every register clocked: partition setup +3,303.5 ps (`scan_en` to the datapath gate), top +4,773.9 ps; hold as in the functional mode | as above |
+| flat timing, both levels | setup and hold met, every pin within its slew and load limits | setup +7.1 ps, hold +4.9 ps at FF; 2 repeaters over 320 ps at SS (345.7 and 341.1 ps on `scan_out[7]` nets): fails | setup +7.9 ps, hold +16.1 ps at SS and +5.4 ps at FF, in both modes, every one of 64,300 clock pins clocked, no slew or load violation: passes | tests/flat |
+| transition at each partition's core_clk pin | 5 to 30 ps at SS and FF | 46 to 149 ps at SS (top-route-18) | 6.2 to 12.6 ps at SS and FF: passes | tests/flat |
+| each port's driver or first load | within 10 um of the pin, both levels | partition 9 ports beyond (`scan_out[7]` 145.8 um), top 175: fails | partition all 280 ports within 10 um; top 74 ports at 11.8 to 25.0 um: fails (pending `floorplan`) | make check-floorplan |
+| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | the hand-off of this build had not finished its view check when this README was written | make handoff |
 | iteration | at most 8,800 cycles | 8,606 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 | 28.5 | bench workload |
-| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | same | partition-route-18, -19 |
-| top outline | from the partition | 808.704 x 376.380 um | same | top-route-17, -19 |
+| partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | same | partition-route-18, -20 |
+| top outline | from the partition | 808.704 x 376.380 um | same | top-route-17, -20 |
 | channels between partitions | at most 12 um | 10.368 um | 10.368 um | check-floorplan |
-| clock pin slew at TT | at most 60 ps | partition 22.1 ps, top 25.5 ps | partition 23.5 ps, top 31.7 ps | sign-off |
-| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 20.9 ps at FF, axi_clk 52.2 ps | partition 15.5 ps at FF; top core_clk 25.9 ps at SS, axi_clk 65.0 ps at SS | sign-off |
-| SLVT cells | at most 25% | partition 1.5%, top 3.4% | partition 1.5%, top 3.6% | check-floorplan |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition 0.456% and 0.374%, top 0.377% and 0.402%, top with the partition's currents 1.22% and 1.67%, flat 1.21% and 1.45%, all at the run's power | partition 0.456% and 0.374%; top by sign-off 0.400% and 0.356%; top with the partition's currents 1.22% and 1.67%; flat 1.21% and 1.45% | sign-off, tests/ir_top, tests/ir_flat |
-| cells | about 25,000 a partition, 12,000 at the top | partition 64,703, top 26,718 routed | partition 64,777, top 27,686 routed | check-floorplan |
+| clock pin slew at TT | at most 60 ps | partition 22.1 ps, top 25.5 ps | partition 17.4 ps, top 40.5 ps | sign-off |
+| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 20.9 ps at FF, axi_clk 52.2 ps | partition 15.4 ps at SS; top core_clk 17.8 ps at FF, axi_clk 27.8 ps at SS | sign-off |
+| SLVT cells | at most 25% | partition 1.5%, top 3.4% | partition 1.5%, top 4.6% | check-floorplan |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition 0.456% and 0.374%, top 0.377% and 0.402%, top with the partition's currents 1.22% and 1.67%, flat 1.21% and 1.45%, all at the run's power | partition 0.529% and 0.433%; top by sign-off 0.343% and 0.349%; top with the partition's currents 1.31% and 1.88% (over, pending `ir_top`); flat 1.37% and 1.64% (1.71% and 2.05% at 1.25 times), all at the busy window's power | sign-off, tests/ir_top, tests/ir_flat |
+| cells | about 25,000 a partition, 12,000 at the top | partition 64,703, top 26,718 routed | partition 64,757, top 26,918 routed | check-floorplan |
 | memory BIST on the final netlists | all 64 macros | passes | passes | tests/mbist |
 | scan shift through every chain | 8 chains a level | passes | passes | tests/scan |
 | no control output unknown after reset | four-state simulation | passes | passes | tests/fourstate |
 | RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.4% and 98.0% | partition 99.8% and 99.35%, top 99.4% and 98.1% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0% by the top's bench alone, top 90% and 85% | partition 93.3% and 95% with both benches, top 90% and 85% | sign-off |
-| sign-off, both levels | SIGNOFF PASS | both, in sign-off and `--release` runs | partition run 27 and top run top-19 SIGNOFF PASS (top-19 with `--record`) | sign-off |
+| sign-off, both levels | SIGNOFF PASS | both, in sign-off and `--release` runs | partition run 28 and top run top-20 SIGNOFF PASS (28 and 29 passed, with `--record`) | sign-off |
+| tile quality, dim and sparse targets | within 0.05 of floating-point Gerchberg-Saxton | not met (flat field on a uniform target of amplitude 1: 0.023 against 0.991) | all 8 sub-frames of the 7 quality cases within 0.01 | make quality |
 
 ## Documents
 
