@@ -109,6 +109,9 @@ Own checks
      - fails on the top's 74 south-pocket port cells at 11.8 to 25.0 um from their pins
    * - top IR with the partitions' currents (``tests/ir_top``)
      - fails: VDD 1.31%, VSS 1.88% against 1.8%
+   * - hand-off (``make handoff``)
+     - passes: every view of both levels written from these databases, the shift views with the
+       new constraints, all within 1 ps of each level's own timing (worst -0.69 ps)
    * - flat IR (``tests/ir_flat``)
      - passes: VDD 1.71%, VSS 2.05% at 1.25 times peak against 3%
 
