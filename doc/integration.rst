@@ -310,7 +310,8 @@ Bumps and the M9 feed
 The block's supplies are VDD and VSS at 0.7 V, and its pins are the M9 straps of both rails. M9
 carries vertical straps 2 um wide, a VDD and a VSS strap every 6.0 um (VDD from x = 7.048 um,
 VSS from x = 10.048 um), 133 of VDD and 132 of VSS over the full height of the block. M8 carries
-horizontal straps of the same size and pitch. M8 and M9 carry power only.
+horizontal straps of the same size, three of VSS and two of VDD in every 15 um. M8 and M9 carry
+power only.
 
 The grid was designed and signed off for bumps on a 50 um pitch over the whole block, in columns
 alternating between VDD and VSS, the westmost column VDD. On this outline that is 16 columns by 7

@@ -936,9 +936,10 @@ On the 808.704 by 376.38 um die the bumps form 16 columns and 7 rows centred on 
        divides the slot pitch 45 times, so every slot gets the same feed points
    * - top
      - M8, M9
-     - horizontal M8 and vertical M9 straps of both rails, 2 um wide and 1 um apart (6.0 um pitch),
-       the deck's widest straps at its spacing of wide metal, since M8 and M9 have the sheet
-       resistance of M7
+     - horizontal M8 and vertical M9 straps, 2 um wide and 1 um apart, the deck's widest straps at
+       its spacing of wide metal, since M8 and M9 have the sheet resistance of M7. M9 alternates
+       VDD and VSS (6.0 um pitch). M8 repeats VSS, VDD, VSS, VDD, VSS every 15 um, since it carries
+       the current across from the bump columns and the register files' crossings draw more on VSS
    * - top
      - V6
      - 3 x 7 cuts at each crossing of an M7 strap with a partition's M6 pin, 48 nm apart both ways,

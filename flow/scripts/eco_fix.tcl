@@ -557,7 +557,30 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
     }
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Route, and route afresh the net of any pin that the router finds without
+# access
+# The router stopped on flop pins whose cells had not moved (DRT-1231), and
+# routed once their nets' wires were taken off, so each such net is taken off
+# and the route run again, four times at most.
+set attempts 0
+while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1}} message]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr attempts] > 4} {
+    error "eco_fix: detailed route stopped: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_fix: no instance for $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco_fix: no routed net at $pin_name"
+  }
+  set net [$iterm getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "eco_fix: wires of [$net getName] taken off for $pin_name, routing again"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 write_db $stage.odb

@@ -20,14 +20,21 @@ add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing [expr {$::env(
   -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET) -starts_with POWER -extend_to_boundary
 
 # M8 and M9 meshes of both rails
-# The bumps feed about 700 mW, almost all of it drawn by the partitions, and
+# The bumps feed about 780 mW, almost all of it drawn by the partitions, and
 # M8 and M9 have the sheet resistance of M7. Single 1.6 um straps every 50 um
 # dropped 11% on VDD and 19% on VSS at the partitions, so both layers carry
-# straps of the widest width that the deck allows on both rails, 1 um apart
-# (the deck's spacing of wide straps). The bumps feed the M9 straps of their
-# rail under each pad.
-add_pdn_stripe -grid {core} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0} \
-  -starts_with POWER -extend_to_boundary
+# straps of the widest width that the deck allows, 1 um apart (the deck's
+# spacing of wide straps). The bumps feed the M9 straps of their rail under
+# each pad.
+# M8 carries the current across from the bump columns, which stand 100 um
+# apart for each rail, and VSS has three of every five M8 straps. The
+# partitions' two-port register files draw up to 1.45 mA a crossing on VSS
+# and 1.01 mA on VDD, 36 um from the nearest VSS column and 14 um from a VDD
+# column, and with alternate straps VSS dropped 1.88% there and VDD 1.31%
+# (tests/ir_top). The offset puts a VSS strap between two VDD straps over
+# the register files' rows in both rows of slots.
+add_pdn_stripe -grid {core} -layer {M8} -width {2.0} -spacing {1.0} -pitch {15.0} -offset {8.0} \
+  -nets {VSS VDD VSS VDD VSS} -extend_to_boundary
 add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0} \
   -starts_with POWER -extend_to_boundary
 
