@@ -242,3 +242,75 @@ The top's VSS misses its share by 0.08%. The worst loads stand at x 115.2 um in 
 the M7 column over the 32x46 register file of the two west slots, where the partition's run draws
 up to 1.45 mA a crossing. The miss stands in signoff/pending as ``ir_top``. The maps in runs/ are
 drawn from these runs.
+
+M8 shared towards VSS (top-route-21)
+------------------------------------
+
+To find where the top's VSS drop of 1.88% arises, the solve of ``tests/ir_top`` was run again on
+top-route-20's routed grid with the partition currents of run 28, each time with one group of
+layers given 1% of its resistance in a copy of ``tests/ir_top/drop.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers at 1% of their resistance
+     - VSS drop
+   * - none
+     - 1.88%
+   * - V6 and V7
+     - 1.66%
+   * - M7
+     - 1.15%
+   * - V7 and M8
+     - 0.40%
+   * - M8, V8 and M9
+     - 0.28%
+
+M8 carries most of the drop. It is the only layer that carries current across the die, from the
+bump columns, which stand 100 um apart for each rail, to the partitions' crossings. M8 and M9 are
+already at the deck's widest straps (2 um) at its spacing of wide metal (1 um for any edge longer
+than 1 um, M8.S.8), and M7 at its widest width (0.544 um) on the pitch of the partitions' pins, so
+no layer can take more metal. VDD, at 1.31%, has room, so the trials below move M8 straps from VDD
+to VSS. Each grid was built by pdngen on top-route-20's ``2_3_floorplan_tapcell.odb`` and solved
+with the same currents. The top's own cells were left out of these solves (22 mW, 3% of the
+load): the grid of top-route-20 gave 1.31% and 1.88% this way, as with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top grid
+     - VDD
+     - VSS
+   * - M8 alternating, 6.0 um pitch (top-route-20)
+     - 1.31%
+     - 1.88%
+   * - the same, bump columns 10 um east
+     - 1.71%
+     - 1.99%
+   * - the same, bump columns VSS first from the west
+     - 1.81%
+     - 1.34%
+   * - M8 VSS, VSS, VDD every 9 um
+     - 1.99%
+     - 1.54%
+   * - M8 VSS, VDD, VSS, VDD, VSS every 15 um, offset 2 um
+     - 1.79%
+     - 1.62%
+   * - the same, offset 5 um
+     - 1.60%
+     - 1.73%
+   * - the same, offset 8 um
+     - 1.70%
+     - 1.66%
+   * - the same, offset 11 um
+     - 1.75%
+     - 1.74%
+
+Moving the bumps only moves the miss: with the columns 10 um east the west edge of slot 0 lies
+70 um from the first VSS column, and with VSS first from the west VDD misses. The bump rows of the
+specification were kept. With three VSS straps in five, VDD has a 9 um gap wherever two VSS straps
+meet, and both rails' worst crossings are over the register files' rows (y 326 to 337 um in the
+north slots and 43 to 56 um in the south ones). At an offset of 2 um those rows fell in a VDD
+gap. At 8 um a VSS strap lies between two VDD straps there, and both rails stay under 1.8% with
+0.10% to spare. That grid is the one in flow/scripts/pdn_top.tcl (commit 762b794). It changes M8
+and its vias alone, so the placement and routing below M8 are those of the same flow.
