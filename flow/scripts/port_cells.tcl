@@ -196,6 +196,7 @@ foreach bterm [$block getBTerms] {
     error "port_cells: no free site within reach of $name for [$inst getName]"
   }
   lassign $spot cost spot_x spot_y row
+  $inst setPlacementStatus PLACED
   $inst setOrient [$row getOrient]
   $inst setLocation $spot_x $spot_y
   $inst setPlacementStatus FIRM
