@@ -564,7 +564,8 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
 # routed once their nets' wires were taken off, so each such net is taken off
 # and the route run again, four times at most.
 set attempts 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1}} message]} {
+set route [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+while {[catch {tee -variable route_log $route} message]} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr attempts] > 4} {
     error "eco_fix: detailed route stopped: $message"
   }
