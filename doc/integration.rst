@@ -344,14 +344,13 @@ and top-20, the workload at TT).
    * - top
      - 1.8%
      - 2.25%
-     - VDD 0.343% and VSS 0.349% by sign-off top-20. VDD 1.31% and VSS 1.88% by
-       ``tests/ir_top``, which loads every crossing with the partition's own current, so the
-       top's VSS misses its share
+     - VDD 0.473% and VSS 0.369% by sign-off top-21. VDD 1.70% and VSS 1.66% by
+       ``tests/ir_top``, which loads every crossing with the partition's own current
    * - flat
      - 2.4%
      - 3.0%
-     - VDD 1.37% and VSS 1.64% (1.71% and 2.05% at 1.25 times) by ``tests/ir_flat`` on
-       top-route-20 and eight copies of partition-route-20
+     - VDD 1.50% and VSS 1.50% (1.88% at 1.25 times) by ``tests/ir_flat`` on top-route-21
+       and eight copies of partition-route-20
 
 Partition supply pins
 ---------------------

@@ -313,4 +313,39 @@ meet, and both rails' worst crossings are over the register files' rows (y 326 t
 north slots and 43 to 56 um in the south ones). At an offset of 2 um those rows fell in a VDD
 gap. At 8 um a VSS strap lies between two VDD straps there, and both rails stay under 1.8% with
 0.10% to spare. That grid is the one in flow/scripts/pdn_top.tcl (commit 762b794). It changes M8
-and its vias alone, so the placement and routing below M8 are those of the same flow.
+and its V7 and V8 cuts alone.
+
+Top-route-21 was built with it (runs/build_21.rst), and ``tests/ir_top`` on sign-off runs 28 and
+top-21 reads the figures of the trial::
+
+    ir_top: 26950 top instances draw 22.2 mW, 8 partitions 761.4 mW at their crossings
+    ir_top: VDD drops 11.90 mV, 1.70% at the run's power (limit 1.8%), 2.12% at 1.25 times
+    ir_top: VSS drops 11.60 mV, 1.66% at the run's power (limit 1.8%), 2.07% at 1.25 times
+    IR TOP PASS
+
+Flat IR on the same runs reads::
+
+    ir_flat: VDD drops 10.50 mV, 1.50% at the run's power, 1.88% at 1.25 times (limit 3.0%), solved in 527 s
+    ir_flat: VSS drops 10.50 mV, 1.50% at the run's power, 1.88% at 1.25 times (limit 3.0%), solved in 621 s
+    IR FLAT PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-20
+     - top-route-21
+   * - top VDD at peak (limit 1.8%)
+     - 1.31%
+     - 1.70%
+   * - top VSS at peak (limit 1.8%)
+     - 1.88%, over
+     - 1.66%
+   * - flat VDD at 1.25 times peak (limit 3%)
+     - 1.71%
+     - 1.88%
+   * - flat VSS at 1.25 times peak (limit 3%)
+     - 2.05%
+     - 1.88%
+
+The maps in runs/ are drawn from these runs and the partition's sign-off run 28.

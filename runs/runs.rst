@@ -1108,3 +1108,25 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 26,918
      - 3,760
      - `build_20 <build_20.rst>`_
+   * - top-route-21, global route
+     - cgh_top
+     - from synthesis at commit f8c2395 with the M8 grid of commit 762b794, on partition-route-20's views: the first attempt kept the port cells FIRM and dont-touch and stopped in the repair (RSZ-3006), the second stopped moving a held port cell (ODB-0360); at commit b683c13 74 port cells moved back within 8.51 um of their pins after the repair, no overflow (slack read before they moved)
+     - -0.011
+     - -0.026
+     - not read
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `build_21 <build_21.rst>`_
+   * - top-route-21, sign-off top-21
+     - cgh_top
+     - detailed route with no violation; the ECO stage at commit 2e96b32 routed with no violation at its first attempt (the first stopped on the unsubstituted DRC report name, ODB-0269); sign-off with --record: SIGNOFF PASS (29 passed), power 783.6 mW, IR 0.473% and 0.369%; own checks: tests/ir_top VDD 1.70% and VSS 1.66%, every port cell within 10 um, flat timing and flat IR (1.88% at 1.25 times) pass
+     - +0.006
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 26,950
+     - 3,762
+     - `build_21 <build_21.rst>`_
