@@ -119,7 +119,9 @@ Own checks
    * - flat IR (``tests/ir_flat``)
      - passes: VDD 1.50%, VSS 1.50% at the run's power, 1.88% at 1.25 times against 3%
    * - hand-off (``make handoff``)
-     - running when this record was written; the views checked last are those of top-route-20
+     - passes: every view of both levels written from these databases (``make -j6 handoff``), all
+       within 1 ps of each level's own timing (worst -0.67 ps, the top's slow functional hold at
+       ``s_axi_araddr[8]``)
 
 
 Not run or not judged

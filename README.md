@@ -28,10 +28,11 @@ shift constraints), and signed off at commit 39ee1a8. The top was built on it fr
 commit f8c2395, with its global route at commit b683c13 and its ECO stage at commit 2e96b32, and
 signed off at commit 2e96b32. The figures below come from those runs unless a row says otherwise.
 Both levels end in SIGNOFF PASS, and flat timing, flat IR, the top's IR with the partitions'
-currents, the port reach, the clock edge, scan, BIST and four-state checks pass. The hand-off
-views were last checked on top-route-20 (below). No `make release` has run on main.
+currents, the port reach, the clock edge, scan, BIST and four-state checks pass. `make
+handoff` wrote every view of both levels from these databases and its view check passes. No `make
+release` has run on main.
 
-Three faults are mended in this build, and the top's grid and port cells in top-route-21 (below):
+Three faults are mended in this build:
 
 - In a sub-frame's first iteration P2 and P4 now take `7 - P` from the peak that P1 or P3 has just
   reported, where every pass took shift 8. With shift 8 a uniform target of amplitude 1 ended in a
@@ -106,7 +107,7 @@ through the SRAM macros are estimates, since their timing views are typical only
 | flat timing, both levels | setup and hold met, every pin within its slew and load limits | setup +7.1 ps, hold +4.9 ps at FF; 2 repeaters over 320 ps at SS (345.7 and 341.1 ps on `scan_out[7]` nets): fails | setup +6.4 ps, hold +16.1 ps at SS and +5.0 ps at FF, in both modes, every one of 64,300 clock pins clocked, no slew or load violation: passes | tests/flat |
 | transition at each partition's core_clk pin | 5 to 30 ps at SS and FF | 46 to 149 ps at SS (top-route-18) | 6.2 to 12.6 ps at SS and FF: passes | tests/flat |
 | each port's driver or first load | within 10 um of the pin, both levels | partition 9 ports beyond (`scan_out[7]` 145.8 um), top 175: fails | partition all 280 ports within 10 um, top all 241: passes | make check-floorplan |
-| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | on top-route-20: all 12 views of both levels (functional and shift, three corners) within 1 ps at every arc and at both bounds, worst -0.69 ps: passes | make handoff |
+| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | all 12 views of both levels (functional and shift, three corners) within 1 ps at every arc and at both bounds, worst -0.67 ps: passes | make handoff |
 | iteration | at most 8,800 cycles | 8,606 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 | 28.5 | bench workload |
 | partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | same | partition-route-18, -20 |
