@@ -55,7 +55,8 @@ cases:
 
 # Bench runs of the quality cases, then their tiles against floating point
 quality:
-	scripts/run_bench.sh single uniform uniform_long uniform_two warm_uniform one_point three_points
+	scripts/run_bench.sh single uniform uniform_long uniform_two warm_uniform one_point three_points \
+	  dim_points dim_sparse warm_dim_one warm_dim_two
 	$(PYTHON) scripts/check_quality.py
 
 

@@ -337,12 +337,19 @@ The peak of a pass is ``M``, the OR over all samples of the pass of the low 22 b
 thus taken as its one's complement. ``stat_peak`` is the number of leading zeros of ``M`` in 22 bits, or 22 when ``M`` is zero.
 
 The sequencer sets the shift of each pass before it starts. In the first iteration of a sub-frame
-P1 and P3 use shift 8, which no 23-bit value can overflow. P2 and P4 start only after all eight
-partitions have reported the pass that feeds them, so in the first iteration they use ``7 - P``,
-where ``P`` is the smallest ``stat_peak`` of the P1 (for P2) or P3 (for P4) just reported. After
-shift 8 the parts of that pass are at most about ``2^(14-P)``, a 128-point transform of them stays
-below ``2^(21.5-P)``, and shift ``7 - P`` (clamped to 0 to 8) keeps the result within 16 bits, so a dim
-or sparse field keeps its angles instead of rounding to zero. In later iterations P1 and P3 use
+P1 uses shift 8: its input is the unit-modulus panel field at a fixed scale, and no 23-bit value can
+overflow it. P3 of the first iteration starts before P2 reports, but its input is bounded by the
+sub-frame's target. The target load keeps, for each target buffer, the OR of all 16,384 amplitudes
+of the target written into it, whose bit length ``b`` is that of the largest amplitude ``A``. The
+far-field constraint writes parts of at most about ``64 A``, below ``2^(6+b)``, and a 128-point
+transform grows by at most 7 bits, so the outputs of P3 stay below ``2^(13+b)``. P3 of the first
+iteration therefore uses shift ``b - 2``, clamped to 0 to 8, which keeps them within 16 bits. P2 and
+P4 start only after all eight partitions have reported the pass that feeds them, so in the first
+iteration they use ``7 - P``, where ``P`` is the smallest ``stat_peak`` of the P1 (for P2) or P3 (for
+P4) just reported. The parts of that pass are at most about ``2^(14-P)``, a 128-point transform of
+them stays below ``2^(21.5-P)``, and shift ``7 - P`` (clamped to 0 to 8) keeps the result within 16
+bits. A dim or sparse field thus keeps its angles instead of rounding to zero in every pass of the
+first iteration. In later iterations P1 and P3 use
 ``8 - P``, where ``P`` is the smallest ``stat_peak`` that the eight partitions reported for the same
 pass kind in the previous iteration. This keeps one bit of headroom above the last peak. The inputs
 of P1 and P3 come from the rotation CORDIC at a fixed scale, but the inputs of P2 and P4 are the

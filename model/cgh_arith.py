@@ -229,6 +229,17 @@ def first_shift(upstream_peaks):
     return max(0, min(8, 7 - min(upstream_peaks)))
 
 
+def target_shift(amplitude_or):
+    """Output shift of P3 in a sub-frame's first iteration.
+
+    amplitude_or is the OR of every amplitude of the sub-frame's target, so its bit length b is that
+    of the largest amplitude A. The far-field constraint writes at most about 64 A and a 128-point
+    transform grows by at most 7 bits, so the outputs stay below 2^(13 + b); b - 2 keeps them within
+    16 bits.
+    """
+    return max(0, min(8, int(amplitude_or).bit_length() - 2))
+
+
 def next_shifts(peaks, shifts):
     """Shifts of P1 to P4 for the next iteration from this iteration's peaks and shifts."""
     first = next_shift(peaks[0])

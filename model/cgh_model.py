@@ -96,6 +96,7 @@ class Engine:
         self.field = {name: [np.zeros(shape, dtype=np.int64), np.zeros(shape, dtype=np.int64)]
                       for name in ("A", "B")}
         self.target = np.zeros((2, SLOTS, TARGET_WORDS, 8), dtype=np.int64)
+        self.target_or = [0, 0]
         self.state = [EMPTY, EMPTY]
         self.load_pointer = 0
         self.subframe_pointer = 0
@@ -120,12 +121,15 @@ class Engine:
         assert len(beats) == BEATS
         assert self.state[self.load_pointer] == EMPTY, "target_ready is low"
         buffer = self.load_pointer
+        amplitude_or = 0
         for k, beat in enumerate(beats):
             partition = (k % 16) // 2
             word = self.load_counter[partition]
             for byte in range(8):
                 self.target[buffer, partition, word, byte] = (beat >> (8 * byte)) & 0xFF
+                amplitude_or |= (beat >> (8 * byte)) & 0xFF
             self.load_counter[partition] = (word + 1) % TARGET_WORDS
+        self.target_or[buffer] = amplitude_or
         self.state[buffer] = TARGET
         self.load_pointer ^= 1
 
@@ -208,7 +212,9 @@ class Engine:
         tbuf = self.subframe_pointer
         cold = (not warm) or (not self.field_valid)
         index = self.subframe_count
-        shifts = [8, 8, 8, 8]
+        # First iteration: P1 at shift 8, P3 from the target's largest amplitude, P2 and P4 from the
+        # pass that feeds them
+        shifts = [8, 8, arith.target_shift(self.target_or[tbuf]), 8]
         zero_p3 = False
         sat_total = 0
         for iteration in range(iterations):

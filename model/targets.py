@@ -78,9 +78,34 @@ def three_points():
     return points(3)
 
 
+# The dim point targets light one pixel, row 5 and column 7, at a low amplitude.
+DIM_POINT = (5, 7)
+
+
+def dim_point(amplitude):
+    """One pixel at `amplitude` on black."""
+    image = np.zeros((SIZE, SIZE), dtype=np.int64)
+    image[DIM_POINT] = amplitude
+    return image
+
+
+TWENTY_DIM_SEED = 2718
+
+
+def twenty_dim():
+    """Twenty pixels at amplitude 1 on black, none in row 0 or column 0, the same on every call."""
+    generator = np.random.default_rng(TWENTY_DIM_SEED)
+    image = np.zeros((SIZE, SIZE), dtype=np.int64)
+    lit = generator.choice((SIZE - 1) * (SIZE - 1), size=20, replace=False)
+    image[1 + lit // (SIZE - 1), 1 + lit % (SIZE - 1)] = 1
+    return image
+
+
 TARGETS = {"rings": rings, "spots": spots, "dim": dim, "black": black,
            "uniform_one": uniform_one, "uniform_two": uniform_two, "bright_noise": bright_noise,
-           "one_point": one_point, "three_points": three_points}
+           "one_point": one_point, "three_points": three_points, "twenty_dim": twenty_dim}
+TARGETS.update({"dim_point_%d" % amplitude: (lambda amplitude=amplitude: dim_point(amplitude))
+                for amplitude in (1, 2, 3, 4, 8)})
 
 
 def make(name):

@@ -14,7 +14,8 @@ from model import cgh_arith as arith  # noqa: E402
 from model import cgh_model  # noqa: E402
 
 # Bench cases judged, every sub-frame of each
-CASES = ["single", "uniform", "uniform_long", "uniform_two", "warm_uniform", "one_point", "three_points"]
+CASES = ["single", "uniform", "uniform_long", "uniform_two", "warm_uniform", "one_point", "three_points",
+         "dim_points", "dim_sparse", "warm_dim_one", "warm_dim_two"]
 
 MARGIN = 0.05
 LAYOUT_COHERENCE = 0.95

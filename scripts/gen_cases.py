@@ -28,6 +28,10 @@ CASES = {
     "warm_uniform": [("bright_noise", 1, 0), ("uniform_one", 4, 1)],
     "one_point": [("one_point", 1, 0)],
     "three_points": [("three_points", 1, 0)],
+    "dim_points": [("dim_point_%d" % amplitude, 1, 0) for amplitude in (1, 2, 3, 4)],
+    "dim_sparse": [("dim_point_8", 1, 0), ("twenty_dim", 1, 0)],
+    "warm_dim_one": [("dim_point_1", 1, 1)] * 3,
+    "warm_dim_two": [("dim_point_2", 1, 1)] * 3,
 }
 
 

@@ -28,6 +28,8 @@ module cgh_sequencer
 
   // target buffers
   input  logic             target_done,
+  input  logic [7:0]       target_or0,
+  input  logic [7:0]       target_or1,
   input  logic             tile_sent,
   output logic             load_pointer,
   output logic             load_empty,
@@ -114,6 +116,9 @@ module cgh_sequencer
   logic signed [6:0] shift_wanted;
   logic              shift_first;
   logic [3:0]        shift_next;
+  logic [7:0]        target_or;
+  logic [3:0]        target_bits;
+  logic [3:0]        shift_target;
 
   function automatic logic [4:0] minimum(input logic [4:0] first, input logic [4:0] second);
     return (first < second) ? first : second;
@@ -296,9 +301,31 @@ module cgh_sequencer
     end
   end
 
+  // Shift of P3 in a sub-frame's first iteration, taken when the sub-frame
+  // starts. The far-field constraint writes at most about 64 A, A being the
+  // largest amplitude of the sub-frame's target, and a 128-point transform
+  // grows by at most 7 bits, so the outputs of P3 stay below 2^(13 + b), b
+  // being the bit length of A. Shift b - 2 keeps them within 16 bits.
+  always_comb begin
+    target_or = subframe_pointer ? target_or1 : target_or0;
+    target_bits = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (target_or[bit_index]) begin
+        target_bits = 4'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_first) begin
+      shift_target <= clamp_shift(7'($signed({3'b000, target_bits})) - 7'sd2);
+    end
+  end
+
   // P2 and P4 inputs grow by the drop of the upstream shift
-  // In the first iteration P1 and P3 take shift 8, and P2 and P4 take
-  // 7 - P from the peak of the pass that feeds them.
+  // In the first iteration P1 takes shift 8, P3 takes b - 2 from the
+  // target's largest amplitude, and P2 and P4 take 7 - P from the peak of
+  // the pass that feeds them.
   always_comb begin
     shift_wanted = 7'sd8 - 7'($signed({2'b00, peak_minimum[start_pass]}));
     if (start_pass == PASS_P2) begin
@@ -314,7 +341,11 @@ module cgh_sequencer
       // First iteration, P2 or P4: the peak that P1 or P3 has just reported
       // bounds the input, and a 128-point transform grows by at most 7 bits
       shift_next = clamp_shift(7'sd7 - 7'($signed({2'b00, report_peak})));
+    end else if (start_column_inverse) begin
+      // First iteration, P3: the target bounds the input
+      shift_next = shift_target;
     end else begin
+      // First iteration, P1: the unit-modulus panel field at a fixed scale
       shift_next = 4'd8;
     end
   end

@@ -29,7 +29,11 @@ module cgh_target_in
   // results
   output logic        target_done,
   output logic        target_error,
-  output logic [31:0] target_errors
+  output logic [31:0] target_errors,
+
+  // OR of every amplitude of the target in each buffer
+  output logic [7:0]  target_or0,
+  output logic [7:0]  target_or1
 );
 
   localparam logic [10:0] LAST_BEAT = 11'd2047;
@@ -52,6 +56,9 @@ module cgh_target_in
   logic        last_pending;
   logic        last_pending_next;
   logic        last_taken;
+  logic [7:0]  beat_or;
+  logic [7:0]  load_or;
+  logic [7:0]  load_or_next;
 
   assign accept = target_valid && target_ready;
 
@@ -136,6 +143,34 @@ module cgh_target_in
       end
       if (consume && dropping && head_last) begin
         dropping <= 1'b0;
+      end
+    end
+  end
+
+  // Amplitude OR of the target being loaded, kept per buffer when its last
+  // beat is written. A discarded target restarts at beat 0, which starts the
+  // OR again.
+  always_comb begin
+    beat_or = '0;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      beat_or = beat_or | head_data[8 * pixel +: 8];
+    end
+  end
+
+  assign load_or_next = (beat == '0) ? beat_or : (load_or | beat_or);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_or <= '0;
+      target_or0 <= '0;
+      target_or1 <= '0;
+    end else if (forward) begin
+      load_or <= load_or_next;
+      if (beat_is_last && !load_pointer) begin
+        target_or0 <= load_or_next;
+      end
+      if (beat_is_last && load_pointer) begin
+        target_or1 <= load_or_next;
       end
     end
   end

@@ -100,6 +100,8 @@ module cgh_top
   logic [63:0] load_data;
   logic        load_clear;
   logic        target_done;
+  logic [7:0]  target_or0;
+  logic [7:0]  target_or1;
   logic        target_error;
   logic [31:0] target_errors;
   logic        credit_valid;
@@ -268,6 +270,8 @@ module cgh_top
     .seq_last(seq_last),
     .seq_tbuf(seq_tbuf),
     .target_done(target_done),
+    .target_or0(target_or0),
+    .target_or1(target_or1),
     .tile_sent(tile_sent),
     .load_pointer(load_pointer),
     .load_empty(load_empty),
@@ -318,7 +322,9 @@ module cgh_top
     .load_clear(load_clear),
     .target_done(target_done),
     .target_error(target_error),
-    .target_errors(target_errors)
+    .target_errors(target_errors),
+    .target_or0(target_or0),
+    .target_or1(target_or1)
   );
 
   cgh_phase_out u_phase_out (

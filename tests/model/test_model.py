@@ -119,6 +119,29 @@ def test_shift_rule():
     assert arith.next_shifts([[7] * 8, [10] * 8, [8] * 8, [9] * 8], [8, 8, 8, 8]) == [1, 5, 0, 7]
 
 
+def test_target_shift_rule():
+    assert arith.target_shift(0) == 0
+    assert arith.target_shift(1) == 0
+    assert arith.target_shift(3) == 0
+    assert arith.target_shift(4) == 1
+    assert arith.target_shift(0x81) == 6
+    assert arith.target_shift(255) == 6
+
+
+def test_first_column_pass_keeps_dim_targets_unsaturated():
+    # P3 of the first iteration neither saturates nor rounds a lit target to zero
+    for amplitude in (1, 2, 3, 4, 8, 16, 128, 255):
+        engine = cgh_model.Engine()
+        engine.load_target(cgh_model.image_to_beats(np.full((128, 128), amplitude, dtype=np.int64)))
+        engine.run_subframe(1, 0)
+        _, iteration, kind, shift, peaks, sats = engine.trace[2]
+        assert (iteration, kind) == (0, 2)
+        assert shift == arith.target_shift(amplitude)
+        assert sum(sats) == 0, amplitude
+        # the largest sample keeps bits above the shift
+        assert 22 - min(peaks) > shift, amplitude
+
+
 def test_sequencer_applies_shift_rule():
     engine = cgh_model.Engine()
     for name, iterations, warm in (("rings", 4, 0), ("spots", 3, 1)):
@@ -130,9 +153,13 @@ def test_sequencer_applies_shift_rule():
     for subframe, iteration, kind, shift, pass_peaks, _ in engine.trace:
         shifts[subframe, iteration, kind] = shift
         peaks[subframe, iteration, kind] = pass_peaks
+    largest = {0: 255, 1: 255}
     for (subframe, iteration, kind), shift in shifts.items():
-        if iteration == 0 and kind in (0, 2):
+        if iteration == 0 and kind == 0:
             assert shift == 8
+        elif iteration == 0 and kind == 2:
+            # b - 2 from the bit length b of the target's largest amplitude
+            assert shift == max(0, min(8, largest[subframe].bit_length() - 2))
         elif iteration == 0:
             assert shift == max(0, min(8, 7 - min(peaks[subframe, 0, kind - 1])))
         else:
@@ -265,7 +292,7 @@ def reference_subframe(target, iterations, field=None):
         cold = [arith.cold_field(slot) for slot in range(8)]
         field = (np.concatenate([c[0] for c in cold]), np.concatenate([c[1] for c in cold]))
     re, im = field
-    shifts = [8, 8, 8, 8]
+    shifts = [8, 8, max(0, min(8, int(target.max()).bit_length() - 2)), 8]
     phases = None
     trace = []
 
