@@ -27,6 +27,8 @@ module tb_target_in;
   logic        target_done;
   logic        target_error;
   logic [31:0] target_errors;
+  logic [7:0]  target_or0;
+  logic [7:0]  target_or1;
 
   int errors = 0;
   int cycle = 0;
@@ -51,7 +53,9 @@ module tb_target_in;
     .load_clear(load_clear),
     .target_done(target_done),
     .target_error(target_error),
-    .target_errors(target_errors)
+    .target_errors(target_errors),
+    .target_or0(target_or0),
+    .target_or1(target_or1)
   );
 
   always #0.4715 clk = ~clk;
@@ -87,6 +91,16 @@ module tb_target_in;
   int         model_errors = 0;
   int         model_targets = 0;
   logic [67:0] expected [$];
+  logic [7:0]  model_or = '0;
+  logic [7:0]  model_target_or [2] = '{8'd0, 8'd0};
+
+  function automatic logic [7:0] amplitude_or(input logic [63:0] data);
+    logic [7:0] result = '0;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      result |= data[8 * pixel +: 8];
+    end
+    return result;
+  endfunction
 
   function automatic void model_accept(input logic [63:0] data, input logic last);
     if (model_dropping) begin
@@ -100,7 +114,9 @@ module tb_target_in;
       model_beat = 0;
     end else begin
       expected.push_back({1'b0, 3'(model_beat / 2 % 8), data});
+      model_or = (model_beat == 0) ? amplitude_or(data) : (model_or | amplitude_or(data));
       if (last) begin
+        model_target_or[model_buffer_of(data)] = model_or;
         model_beat = 0;
         model_targets++;
       end else begin
@@ -118,6 +134,7 @@ module tb_target_in;
   logic [64:0] source_queue [$];
   int          accepted = 0;
   int          loaded = 0;
+  int          or_checks = 0;
 
   // ready is registered, so it follows reset and BIST one cycle later
   logic allowed_before = 1'b0;
@@ -160,6 +177,16 @@ module tb_target_in;
       end
     end
 
+    // each finished target leaves the OR of its amplitudes for its buffer
+    if (target_done) begin
+      if ((load_pointer ? target_or1 : target_or0) !== model_target_or[load_pointer]) begin
+        $display("tb_target_in: amplitude OR %h for buffer %b, expected %h at cycle %0d",
+                 load_pointer ? target_or1 : target_or0, load_pointer, model_target_or[load_pointer], cycle);
+        errors++;
+      end
+      or_checks++;
+    end
+
     // ready must be low in reset, while core is not ready and during BIST
     if (!allowed_before && target_ready) begin
       $display("tb_target_in: target_ready high at cycle %0d in reset or BIST", cycle);
@@ -193,6 +220,14 @@ module tb_target_in;
   task automatic queue_target(input int id, input int beats, input int last_at, input logic buffer);
     for (int k = 0; k < beats; k++) begin
       source_queue.push_back({1'(k == last_at), 1'b1, buffer, 6'(id), 24'(k), 32'(k * 7 + id)});
+    end
+  endtask
+
+  // queue a dark target for buffer 0 with one pixel at the given amplitude,
+  // so that its amplitude OR is that pixel alone
+  task automatic queue_dim_target(input logic [7:0] amplitude);
+    for (int k = 0; k < TILE_BEATS; k++) begin
+      source_queue.push_back({1'(k == TILE_BEATS - 1), 64'(k == 80 ? {amplitude, 24'd0} : 0)});
     end
   endtask
 
@@ -299,9 +334,27 @@ module tb_target_in;
     wait_idle(20000);
     expect_state(BUFFER_TARGET, BUFFER_EMPTY, "BIST in mid-target");
 
+    // a dim target after a bright one keeps its own amplitude OR
+    queue_target(12, TILE_BEATS, TILE_BEATS - 1, 1'b1);
+    wait_idle(20000);
+    free(0);
+    queue_dim_target(8'h03);
+    wait_idle(20000);
+    expect_state(BUFFER_TARGET, BUFFER_TARGET, "dim target after a bright one");
+    if (target_or0 !== 8'h03) begin
+      $display("tb_target_in: dim target's amplitude OR %h, expected 03", target_or0);
+      errors++;
+    end
+
     if (target_errors != 32'(model_errors)) begin
       $display("tb_target_in: TARGET_ERRORS %0d, expected %0d", target_errors, model_errors);
       errors++;
+    end
+    if (or_checks == 0) begin
+      $display("tb_target_in: no finished target, amplitude OR not checked");
+      errors++;
+    end else begin
+      $display("tb_target_in: amplitude OR checked at %0d finished targets", or_checks);
     end
     if (errors == 0) begin
       $display("PASS tb_target_in");
