@@ -1120,6 +1120,18 @@ reference laid out differently from the tile, transposed for example, gives belo
    * - ``three_points``
      - three lit pixels on black, 1 iteration
      - a sparse target
+   * - ``dim_points``
+     - one pixel (row 5, column 7) on black at amplitude 1, 2, 3 and 4, 1 iteration each, cold
+     - a dim sparse target in P3 of the first iteration
+   * - ``dim_sparse``
+     - the same pixel at amplitude 8, then twenty pixels of amplitude 1, 1 iteration each, cold
+     - a dim sparse target
+   * - ``warm_dim_one``
+     - the same pixel at amplitude 1, three sub-frames of 1 iteration, warm
+     - a dim sparse target refined warm at one iteration a sub-frame
+   * - ``warm_dim_two``
+     - the same pixel at amplitude 2, three sub-frames of 1 iteration, warm
+     - a dim sparse target refined warm at one iteration a sub-frame
 
 Every case runs after both resets with ``CTRL.RUN`` at 1 and ``phase_ready`` held high. You run them
 on the RTL with ``make quality``, which runs the bench under each case's name and then the check,
