@@ -9,12 +9,14 @@ AXI4-Lite slave, an interrupt, two 64-bit pixel streams, the scan ports and the 
 M9. Every port and register is specified in the interface specification, and the sizes quoted here
 are derived in the specification.
 
-This is release 1.1. Both levels are signed off in the release run (runs/release.rst), made by
-``make release`` from a clean checkout of commit f9203da with an empty build folder: sign-off run
-25 on partition-route-18 and sign-off run top-14 on top-route-17 after its ECOs end in SIGNOFF
-PASS, and so do the ``--release`` runs of both levels. The views below come from these two
-databases, and every Liberty view of both levels passes the hand-off's comparison with its own
-netlist and SPEF. What remains open is listed under Open items.
+This hand-off is main's working build: partition-route-20 with sign-off run 29 and
+top-route-22 after its ECOs with sign-off run top-22, at commit 88302db (runs/build_22.rst).
+Both end in SIGNOFF PASS, and the project's own checks pass on both databases: flat timing in both
+modes, flat IR, the top's IR with the partitions' currents, the port reach, the clock edges, scan,
+memory BIST and four-state simulation. ``make handoff`` wrote the views below from these two
+databases, and every Liberty view of both levels passes its comparison with its own netlist and
+SPEF (worst -0.68 ps). Every figure in these notes comes from those runs unless it names
+another. What remains open is listed under Open items.
 
 Hand-off views
 ==============
@@ -114,21 +116,16 @@ clock-tree arcs hold the shortest and the longest insertion delay from the pin t
 macros that it clocks, for each edge; at the top they run through the partitions' own trees. The
 hand-off's check holds both too: a transition may not be more than 1 ps faster than measured in the
 slow and typical views or slower in the fast view, and a clock-tree arc must match within 1 ps
-either way. Release 1.1's views predate this: see Open items.
+either way.
 
 Every table lumps its load at the pin, which describes a port only when the cell behind it stands
 at the pin. At both levels the cell that drives an output port, and the first cell that an input
 port reaches, stands within 10 um of the pin, scan ports included, and the floorplan check lists
-every port and fails beyond that (``build/floorplan/*_ports.csv``). Before this rule the
-partition's ``scan_out[7]`` was driven by a ``BUFx3`` 141.7 um from its pin, and the top's
-view-based timing read that path 18.1 ps later than flat timing of the same databases.
+every port and fails beyond that (``build/floorplan/*_ports.csv``).
 
 The partition's LEF and Liberty of the hand-off are the views with which the top was built and
-signed off, byte for byte, and the top's own Liberty is made through them. The partition's views of
-release 1.0 took their output tables from the model writer, which were up to 167 ps low at 92 fF
-(``scan_out[7]``) and, lowered to the early path, up to 15.9 ps high in the fast view. From release
-1.1 on, both levels' tables are measured, and the top is built and signed off on the partition's
-measured views.
+signed off, byte for byte, and the top's own Liberty is made through them. Every table of both
+levels is measured on the level's own netlist and SPEF.
 
 Both levels' timing models are written from the constraints without driving cells on the inputs,
 because the model writer would count a driving cell into every arc (25 ps on ASAP7). The functional
@@ -154,8 +151,8 @@ does not use, nor on ``s_axi_bresp`` and ``s_axi_rresp``, which are constant 0 (
 For timing across both levels you read ``cgh_top.v`` and ``cgh_partition.v``, link ``cgh_top``,
 read ``cgh_top_CORNER.spef`` and ``cgh_partition_CORNER.spef`` once for each copy with ``-path
 u_part0`` to ``-path u_part7``, and read the top's SDC of the mode and corner. The project's own
-run of this kind (``make check-flat`` on top-route-17) passes in both modes at SS and FF, with
-setup +7.1 ps and hold +4.9 ps at FF.
+run of this kind (``make check-flat``) passes in both modes at SS and FF, with setup +8.0 ps
+and hold +6.3 ps at FF.
 
 Clocks
 ======
@@ -180,8 +177,8 @@ every path between them, so ``axi_clk`` must stay in phase with ``core_clk``. Th
 declare ``axi_clk`` as generated from ``core_clk`` by division by two and add the divider's 20 ps
 to the setup and hold uncertainty of every path between the clocks (50 ps setup, 30 ps hold). A
 larger skew between the pins is not covered by sign-off. Inside the block, a chain of buffers
-delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (799.9 ps against 749.8 ps
-at SS, sign-off top-14), so the two pins need only be in phase with each other.
+delays the ``axi_clk`` tree to the ``core_clk`` registers' mean arrival (833.2 ps against
+757.4 ps at SS), so the two pins need only be in phase with each other.
 
 In shift mode you drive both clock pins with the same 100 MHz clock, in phase, because every chain
 holds flops of both domains.
@@ -263,9 +260,9 @@ loads differ, time the ports with the Liberty of the hand-off.
      - 2.5 ns output
      -
 
-The port registers of ``core_clk`` are clocked within 16.3 ps of the mean arrival at SS, 19.0 ps
-at TT and 20.9 ps at FF, and those of ``axi_clk`` within 52.2 ps at SS, against limits of 47.2 ps
-and 94.3 ps (sign-off top-14).
+The port registers of ``core_clk`` are clocked within 31.1 ps of the mean arrival at SS,
+25.5 ps at TT and 21.6 ps at FF, and those of ``axi_clk`` within 26.8 ps, against
+limits of 47.2 ps and 94.3 ps.
 
 Streams and interrupt
 ---------------------
@@ -299,7 +296,7 @@ channel of the south row, alternately on M3 and M5. From west to east they run `
 ``phase_ready`` and the 64 ``phase_data`` pins. Each data bus is ordered bit 0 of every pixel first,
 pixel 0 to 7, then bit 1 of every pixel, and so on (``target_data[0]``, ``target_data[8]``, ...,
 ``target_data[56]``, ``target_data[1]``, ...), so the eight pixels of a beat stay side by side at
-every bit. The positions are those of the hand-off abstract of top-route-17.
+every bit. The positions are those of the hand-off abstract.
 
 Power
 =====
@@ -326,8 +323,8 @@ IR drop
 The static drop limit is 3% of the supply on each rail at 1.25 times the power of the
 sustained-iteration workload, flat. The drops of the two levels add, so the limit is shared out
 between them. Peak power is taken over the workload's busy window (``busy_start_ns`` to
-``busy_end_ns``), and reads 95.17 mW a partition and 783.6 mW for the whole block (sign-off runs 28
-and top-20, the workload at TT).
+``busy_end_ns``), and reads 95.18 mW a partition and 783.6 mW for the whole block (the
+workload at TT).
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +337,17 @@ and top-20, the workload at TT).
    * - partition
      - 0.6%
      - 0.75%
-     - VDD 0.529% and VSS 0.433% (sign-off run 28)
+     - VDD 0.529% and VSS 0.433% by sign-off
    * - top
      - 1.8%
      - 2.25%
-     - VDD 0.473% and VSS 0.369% by sign-off top-21. VDD 1.70% and VSS 1.66% by
-       ``tests/ir_top``, which loads every crossing with the partition's own current
+     - VDD 0.465% and VSS 0.396% by sign-off. VDD 1.70% and VSS 1.66%
+       by ``tests/ir_top``, which loads every crossing with the partition's own current
    * - flat
      - 2.4%
      - 3.0%
-     - VDD 1.50% and VSS 1.50% (1.88% at 1.25 times) by ``tests/ir_flat`` on top-route-21
-       and eight copies of partition-route-20
+     - VDD 1.50% and VSS 1.50% (1.88% at 1.25 times) by
+       ``tests/ir_flat`` on the top and eight copies of the partition
 
 Partition supply pins
 ---------------------
@@ -376,24 +373,24 @@ slots 3 and 4, and then through the top's own segment, which ends beside the wes
 synchronisers are not on the chains. To shift, you hold ``scan_en`` and ``test_mode`` at 1 and
 drive both clock pins with the same 100 MHz clock.
 
-.. list-table:: Chains of top-route-17 (``make check-scan``)
+.. list-table:: Chains (``make check-scan``)
    :header-rows: 1
    :widths: 30 30 40
 
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1
-     - 8,027
-     - not inverted
-   * - 2, 3, 4
-     - 8,026
+   * - 0, 1, 2, 3, 4
+     - 8,030
      - inverted
-   * - 5, 6, 7
-     - 8,025
+   * - 5
+     - 8,029
      - not inverted
+   * - 6, 7
+     - 8,028
+     - inverted
 
-A load of the longest chain takes 8,027 cycles, 80.3 us at 100 MHz. In function mode ``scan_en``
+A load of the longest chain takes 8,030 cycles, 80.3 us at 100 MHz. In function mode ``scan_en``
 and ``test_mode`` must be 0, and ``scan_out`` then follows the last register of each chain.
 
 Memory BIST
@@ -401,8 +398,8 @@ Memory BIST
 
 The BIST tests all 64 SRAM macros in parallel with March C- and two data backgrounds. The interface
 specification gives the length of a run at the ports (Memory BIST). A run takes the same number of
-cycles on the RTL (the bench in sign-off top-14) and on the final netlists of both levels
-(``make check-mbist`` on top-route-17 and partition-route-18). You run it as follows:
+cycles on the RTL (the bench in sign-off) and on the final netlists of both levels (``make
+check-mbist``). You run it as follows:
 
 #. Stop the target stream or let it finish, because every target taken before the end of the run
    is discarded, also one taken while the run waits.
@@ -445,22 +442,19 @@ and pins and their own corner views, and time and solve the grid again.
 Open items
 ==========
 
-This list is taken from the README of this hand-off. Release 1.1 signed off at both levels, and
-the checks that have been extended since fail on it: its views (transitions, clock-tree arcs,
-checks at an ideal edge), flat timing's slew limit at two ``scan_out[7]`` repeaters, the port
-reach and the partition clock pins' transition. The current main fixes these, and its working
-build (partition-route-19 and top-route-19) passes everything except the transition at the
-partition clock pins at SS (31.9 to 32.4 ps against 30 ps, runs/ports.rst). Release 1.2 is
-still to be made. What the chip team should know:
+This list is taken from the README. This hand-off is not a release: ``make release``, which
+builds both levels from an empty folder and adds sign-off's ``--release`` runs, has not run on it.
+Release 1.1 (commit f9203da) is the last release, and its databases and views are not this
+hand-off: its first iteration rounds the tiles of dim or sparse targets to a flat field, and its
+views fail the comparison above, with output transitions up to 846 ps low on the partition's
+``scan_out[7]`` at 92 fF and clock-tree arcs that stop at the partitions' clock pins
+(runs/release.rst). What the chip team should know:
 
 - The SRAM timing and power views are typical only, so every figure on a path through a macro and
   every power and IR figure is an estimate (SRAM macros, above).
-- The top's setup margin is thin: +9.2 ps inside the top on the working build, and +12.9 ps on
-  ``s_axi_arready``, whose output buffer now stands at its west pin, far from the register file.
-  Sign-off derates both clock arrivals of a port path and credits no reconvergence pessimism,
-  which takes about 93 ps of each input budget.
-- Release 1.1's output transition tables came from the model writer, from the output cell without
-  its wire to the pin, and are low at every load point of both levels' slow and typical views:
-  up to 846 ps on the partition's ``scan_out[7]`` at 92 fF and 4.7 ns on the top's
-  ``s_axi_rdata[6]`` at 737 fF. Its top clock-tree arcs stop at the partitions' clock pins, and
-  its input checks are scalars measured at an ideal edge. Use the views of a later release.
+- The top's margins are thin: setup +8.0 ps at SS and hold +6.3 ps at FF. Sign-off
+  derates both clock arrivals of a port path and credits no reconvergence pessimism, which takes
+  about 93 ps of each input budget.
+- The top's drop with the partitions' currents is 1.70% on VDD and 1.66% on VSS
+  against 1.8%, and M8 and M9 already carry the deck's widest straps at its wide-metal spacing, so
+  a partition that draws more at its register files needs a new share of M8 (runs/ir_runs.rst).

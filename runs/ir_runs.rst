@@ -348,4 +348,7 @@ Flat IR on the same runs reads::
      - 2.05%
      - 1.88%
 
-The maps in runs/ are drawn from these runs and the partition's sign-off run 28.
+On top-route-22, the same grid with the P3 shift's 28 more flops in the top, ``tests/ir_top`` reads
+VDD 1.70% and VSS 1.66% at peak (2.12% and 2.07% at 1.25 times), and ``tests/ir_flat`` 1.50% on
+both rails (1.88% at 1.25 times), as on top-route-21 (runs/build_22.rst). The maps in runs/ are drawn
+from those two runs and the partition's sign-off run 29.

@@ -1130,3 +1130,36 @@ clocks and estimated parasitics, so they are estimates. Cells are as placed, tap
      - 26,950
      - 3,762
      - `build_21 <build_21.rst>`_
+   * - partition-route-20, sign-off run 29
+     - cgh_partition
+     - the database of partition-route-20 unchanged; sign-off again at commit 88302db with --record: SIGNOFF PASS (28 passed), power 95.18 mW over the top workload's busy window, IR 0.529% and 0.433%
+     - +0.037
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 64,757
+     - 8,899
+     - `build_22 <build_22.rst>`_
+   * - top-route-22, global route
+     - cgh_top
+     - from synthesis at commit 88302db (the P3 shift from the target's amplitude OR) on partition-route-20's views: no overflow after 4 congestion iterations, 1,346 hold buffers, 75 port cells moved back within 8.51 um of their pins
+     - -0.009
+     - -0.022
+     - +0.015
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `build_22 <build_22.rst>`_
+   * - top-route-22, sign-off top-22
+     - cgh_top
+     - detailed route with no violation; the hold and slew ECO routed with no violation at its first attempt; sign-off at commit 88302db with --record: SIGNOFF PASS (29 passed), power 783.6 mW, IR 0.465% and 0.396%; own checks in runs/build_22.rst
+     - +0.008
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 27,787
+     - 3,834
+     - `build_22 <build_22.rst>`_

@@ -11,7 +11,7 @@ cgh_partition,excepted_endpoints,0
 cgh_partition,exceptions,3
 cgh_partition,hold_slack_ns,0.008778
 cgh_partition,period_ns,0.943
-cgh_partition,power_mw,95.1723
+cgh_partition,power_mw,95.1812
 cgh_partition,setup_slack_ns,0.037458
 cgh_partition,synth_cells,55882
 cgh_partition,timed_endpoints,31427
@@ -21,17 +21,17 @@ cgh_top,bench_busy_end_ns,83556
 cgh_top,bench_busy_start_ns,26835
 cgh_top,bench_iteration_cycles,8606
 cgh_top,bench_subframe_overhead_cycles,227
-cgh_top,cell_area_um2,3762.19
+cgh_top,cell_area_um2,3833.69
 cgh_top,core_area_um2,292730
 cgh_top,die_area_um2,304380
 cgh_top,excepted_endpoints,8
 cgh_top,exceptions,5
-cgh_top,hold_slack_ns,0.005025
+cgh_top,hold_slack_ns,0.006273
 cgh_top,iterations_per_subframe,28.4852
 cgh_top,max_delays_ns,10.943
 cgh_top,period_ns,0.943
-cgh_top,power_mw,783.603
-cgh_top,setup_slack_ns,0.006383
-cgh_top,synth_cells,16374
-cgh_top,timed_endpoints,20217
-cgh_top,wire_length_um,484666
+cgh_top,power_mw,783.617
+cgh_top,setup_slack_ns,0.007978
+cgh_top,synth_cells,16639
+cgh_top,timed_endpoints,20329
+cgh_top,wire_length_um,483009

@@ -7,7 +7,7 @@ copies of one hardened partition `cgh_partition` and 64 SRAM macros.
 
 ![Routed top level](runs/cgh_top_routed.png)
 
-The routed top level of the working build (top-route-21 after its ECOs): the eight partitions
+The routed top level of the working build (top-route-22 after its ECOs): the eight partitions
 around the spine, which holds the top's logic, the centre channel of the south row with the
 streams' wires, and the pocket of port registers beside the south pins.
 
@@ -15,73 +15,56 @@ streams' wires, and the pocket of port registers beside the south pins.
 
 The current release is 1.1, commit f9203da, made by `make release` from a clean checkout with the
 specification's locked limits within reach (5 h 35 min, record commit 2f65a87). The release
-history and what changed in each release are in runs/release.rst. Release 1.1 has the old block
-exponent (below), so its tiles of dim or sparse targets are flat, and it fails the checks added
-since.
+history and what changed in each release are in runs/release.rst. Release 1.1 gives a flat tile
+for dim or sparse targets, since its first iteration rounds their passes to zero, and it fails the
+view, flat-timing and port-reach checks of main.
 
 ## Working build
 
-Main's working build is partition-route-20 (runs/build_20.rst) and top-route-21
-(runs/build_21.rst). The partition was built from an empty build folder with the flow of commit
-f595c0e, whose partition inputs are those of main (its RTL did not change, and its flow reads no
-shift constraints), and signed off at commit 39ee1a8. The top was built on it from synthesis at
-commit f8c2395, with its global route at commit b683c13 and its ECO stage at commit 2e96b32, and
-signed off at commit 2e96b32. The figures below come from those runs unless a row says otherwise.
-Both levels end in SIGNOFF PASS, and flat timing, flat IR, the top's IR with the partitions'
-currents, the port reach, the clock edge, scan, BIST and four-state checks pass. `make
-handoff` wrote every view of both levels from these databases and its view check passes. No `make
-release` has run on main.
-
-Three faults are mended in this build:
-
-- In a sub-frame's first iteration P2 and P4 now take `7 - P` from the peak that P1 or P3 has just
-  reported, where every pass took shift 8. With shift 8 a uniform target of amplitude 1 ended in a
-  flat panel field (far-field correlation 0.023) and one lit pixel after one iteration in a single
-  phase (0.00). The bench's seven quality cases now reach floating-point Gerchberg-Saxton within
-  0.05 (runs/bench_quality.rst).
-- Power at both levels is taken over the bench's busy window, 26,835 to 83,556 ns of the workload
-  run, where it was taken over the whole run: the partition draws 95.17 mW there, against 86.86 mW
-  over the run (runs/build_20.rst).
-- The shift mode holds the scan flops' `SE` pins, where it held `scan_en` and `test_mode`, which
-  also enable every clock gate. OpenSTA then passed no edge through the gates, so the flow's own
-  shift timing, the shift views and flat timing in shift left the gated registers untimed
-  (runs/shift_clocks.rst). Flat timing and `tests/clocked` now fail on any register without a
-  clock edge in any mode.
+Main's working build is partition-route-20 (runs/build_20.rst) and top-route-22
+(runs/build_22.rst). The partition was built from an empty build folder with the flow of commit
+f595c0e, whose partition inputs are those of main, and signed off again at commit 88302db (sign-off
+run 29). The top was built on it from synthesis at commit 88302db and signed off at commit
+88302db (top-22). The figures below come from those runs unless a row says otherwise. Both levels
+end in SIGNOFF PASS, and flat timing, flat IR, the top's IR with the partitions' currents, the port
+reach, the clock edge, scan, BIST and four-state checks pass. `make handoff` wrote every view of
+both levels from these databases and its view check passes; the integration notes describe this
+hand-off. No `make release` has run on main.
 
 ## Closed and open
 
 Closed: the specification, the reference model, the RTL of both levels (frozen at commit 8161072,
-with three changes since, each for a failing test: runs/bench_mbist_test_mode.rst, runs/ports.rst
-and runs/bench_quality.rst), the top's bench and the partition's own bench with the stated
-throughput, coverage and mutants, and release 1.1.
-
-Top-route-21 closes the last two misses of top-route-20. M8 now gives VSS three of every five
-straps, and `tests/ir_top` reads VDD 1.70% and VSS 1.66% against 1.8%, where it read 1.31% and
-1.88% (runs/ir_runs.rst). The port cells that global routing's legaliser moves are brought back
-within 10 um of their pins before detailed routing, and every top port's cell stands within reach
-(runs/build_21.rst). signoff/pending is empty.
+with four changes since, each for a failing test: runs/bench_mbist_test_mode.rst, runs/ports.rst
+and the two block-exponent changes of runs/bench_quality.rst), the top's bench and the partition's
+own bench with the stated throughput, coverage and mutants, release 1.1, and the working build
+above. signoff/pending is empty.
 
 Known weaknesses, each with its record:
 
-- The top's margins are thin: setup +6.4 ps into the sequencer at SS and hold +5.0 ps at FF.
+- The top's margins are thin: setup +8.0 ps at SS and hold +6.3 ps at FF.
   Sign-off derates both clock arrivals of a port path and credits no reconvergence pessimism,
   which takes about 93 ps of each input budget (runs/hold_padding.rst).
-- The ECO stage's detailed route stops on pins without an access point (DRT-1231) that it has not
-  moved. It now takes off the net of the pin that the router names and routes again, four times
-  at most, and the three pins found by hand on top-route-20 (`ECO_REROUTE_PINS`) are still taken
-  off first (runs/build_21.rst).
+- The ECO stage's detailed route has stopped on pins without an access point (DRT-1231) that it
+  had not moved. It takes off the net of the pin that the router names and routes again, four
+  times at most, and first takes off the nets of the three pins listed in `ECO_REROUTE_PINS`
+  (runs/build_21.rst, runs/build_22.rst).
 - The tree stage's hold repair keeps stale slews at the partitions' clock pins after their buffers
   go in, and the repair at global route does the work (runs/release.rst).
-- The south pocket's gcells run at their capacity. The top's global routing needs 100 congestion
-  iterations to end with no overflow (runs/release.rst).
+- The south pocket's gcells run at their capacity. Top-route-22's global routing ended with no
+  overflow after 4 congestion iterations, and earlier builds of the same floorplan needed up to 100
+  (runs/build_22.rst, runs/release.rst).
 - At a release the partition's mutants count by the top bench alone: 86.7% of the draw and 90.0%
   in control at release 1.1. Of the mutants that only the partition's own bench catches, some show
   only at the partition's pins (runs/bench_release.rst).
 - Sign-off's IR check takes each partition's current in at its pin pieces by its own rule, while
   the partition's own run draws up to 1.45 mA at the crossings over its register files.
   `tests/ir_top` loads each crossing with that current and reads more (runs/ir_runs.rst). Its
-  margin is 0.10% on VDD and 0.14% on VSS, and M8 and M9 are at the deck's widest straps and
-  spacing, so a partition that draws more at its register files needs a new share of M8.
+  margin is 0.10% on VDD and 0.14% on VSS, and M8 and M9 are at the deck's widest
+  straps and spacing, so a partition that draws more at its register files needs a new share of M8.
+- P2 of a sub-frame's second iteration saturates some samples of concentrated far fields: 55 on
+  the spots target cold at 4 and 25 iterations, 46 in the workload's warm spots sub-frame. Its shift
+  keeps one bit above the last peak, and the far field can grow by more as the iterations focus it
+  (runs/bench_quality.rst).
 - The quality cases run in `make quality` and in CI, not in sign-off's bench, whose list of runs
   is full (runs/bench_quality.rst).
 - The partition is about 2.2 times the planned cell count. The FFT alone maps to about 23,900
@@ -95,36 +78,35 @@ Figures from RTL simulation come from the bench at the commit of this README. Th
 comes from the run of release 1.1 (partition-route-18 with sign-off run 25, top-route-17 with
 sign-off run top-14, and the own checks on them), with the checks added since run on the same
 databases, all at the whole run's power. The main column comes from the working build:
-partition-route-20 with sign-off run 28 at commit 39ee1a8 and top-route-21 with sign-off run top-21
-at commit 2e96b32, and the own checks on them (runs/build_20.rst, runs/build_21.rst), at the busy
-window's power. Paths
-through the SRAM macros are estimates, since their timing views are typical only.
+partition-route-20 with sign-off run 29 and top-route-22 with sign-off run top-22, both at commit
+88302db, and the own checks on them (runs/build_22.rst), at the busy window's power. Paths through
+the SRAM macros are estimates, since their timing views are typical only.
 
-| target | specification | release 1.1 (f9203da) | main (partition-route-20, top-route-21) | run |
+| target | specification | release 1.1 (f9203da) | main (partition-route-20, top-route-22) | run |
 | --- | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition setup +36.2 ps, hold +10.6 ps; top setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT, +4.9 ps at FF | partition setup +37.5 ps, hold +16.1 ps at SS and +8.8 ps at FF; top setup +6.4 ps, hold +19.0 ps at SS, +14.6 ps at TT and +5.0 ps at FF | release: 25, top-14; main: 28, top-21 |
-| scan shift clock | 10 ns | both levels pass in shift | both levels pass in shift with every register clocked: partition setup +3,303.5 ps (`scan_en` to the datapath gate), top +4,773.0 ps; hold as in the functional mode | as above |
-| flat timing, both levels | setup and hold met, every pin within its slew and load limits | setup +7.1 ps, hold +4.9 ps at FF; 2 repeaters over 320 ps at SS (345.7 and 341.1 ps on `scan_out[7]` nets): fails | setup +6.4 ps, hold +16.1 ps at SS and +5.0 ps at FF, in both modes, every one of 64,300 clock pins clocked, no slew or load violation: passes | tests/flat |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 0.943 ns | partition setup +36.2 ps, hold +10.6 ps; top setup +7.1 ps, hold +15.6 ps at SS, +11.9 ps at TT, +4.9 ps at FF | partition setup +37.5 ps, hold +16.1 ps at SS and +8.8 ps at FF; top setup +8.0 ps, hold +7.5 ps at SS, +15.9 ps at TT and +6.3 ps at FF | release: 25, top-14; main: 29, top-22 |
+| scan shift clock | 10 ns | both levels pass in shift | both levels pass in shift with every register clocked: partition setup +3,303.5 ps (`scan_en` to the datapath gate), top +5,074.5 ps; hold as in the functional mode | as above |
+| flat timing, both levels | setup and hold met, every pin within its slew and load limits | setup +7.1 ps, hold +4.9 ps at FF; 2 repeaters over 320 ps at SS (345.7 and 341.1 ps on `scan_out[7]` nets): fails | setup +8.0 ps, hold +7.5 ps at SS and +6.3 ps at FF, in both modes, every one of 64,328 clock pins clocked, no slew or load violation: passes | tests/flat |
 | transition at each partition's core_clk pin | 5 to 30 ps at SS and FF | 46 to 149 ps at SS (top-route-18) | 6.2 to 12.6 ps at SS and FF: passes | tests/flat |
 | each port's driver or first load | within 10 um of the pin, both levels | partition 9 ports beyond (`scan_out[7]` 145.8 um), top 175: fails | partition all 280 ports within 10 um, top all 241: passes | make check-floorplan |
-| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | all 12 views of both levels (functional and shift, three corners) within 1 ps at every arc and at both bounds, worst -0.67 ps: passes | make handoff |
+| views against each level's own timing | within 1 ps at every arc and at both bounds of each transition range | output transitions up to 846 ps low, clock-tree arcs up to 358 ps off, input checks at an ideal edge (setup 62.2 ps low at a 320 ps data edge with the writer of a7ba1ce on partition-route-18): fails | all 12 views of both levels (functional and shift, three corners) within 1 ps at every arc and at both bounds, worst -0.68 ps: passes | make handoff |
 | iteration | at most 8,800 cycles | 8,606 cycles | 8,606 cycles | bench workload |
 | iterations a sub-frame at 4,320 sub-frames a second | at least 25 | 28.5 | 28.5 | bench workload |
 | partition outline | near 1.2 to 1 at 53% utilisation | 188.352 x 159.300 um (1.18), 30,004 um2 | same | partition-route-18, -20 |
-| top outline | from the partition | 808.704 x 376.380 um | same | top-route-17, -21 |
+| top outline | from the partition | 808.704 x 376.380 um | same | top-route-17, -22 |
 | channels between partitions | at most 12 um | 10.368 um | 10.368 um | check-floorplan |
-| clock pin slew at TT | at most 60 ps | partition 22.1 ps, top 25.5 ps | partition 17.4 ps, top 41.3 ps | sign-off |
-| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 20.9 ps at FF, axi_clk 52.2 ps | partition 15.4 ps at SS; top core_clk 18.2 ps at FF, axi_clk 28.2 ps at SS | sign-off |
+| clock pin slew at TT | at most 60 ps | partition 22.1 ps, top 25.5 ps | partition 17.4 ps, top 31.1 ps | sign-off |
+| port register skew | at most 47.2 ps (core_clk), 94.3 ps (axi_clk) | partition 15.1 ps; top core_clk 20.9 ps at FF, axi_clk 52.2 ps | partition 15.4 ps at SS; top core_clk 31.1 ps at SS, axi_clk 26.8 ps at SS | sign-off |
 | SLVT cells | at most 25% | partition 1.5%, top 3.4% | partition 1.5%, top 4.6% | check-floorplan |
-| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition 0.456% and 0.374%, top 0.377% and 0.402%, top with the partition's currents 1.22% and 1.67%, flat 1.21% and 1.45%, all at the run's power | partition 0.529% and 0.433%; top by sign-off 0.473% and 0.369%; top with the partition's currents 1.70% and 1.66%; flat 1.50% and 1.50% (1.88% at 1.25 times), all at the busy window's power | sign-off, tests/ir_top, tests/ir_flat |
-| cells | about 25,000 a partition, 12,000 at the top | partition 64,703, top 26,718 routed | partition 64,757, top 26,950 routed | check-floorplan |
+| static IR drop, each rail, 1.25 x peak power | partition 0.75% (0.6% at the run's power), top 2.25% (1.8%), flat 3% | partition 0.456% and 0.374%, top 0.377% and 0.402%, top with the partition's currents 1.22% and 1.67%, flat 1.21% and 1.45%, all at the run's power | partition 0.529% and 0.433%; top by sign-off 0.465% and 0.396%; top with the partition's currents 1.70% and 1.66%; flat 1.50% and 1.50% (1.88% at 1.25 times), all at the busy window's power | sign-off, tests/ir_top, tests/ir_flat |
+| cells | about 25,000 a partition, 12,000 at the top | partition 64,703, top 26,718 routed | partition 64,757, top 27,787 routed | check-floorplan |
 | memory BIST on the final netlists | all 64 macros | passes | passes | tests/mbist |
 | scan shift through every chain | 8 chains a level | passes | passes | tests/scan |
 | no control output unknown after reset | four-state simulation | passes | passes | tests/fourstate |
-| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.4% and 98.0% | partition 99.8% and 99.35%, top 99.4% and 98.1% | sign-off |
+| RTL coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.4% and 98.0% | partition 99.8% and 99.35%, top 99.5% and 98.1% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0% by the top's bench alone, top 90% and 85% | partition 93.3% and 95% with both benches, top 90% and 85% | sign-off |
-| sign-off, both levels | SIGNOFF PASS | both, in sign-off and `--release` runs | partition run 28 and top run top-21 SIGNOFF PASS (28 and 29 passed, with `--record`) | sign-off |
-| tile quality, dim and sparse targets | within 0.05 of floating-point Gerchberg-Saxton | not met (flat field on a uniform target of amplitude 1: 0.023 against 0.991) | all 8 sub-frames of the 7 quality cases within 0.01 | make quality |
+| sign-off, both levels | SIGNOFF PASS | both, in sign-off and `--release` runs | partition run 29 and top run top-22 SIGNOFF PASS (28 and 29 passed, with `--record`) | sign-off |
+| tile quality, dim and sparse targets | within 0.05 of floating-point Gerchberg-Saxton | not met (flat field on a uniform target of amplitude 1: 0.023 against 0.991) | all 20 sub-frames of the 11 quality cases within 0.001 (the furthest 0.9983 against 0.9989) | make quality |
 
 ## Documents
 
